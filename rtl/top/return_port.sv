@@ -1,0 +1,85 @@
+// Data-port return pins and credits
+
+module return_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ready_reset_n,
+
+  input  logic         dp_ret_valid,
+  output logic         dp_ret_ready,
+  input  logic [1:0]   dp_ret_eu,
+  input  logic [2:0]   dp_ret_thread,
+  input  logic [6:0]   dp_ret_reg,
+  input  logic [31:0]  dp_ret_be,
+  input  logic [255:0] dp_ret_data,
+
+  output logic [3:0]   ret_valid,
+  output logic [2:0]   ret_thread,
+  output logic [6:0]   ret_reg,
+  output logic [31:0]  ret_be,
+  output logic [255:0] ret_data,
+  input  logic [3:0]   ret_release
+);
+
+  localparam int RETURN_ENTRIES = 2;
+
+  logic         ready_q;
+  logic [3:0]   valid_q;
+  logic [3:0]   charge_q;
+  logic [1:0]   credits_q [4];
+  logic [1:0]   credits_next [4];
+  logic [3:0]   enough;
+  logic         accept;
+
+  assign accept       = dp_ret_valid & dp_ret_ready;
+  assign dp_ret_ready = ready_q & ready_reset_n;
+
+  // Register the beat at the pins
+  // The data loads every cycle, and ret_valid of each EU qualifies it.
+  always_ff @(posedge clk) begin
+    ret_thread <= dp_ret_thread;
+    ret_reg    <= dp_ret_reg;
+    ret_be     <= dp_ret_be;
+    ret_data   <= dp_ret_data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int eu = 0; eu < 4; eu++) begin
+      if (!rst_n) begin
+        valid_q[eu]  <= 1'b0;
+        charge_q[eu] <= 1'b0;
+      end else begin
+        valid_q[eu]  <= accept && dp_ret_eu == 2'(eu);
+        charge_q[eu] <= accept && dp_ret_eu == 2'(eu) && !(&dp_ret_be);
+      end
+    end
+  end
+
+  assign ret_valid = valid_q;
+
+  // Count the partial beats that each EU can still take
+  // A beat is charged at the edge after it enters the pin register. While
+  // ready is high one more beat can enter at the coming edge, so ready stays
+  // high only if two credits are left after the charge.
+  always_comb begin
+    for (int eu = 0; eu < 4; eu++) begin
+      credits_next[eu] = credits_q[eu] - {1'b0, charge_q[eu]} + {1'b0, ret_release[eu]};
+      enough[eu]       = credits_next[eu] >= (ready_q ? 2'd2 : 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      for (int eu = 0; eu < 4; eu++) begin
+        credits_q[eu] <= 2'(RETURN_ENTRIES);
+      end
+    end else begin
+      ready_q <= &enough;
+      for (int eu = 0; eu < 4; eu++) begin
+        credits_q[eu] <= credits_next[eu];
+      end
+    end
+  end
+
+endmodule
