@@ -1,0 +1,64 @@
+// SEND response tracker
+
+module eu_send_tracker (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       start,
+  input  logic [2:0] start_thread,
+  input  logic [6:0] start_rreg,
+  input  logic [2:0] start_rlen,
+
+  input  logic [2:0] check_thread,
+  input  logic [6:0] check_reg,
+  output logic       check_match,
+  output logic       check_last,
+  input  logic       count,
+
+  input  logic       complete,
+  input  logic [2:0] complete_thread,
+
+  output logic [7:0] outstanding,
+  output logic [6:0] rreg [8],
+  output logic [2:0] rlen [8]
+);
+
+  logic [2:0] due [8];
+  logic [7:0] distance;
+
+  // Match a return beat with its thread's response
+  assign distance = {1'b0, check_reg} - {1'b0, rreg[check_thread]};
+  assign check_match = outstanding[check_thread] && due[check_thread] != 3'd0
+                    && !distance[7] && distance < {5'd0, rlen[check_thread]};
+  assign check_last = due[check_thread] == 3'd1;
+
+  // Keep one record for each thread
+  for (genvar thread = 0; thread < 8; thread++) begin : g_thread
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[thread] <= 1'b0;
+        due[thread] <= 3'd0;
+      end else begin
+        if (start && start_thread == 3'(thread)) begin
+          outstanding[thread] <= 1'b1;
+          due[thread] <= start_rlen;
+        end else begin
+          if (count && check_match && check_thread == 3'(thread)) begin
+            due[thread] <= due[thread] - 3'd1;
+          end
+          if (complete && complete_thread == 3'(thread)) begin
+            outstanding[thread] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start && start_thread == 3'(thread)) begin
+        rreg[thread] <= start_rreg;
+        rlen[thread] <= start_rlen;
+      end
+    end
+  end
+
+endmodule
