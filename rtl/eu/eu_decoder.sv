@@ -9,6 +9,7 @@ module eu_decoder (
   input  logic         head_valid,
   input  logic [2:0]   head_thread,
   input  logic [127:0] head_data,
+  input  logic [25:0]  head_shape,
   output logic         head_pop,
 
   output logic         pass_valid,
@@ -41,7 +42,15 @@ module eu_decoder (
   output logic [1:0]   pass_dst_horizontal,
   output logic [31:0]  pass_desc,
   output logic [6:0]   pass_rreg,
-  output logic [2:0]   pass_rlen
+  output logic [2:0]   pass_rlen,
+
+  // Copy of the current pass's registers for the stall compare
+  output logic [6:0]   check_src0_reg,
+  output logic         check_src0_two,
+  output logic [6:0]   check_src1_reg,
+  output logic         check_src1_two,
+  output logic [6:0]   check_dst_reg,
+  output logic         check_dst_two
 );
 
   // Instruction fields
@@ -86,7 +95,6 @@ module eu_decoder (
   // Classify the opcode and shape
   logic       is_alu;
   logic       is_send;
-  logic       channels16;
   logic       word8;
   logic [1:0] alu_last_pass;
   logic [2:0] mlen;
@@ -94,7 +102,6 @@ module eu_decoder (
 
   assign is_alu = opcode != 8'h00 && !opcode[7];
   assign is_send = opcode == 8'h80;
-  assign channels16 = !dword && size != 2'd0;
   assign word8 = !dword && size == 2'd0;
   assign mlen = src1_reg[2:0];
   assign rlen = dst_sub[2:0];
@@ -122,14 +129,36 @@ module eu_decoder (
   logic [4:0] dst_start [4];
   logic       dst_bad [4];
 
+  // Unpack the region shifts that Q predecoded
+  logic       wide;
+  logic [3:0] row_shift [3];
+  logic       row_enable [3];
+  logic       row_split [3];
+  logic [3:0] column_shift [3];
+  logic       column_enable [3];
+
+  assign wide = !dword && size != 2'd0;
+  assign {row_shift[0], row_enable[0], row_split[0], column_shift[0], column_enable[0],
+          row_shift[1], row_enable[1], row_split[1], column_shift[1], column_enable[1],
+          row_shift[2]} = head_shape;
+  assign row_enable[2] = 1'b1;
+  assign row_split[2] = 1'b0;
+  assign column_shift[2] = '0;
+  assign column_enable[2] = 1'b0;
+
   eu_region_address #(.SOURCE(1'b1)) u_src0_address (
     .dword           (dword),
-    .channels16      (channels16),
-    .region_reg      (src0_reg),
-    .region_sub      (src0_sub),
+    .wide            (wide),
     .width_code      (src0_width),
     .vertical_code   (src0_vertical),
     .horizontal_code (src0_horizontal),
+    .region_reg      (src0_reg),
+    .region_sub      (src0_sub),
+    .row_shift       (row_shift[0]),
+    .row_enable      (row_enable[0]),
+    .row_split       (row_split[0]),
+    .column_shift    (column_shift[0]),
+    .column_enable   (column_enable[0]),
     .low_reg         (src0_low),
     .two_regs        (src0_two),
     .start           (src0_start),
@@ -138,12 +167,17 @@ module eu_decoder (
 
   eu_region_address #(.SOURCE(1'b1)) u_src1_address (
     .dword           (dword),
-    .channels16      (channels16),
-    .region_reg      (src1_reg),
-    .region_sub      (src1_sub),
+    .wide            (wide),
     .width_code      (src1_width),
     .vertical_code   (src1_vertical),
     .horizontal_code (src1_horizontal),
+    .region_reg      (src1_reg),
+    .region_sub      (src1_sub),
+    .row_shift       (row_shift[1]),
+    .row_enable      (row_enable[1]),
+    .row_split       (row_split[1]),
+    .column_shift    (column_shift[1]),
+    .column_enable   (column_enable[1]),
     .low_reg         (src1_low),
     .two_regs        (src1_two),
     .start           (src1_start),
@@ -152,12 +186,17 @@ module eu_decoder (
 
   eu_region_address #(.SOURCE(1'b0)) u_dst_address (
     .dword           (dword),
-    .channels16      (channels16),
-    .region_reg      (dst_reg),
-    .region_sub      (dst_sub),
+    .wide            (wide),
     .width_code      (3'd0),
     .vertical_code   (4'd0),
     .horizontal_code (dst_horizontal),
+    .region_reg      (dst_reg),
+    .region_sub      (dst_sub),
+    .row_shift       (row_shift[2]),
+    .row_enable      (row_enable[2]),
+    .row_split       (row_split[2]),
+    .column_shift    (column_shift[2]),
+    .column_enable   (column_enable[2]),
     .low_reg         (dst_low),
     .two_regs        (dst_two),
     .start           (dst_start),
@@ -252,7 +291,7 @@ module eu_decoder (
     .data_out (held_common)
   );
 
-  for (genvar pass = 0; pass < 4; pass++) begin : g_held
+  for (genvar pass = 1; pass < 4; pass++) begin : g_held
     gated_register #(.WIDTH(PASS_BITS)) u_pass (
       .clk      (clk),
       .scan_en  (scan_en),
@@ -262,8 +301,42 @@ module eu_decoder (
     );
   end
 
+  // Keep the current pass in its own flops
+  // The stall compare fans out from these fields, so they leave flops without a select in between.
+  logic                 advance;
+  logic                 first_bad;
+  logic [PASS_BITS-2:0] current;
+  logic [PASS_BITS-2:0] current_next;
+
+  assign advance = pass_take & !finish;
+  assign current_next = load ? decoded_pass[0][PASS_BITS-1:1] : held_pass[held_index + 2'd1][PASS_BITS-1:1];
+
+  gated_register #(.WIDTH(PASS_BITS-1)) u_current (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (load | advance),
+    .data_in  (current_next),
+    .data_out (current)
+  );
+
+  // Keep a second copy of the registers, because the stall compare alone loads each bit with dozens of gates
+  gated_register #(.WIDTH(24)) u_current_check (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (load | advance),
+    .data_in  ({current_next[PASS_BITS-2 -: 8], current_next[PASS_BITS-15 -: 8], current_next[PASS_BITS-28 -: 8]}),
+    .data_out ({check_src0_reg, check_src0_two, check_src1_reg, check_src1_two, check_dst_reg, check_dst_two})
+  );
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      first_bad <= decoded_pass[0][0];
+    end
+  end
+
+  assign held_pass[0] = {current, first_bad};
+
   // Present the current pass
-  logic [PASS_BITS-1:0] current;
   logic [1:0]           shape_held;
   logic                 encoding_held;
   logic                 alu_held;
@@ -271,7 +344,6 @@ module eu_decoder (
   logic                 region_bad;
   logic                 illegal;
 
-  assign current = held_pass[held_index];
   assign {pass_thread, pass_opcode, pass_dword, pass_word8, pass_send, pass_eot, shape_held} = held_common[COMMON_BITS-1 -: 17];
   assign {pass_src0_width, pass_src0_vertical, pass_src0_horizontal,
           pass_src1_width, pass_src1_vertical, pass_src1_horizontal,
@@ -295,9 +367,10 @@ module eu_decoder (
   assign pass_last = illegal || held_index == shape_held;
   assign {pass_src0_reg, pass_src0_two, pass_src0_start,
           pass_src1_reg, pass_src1_two, pass_src1_start,
-          pass_dst_reg, pass_dst_two, pass_dst_start} = current[PASS_BITS-1:1];
+          pass_dst_reg, pass_dst_two, pass_dst_start} = current;
 
   // Find same-bank source pairs
+  // An illegal instruction reads nothing, so it is never split.
   function automatic logic [1:0] bank_of(input logic [6:0] register);
     return register[1:0] + register[3:2];
   endfunction
@@ -308,7 +381,7 @@ module eu_decoder (
   assign src0_high = pass_src0_reg + 7'd1;
   assign src1_high = pass_src1_reg + 7'd1;
 
-  assign pass_split = alu_held && (
+  assign pass_split = alu_held && !illegal && (
       (bank_of(pass_src0_reg) == bank_of(pass_src1_reg) && pass_src0_reg != pass_src1_reg)
    || (pass_src1_two && bank_of(pass_src0_reg) == bank_of(src1_high) && pass_src0_reg != src1_high)
    || (pass_src0_two && bank_of(src0_high) == bank_of(pass_src1_reg) && src0_high != pass_src1_reg)

@@ -1,14 +1,13 @@
-// Gather word selects
+// Gather word offsets
 
 module eu_gather_select (
   input  logic       identity,
   input  logic       dword,
   input  logic       word8,
-  input  logic [4:0] start,
   input  logic [2:0] width_code,
   input  logic [3:0] vertical_code,
   input  logic [1:0] horizontal_code,
-  output logic [4:0] select [16],
+  output logic [4:0] offset [16],
   output logic       zero [16]
 );
 
@@ -19,19 +18,19 @@ module eu_gather_select (
     logic [5:0] row_part;
     logic [5:0] column_part;
     logic [5:0] elements;
-    logic [5:0] byte_offset;
+    logic [4:0] word_offset;
 
     assign channel = dword ? 4'(word / 2) : 4'(word);
     assign row = channel >> width_code;
     assign column = channel & ((4'd1 << width_code) - 4'd1);
 
-    // Offset the channel inside the region
+    // Offset the channel inside the region, in words from the region start
     assign row_part = (vertical_code == 4'd0) ? 6'd0 : ({2'd0, row} << (vertical_code - 4'd1));
     assign column_part = (horizontal_code == 2'd0) ? 6'd0 : ({2'd0, column} << (horizontal_code - 2'd1));
     assign elements = row_part + column_part;
-    assign byte_offset = {1'b0, start} + (dword ? {elements[3:0], 2'b00} : {elements[4:0], 1'b0}) + (dword ? 6'(2 * (word % 2)) : 6'd0);
+    assign word_offset = dword ? {elements[3:0], 1'b0} + 5'(word % 2) : elements[4:0];
 
-    assign select[word] = identity ? 5'(word) : byte_offset[5:1];
+    assign offset[word] = identity ? 5'(word) : word_offset;
     assign zero[word] = !identity && word8 && word >= 8;
   end
 

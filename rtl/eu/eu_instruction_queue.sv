@@ -1,6 +1,8 @@
 // Instruction input stage
 
-module eu_instruction_queue (
+module eu_instruction_queue #(
+  parameter int SHAPE_BITS = 47
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -9,17 +11,22 @@ module eu_instruction_queue (
   output logic         inst_ready,
   input  logic [2:0]   inst_thread,
   input  logic [127:0] inst_data,
+  input  logic [SHAPE_BITS-1:0] inst_shape,
 
   output logic         head_valid,
   output logic [2:0]   head_thread,
   output logic [127:0] head_data,
+  output logic [SHAPE_BITS-1:0] head_shape,
   input  logic         head_pop
 );
 
   logic         ready_flop;
   logic         spare_valid;
-  logic [130:0] spare_entry;
-  logic [130:0] head_entry;
+  localparam int ENTRY_BITS = SHAPE_BITS + 131;
+
+  logic [ENTRY_BITS-1:0] spare_entry;
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic [ENTRY_BITS-1:0] push_entry;
   logic         push;
   logic         head_load;
   logic         head_from_spare;
@@ -52,23 +59,26 @@ module eu_instruction_queue (
     end
   end
 
+  assign push_entry = {inst_shape, inst_thread, inst_data};
+
   // Hold instructions
-  gated_register #(.WIDTH(131)) u_head (
+  gated_register #(.WIDTH(ENTRY_BITS)) u_head (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (head_load | head_from_spare),
-    .data_in  (head_from_spare ? spare_entry : {inst_thread, inst_data}),
+    .data_in  (head_from_spare ? spare_entry : push_entry),
     .data_out (head_entry)
   );
 
-  gated_register #(.WIDTH(131)) u_spare (
+  gated_register #(.WIDTH(ENTRY_BITS)) u_spare (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (spare_load),
-    .data_in  ({inst_thread, inst_data}),
+    .data_in  (push_entry),
     .data_out (spare_entry)
   );
 
+  assign head_shape = head_entry[ENTRY_BITS-1:131];
   assign head_thread = head_entry[130:128];
   assign head_data = head_entry[127:0];
 

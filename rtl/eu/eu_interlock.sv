@@ -9,22 +9,26 @@ module eu_interlock #(
   input  logic       clk,
   input  logic       rst_n,
 
-  // Pass that A holds in the next cycle
-  input  logic       next_valid,
-  input  logic [2:0] next_thread,
-  input  logic       next_send,
-  input  logic       next_illegal,
-  input  logic       next_eot,
-  input  logic       next_split,
-  input  logic       next_phase,
-  input  logic [6:0] next_src0_reg,
-  input  logic       next_src0_two,
-  input  logic [6:0] next_src1_reg,
-  input  logic       next_src1_two,
-  input  logic [6:0] next_dst_reg,
-  input  logic       next_dst_two,
-  input  logic [6:0] next_rreg,
-  input  logic [2:0] next_rlen,
+  // The passes in D (side 0) and in A (side 1), and which of them A holds in the next cycle
+  // Both are checked in full and the pick comes last, because it is known late.
+  input  logic       next_from_d,
+  input  logic       side_valid [2],
+  input  logic [2:0] side_thread [2],
+  input  logic       side_send [2],
+  input  logic       side_illegal [2],
+  input  logic       side_eot [2],
+  input  logic       side_split [2],
+  input  logic       side_phase [2],
+  input  logic [6:0] side_src0_reg [2],
+  input  logic       side_src0_two [2],
+  input  logic [6:0] side_src1_reg [2],
+  input  logic       side_src1_two [2],
+  input  logic [6:0] side_dst_reg [2],
+  input  logic       side_dst_two [2],
+  input  logic [6:0] side_rreg [2],
+  input  logic [2:0] side_rlen [2],
+  input  logic [6:0] side_rlast [2],
+  input  logic [3:0] side_read_onehot [2][4],
 
   // Pass that leaves A in this cycle
   input  logic       leave_alu,
@@ -60,24 +64,38 @@ module eu_interlock #(
   input  logic [3:0] patience_claim,
 
   output logic       stall_issue,
-  output logic       stall_hold
+  output logic       stall_hold,
+  output logic       stall_pick
 );
 
   localparam int OPERAND_BITS = $clog2(OPERAND_DEPTH + 1);
   localparam int SEND_BITS = $clog2(SEND_DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(ALU_INFLIGHT + 1);
 
-  function automatic logic [1:0] bank_of(input logic [6:0] register);
-    return register[1:0] + register[3:2];
+  // Find a register inside a range of registers
+  // The range bounds come from flops, so the register meets only comparators, never an adder.
+  function automatic logic in_range(input logic [6:0] register, input logic [6:0] first, input logic [6:0] last);
+    return register >= first && register <= last;
   endfunction
 
-  function automatic logic in_range(input logic [6:0] register, input logic [6:0] first, input logic [2:0] length);
-    logic [7:0] distance;
-    distance = {1'b0, register} - {1'b0, first};
-    return !distance[7] && distance < {5'd0, length};
+  // Compare a region with a write
+  // A two-register region at r meets a write at w when r is w or w - 1, so the adders sit on the write side.
+  function automatic logic overlaps(input logic [6:0] low, input logic two,
+                                    input logic [6:0] write_low, input logic [6:0] write_below,
+                                    input logic [6:0] write_high, input logic write_two);
+    return low == write_low || (two && low == write_below) || (write_two && low == write_high);
   endfunction
 
-  function automatic logic region_in_range(input logic [6:0] register, input logic two, input logic [6:0] first, input logic [2:0] length);
-    return in_range(register, first, length) || (two && in_range(register + 7'd1, first, length));
+  // Find a region in a response, given the register below it and the range
+  // A response covers at most four registers, so membership is a few equality checks.
+  function automatic logic in_response(input logic [6:0] register, input logic two,
+                                       input logic [6:0] members [5], input logic [4:0] valid);
+    logic found;
+    found = two && valid[0] && register == members[0];
+    for (int index = 1; index < 5; index++) begin
+      found |= valid[index] && register == members[index];
+    end
+    return found;
   endfunction
 
   // Count operand and send credits
@@ -102,135 +120,169 @@ module eu_interlock #(
     end
   end
 
-  // Compare sources with writes in flight
-  logic [6:0] src0_high;
-  logic [6:0] src1_high;
-  logic       source_hazard;
-
-  assign src0_high = next_src0_reg + 7'd1;
-  assign src1_high = next_src1_reg + 7'd1;
-
-  function automatic logic overlaps(input logic [6:0] low, input logic [6:0] high, input logic two,
-                                    input logic [6:0] write_low, input logic [6:0] write_high, input logic write_two);
-    return low == write_low || (two && high == write_low) || (write_two && low == write_high);
-  endfunction
+  // Work out the write-side neighbours once
+  logic [6:0] table_below [ALU_INFLIGHT];
+  logic [6:0] merge_below [ENTRIES];
+  logic [6:0] leave_dst_high;
+  logic [6:0] leave_dst_below;
 
   always_comb begin
-    source_hazard = 1'b0;
     for (int entry = 0; entry < ALU_INFLIGHT; entry++) begin
-      if (table_valid[entry] && table_thread[entry] == next_thread) begin
-        source_hazard |= overlaps(next_src0_reg, src0_high, next_src0_two, table_low[entry], table_high[entry], table_two[entry]);
-        source_hazard |= !next_send && overlaps(next_src1_reg, src1_high, next_src1_two, table_low[entry], table_high[entry], table_two[entry]);
-      end
+      table_below[entry] = table_low[entry] - 7'd1;
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (merge_valid[entry] && merge_thread[entry] == next_thread) begin
-        source_hazard |= overlaps(next_src0_reg, src0_high, next_src0_two, merge_reg[entry], merge_reg[entry], 1'b0);
-        source_hazard |= !next_send && overlaps(next_src1_reg, src1_high, next_src1_two, merge_reg[entry], merge_reg[entry], 1'b0);
-      end
-    end
-    if (leave_alu && leave_thread == next_thread) begin
-      source_hazard |= overlaps(next_src0_reg, src0_high, next_src0_two, leave_dst_reg, leave_dst_reg + 7'd1, leave_dst_two);
-      source_hazard |= !next_send && overlaps(next_src1_reg, src1_high, next_src1_two, leave_dst_reg, leave_dst_reg + 7'd1, leave_dst_two);
+      merge_below[entry] = merge_reg[entry] - 7'd1;
     end
   end
 
-  // Compare the pass with its thread's response range
-  logic       outstanding;
-  logic [6:0] outstanding_rreg;
-  logic [2:0] outstanding_rlen;
-  logic       leaving_same;
-  logic       response_hazard;
+  assign leave_dst_high = leave_dst_reg + 7'd1;
+  assign leave_dst_below = leave_dst_reg - 7'd1;
 
-  assign leaving_same = leave_response && leave_thread == next_thread;
-  assign outstanding = response_outstanding[next_thread] || leaving_same;
-  assign outstanding_rreg = leaving_same ? leave_rreg : response_rreg[next_thread];
-  assign outstanding_rlen = leaving_same ? leave_rlen : response_rlen[next_thread];
+  // Decide the stall of each side
+  logic       side_stall [2];
+  logic       claimed_banks [2];
+  logic [3:0] claims;
 
-  always_comb begin
-    response_hazard = 1'b0;
-    if (outstanding) begin
-      response_hazard = region_in_range(next_src0_reg, next_src0_two, outstanding_rreg, outstanding_rlen);
-      if (!next_send) begin
-        response_hazard |= region_in_range(next_src1_reg, next_src1_two, outstanding_rreg, outstanding_rlen);
-        response_hazard |= region_in_range(next_dst_reg, next_dst_two, outstanding_rreg, outstanding_rlen);
+  assign claims = return_claim | patience_claim;
+
+  // A pass leaves A only in a cycle in which A takes the pass from D, so the pass leaving counts for side 0 alone.
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic       leave_same;
+    logic       source_hazard;
+    logic       leaving;
+    logic       outstanding;
+    logic [6:0] first;
+    logic [2:0] length;
+    logic [6:0] member [5];
+    logic [4:0] member_valid;
+    logic       response_hazard;
+    logic       send_wait;
+    logic [3:0] read_banks;
+    logic       final_phase;
+
+    assign leave_same = side == 0 && leave_thread == side_thread[side];
+
+    // Compare sources with writes in flight
+    always_comb begin
+      source_hazard = 1'b0;
+      for (int entry = 0; entry < ALU_INFLIGHT; entry++) begin
+        if (table_valid[entry] && table_thread[entry] == side_thread[side]) begin
+          source_hazard |= overlaps(side_src0_reg[side], side_src0_two[side],
+                                    table_low[entry], table_below[entry], table_high[entry], table_two[entry]);
+          source_hazard |= !side_send[side] && overlaps(side_src1_reg[side], side_src1_two[side],
+                                    table_low[entry], table_below[entry], table_high[entry], table_two[entry]);
+        end
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (merge_valid[entry] && merge_thread[entry] == side_thread[side]) begin
+          source_hazard |= overlaps(side_src0_reg[side], side_src0_two[side],
+                                    merge_reg[entry], merge_below[entry], merge_reg[entry], 1'b0);
+          source_hazard |= !side_send[side] && overlaps(side_src1_reg[side], side_src1_two[side],
+                                    merge_reg[entry], merge_below[entry], merge_reg[entry], 1'b0);
+        end
+      end
+      if (leave_alu && leave_same) begin
+        source_hazard |= overlaps(side_src0_reg[side], side_src0_two[side],
+                                  leave_dst_reg, leave_dst_below, leave_dst_high, leave_dst_two);
+        source_hazard |= !side_send[side] && overlaps(side_src1_reg[side], side_src1_two[side],
+                                  leave_dst_reg, leave_dst_below, leave_dst_high, leave_dst_two);
+      end
+    end
+
+    // Compare the pass with its thread's response range
+    assign leaving = leave_response && leave_same;
+    assign outstanding = response_outstanding[side_thread[side]] || leaving;
+    assign first = leaving ? leave_rreg : response_rreg[side_thread[side]];
+    assign length = leaving ? leave_rlen : response_rlen[side_thread[side]];
+
+    // List the register below the range, for a two-register region, then the range itself
+    always_comb begin
+      for (int index = 0; index < 5; index++) begin
+        member[index] = first + 7'(index) - 7'd1;
+      end
+      member_valid = {length > 3'd3, length > 3'd2, length > 3'd1, length > 3'd0, first != 7'd0};
+    end
+
+    assign response_hazard = outstanding && (
+        in_response(side_src0_reg[side], side_src0_two[side], member, member_valid)
+     || (!side_send[side] && in_response(side_src1_reg[side], side_src1_two[side], member, member_valid))
+     || (!side_send[side] && in_response(side_dst_reg[side], side_dst_two[side], member, member_valid)));
+
+    // Hold a SEND with a response behind earlier writes to its range
+    always_comb begin
+      send_wait = outstanding;
+      for (int entry = 0; entry < ALU_INFLIGHT; entry++) begin
+        if (table_valid[entry] && table_thread[entry] == side_thread[side]) begin
+          send_wait |= in_range(table_low[entry], side_rreg[side], side_rlast[side])
+                    || (table_two[entry] && in_range(table_high[entry], side_rreg[side], side_rlast[side]));
+        end
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (merge_valid[entry] && merge_thread[entry] == side_thread[side]) begin
+          send_wait |= in_range(merge_reg[entry], side_rreg[side], side_rlast[side]);
+        end
+      end
+      if (leave_alu && leave_same) begin
+        send_wait |= in_range(leave_dst_reg, side_rreg[side], side_rlast[side])
+                  || (leave_dst_two && in_range(leave_dst_high, side_rreg[side], side_rlast[side]));
+      end
+    end
+
+    // Collect the banks that the pass reads next
+    always_comb begin
+      read_banks = '0;
+      if (side_send[side] || !side_split[side] || !side_phase[side]) begin
+        read_banks |= side_read_onehot[side][0];
+        if (side_src0_two[side]) begin
+          read_banks |= side_read_onehot[side][1];
+        end
+      end
+      if (!side_send[side] && (!side_split[side] || side_phase[side])) begin
+        read_banks |= side_read_onehot[side][2];
+        if (side_src1_two[side]) begin
+          read_banks |= side_read_onehot[side][3];
+        end
+      end
+    end
+
+    assign claimed_banks[side] = (read_banks & claims) != '0;
+    assign final_phase = !side_split[side] || side_phase[side];
+
+    always_comb begin
+      if (!side_valid[side]) begin
+        side_stall[side] = 1'b0;
+      end else if (side_illegal[side]) begin
+        side_stall[side] = side_eot[side] && outstanding;
+      end else if (side_send[side]) begin
+        side_stall[side] = source_hazard || response_hazard || merge_alu_full
+                        || send_credits_next == '0
+                        || (side_rlen[side] != 3'd0 && send_wait)
+                        || (side_eot[side] && outstanding)
+                        || claimed_banks[side];
+      end else begin
+        side_stall[side] = source_hazard || response_hazard || merge_alu_full
+                        || (final_phase && operand_credits_next == '0)
+                        || (final_phase && table_count_next >= COUNT_BITS'(ALU_INFLIGHT))
+                        || (side_eot[side] && outstanding)
+                        || claimed_banks[side];
       end
     end
   end
 
-  // Hold a SEND with a response behind earlier writes to its range
-  logic send_wait;
-
-  always_comb begin
-    send_wait = outstanding;
-    for (int entry = 0; entry < ALU_INFLIGHT; entry++) begin
-      if (table_valid[entry] && table_thread[entry] == next_thread) begin
-        send_wait |= region_in_range(table_low[entry], table_two[entry], next_rreg, next_rlen);
-      end
-    end
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (merge_valid[entry] && merge_thread[entry] == next_thread) begin
-        send_wait |= in_range(merge_reg[entry], next_rreg, next_rlen);
-      end
-    end
-    if (leave_alu && leave_thread == next_thread) begin
-      send_wait |= region_in_range(leave_dst_reg, leave_dst_two, next_rreg, next_rlen);
-    end
-  end
-
-  // Collect the banks that the pass reads next
-  logic [3:0] read_banks;
-
-  always_comb begin
-    read_banks = '0;
-    if (next_send || !next_split || !next_phase) begin
-      read_banks[bank_of(next_src0_reg)] = 1'b1;
-      if (next_src0_two) begin
-        read_banks[bank_of(src0_high)] = 1'b1;
-      end
-    end
-    if (!next_send && (!next_split || next_phase)) begin
-      read_banks[bank_of(next_src1_reg)] = 1'b1;
-      if (next_src1_two) begin
-        read_banks[bank_of(src1_high)] = 1'b1;
-      end
-    end
-  end
-
-  // Decide the stall for the next cycle
-  logic final_phase;
+  // Register the stall three times for fanout
   logic stall_next;
 
-  assign final_phase = !next_split || next_phase;
+  assign stall_next = next_from_d ? side_stall[0] : side_stall[1];
 
-  always_comb begin
-    if (!next_valid) begin
-      stall_next = 1'b0;
-    end else if (next_illegal) begin
-      stall_next = next_eot && outstanding;
-    end else if (next_send) begin
-      stall_next = source_hazard || response_hazard || merge_alu_full
-                || send_credits_next == '0
-                || (next_rlen != 3'd0 && send_wait)
-                || (next_eot && outstanding)
-                || (read_banks & (return_claim | patience_claim)) != '0;
-    end else begin
-      stall_next = source_hazard || response_hazard || merge_alu_full
-                || (final_phase && operand_credits_next == '0)
-                || (final_phase && table_count_next >= ($clog2(ALU_INFLIGHT+1))'(ALU_INFLIGHT))
-                || (next_eot && outstanding)
-                || (read_banks & (return_claim | patience_claim)) != '0;
-    end
-  end
-
-  // Register the stall twice for fanout
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall_issue <= 1'b0;
       stall_hold <= 1'b0;
+      stall_pick <= 1'b0;
     end else begin
       stall_issue <= stall_next;
       stall_hold <= stall_next;
+      stall_pick <= stall_next;
     end
   end
 

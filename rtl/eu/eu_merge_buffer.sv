@@ -10,13 +10,20 @@ module eu_merge_buffer #(
   input  logic                  clk,
   input  logic                  rst_n,
 
+  // ALU writes that enter W2 at the next edge, when next_load is set
+  input  logic                  next_load,
+  input  logic [2:0]            next_thread,
+  input  logic [6:0]            next_low_reg,
+  input  logic [6:0]            next_high_reg,
+
   // ALU writes from W2
   input  logic [2:0]            write_thread,
   input  logic [6:0]            low_reg,
   input  logic [6:0]            high_reg,
   output logic                  low_hit,
   output logic                  high_hit,
-  output logic [2:0]            alu_free,
+  output logic                  free_one,
+  output logic                  free_two,
   input  logic                  low_request,
   input  logic [255:0]          low_data,
   input  logic [31:0]           low_mask,
@@ -45,6 +52,7 @@ module eu_merge_buffer #(
   // Bank traffic
   input  logic [3:0]            return_claim,
   input  logic [3:0]            bank_busy,
+  input  logic [3:0]            candidate_busy,
   output logic [3:0]            patience_busy,
   output logic [3:0]            patience_claim_next,
   output logic                  op_valid,
@@ -65,33 +73,30 @@ module eu_merge_buffer #(
 
   localparam int AGE_BITS = $clog2(MERGE_PATIENCE + 1);
 
+  function automatic logic [3:0] bank_onehot(input logic [6:0] register);
+    return 4'b0001 << (register[1:0] + register[3:2]);
+  endfunction
+
   logic [255:0]          entry_data [ENTRIES];
   logic [31:0]           entry_mask [ENTRIES];
   logic                  fill_pending [ENTRIES];
   logic [AGE_BITS-1:0]   entry_age [ENTRIES];
-  logic [1:0]            entry_bank [ENTRIES];
-  logic                  entry_full [ENTRIES];
+  logic [3:0]            entry_bank [ENTRIES];
+  logic [ENTRIES-1:0]    entry_full;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_derive
-    assign entry_bank[entry] = entry_reg[entry][1:0] + entry_reg[entry][3:2];
     assign entry_full[entry] = &entry_mask[entry];
   end
 
-  // Match writes with entries
-  logic [ENTRIES-1:0] low_match;
-  logic [ENTRIES-1:0] high_match;
+  // Match the return lookup with the entries
   logic [ENTRIES-1:0] lookup_match;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      low_match[entry] = entry_valid[entry] && entry_thread[entry] == write_thread && entry_reg[entry] == low_reg;
-      high_match[entry] = entry_valid[entry] && entry_thread[entry] == write_thread && entry_reg[entry] == high_reg;
       lookup_match[entry] = entry_valid[entry] && entry_thread[entry] == lookup_thread && entry_reg[entry] == lookup_reg;
     end
   end
 
-  assign low_hit = low_match != '0;
-  assign high_hit = high_match != '0;
   assign lookup_hit = lookup_match != '0;
 
   always_comb begin
@@ -103,26 +108,42 @@ module eu_merge_buffer #(
     end
   end
 
-  // Pick free entries
-  logic [INDEX_BITS-1:0] first_free;
-  logic [INDEX_BITS-1:0] second_free;
-  logic [2:0]            free_count;
+  // W2 matches come from flops, made a cycle ahead below
+  logic [ENTRIES-1:0] low_match;
+  logic [ENTRIES-1:0] high_match;
 
-  always_comb begin
-    first_free = '0;
-    second_free = '0;
-    free_count = '0;
-    for (int entry = MERGE_DEPTH - 1; entry >= 0; entry--) begin
-      if (!entry_valid[entry]) begin
-        second_free = first_free;
-        first_free = INDEX_BITS'(entry);
-        free_count = free_count + 3'd1;
-      end
+  assign low_hit = low_match != '0;
+  assign high_hit = high_match != '0;
+
+  // Track the free ALU entries in flops, from the entries as they will be after each edge
+  logic [MERGE_DEPTH-1:0] valid_next;
+  logic [MERGE_DEPTH-1:0] free_next;
+  logic [MERGE_DEPTH-1:0] first_free_next;
+  logic [MERGE_DEPTH-1:0] other_free_next;
+  logic [MERGE_DEPTH-1:0] second_free_next;
+  logic [MERGE_DEPTH-1:0] first_free;
+  logic [MERGE_DEPTH-1:0] second_free;
+
+  assign free_next = ~valid_next;
+  assign first_free_next = free_next & (~free_next + MERGE_DEPTH'(1));
+  assign other_free_next = free_next & ~first_free_next;
+  assign second_free_next = other_free_next & (~other_free_next + MERGE_DEPTH'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_free <= MERGE_DEPTH'(1);
+      second_free <= MERGE_DEPTH'(2);
+      free_one <= 1'b1;
+      free_two <= 1'b1;
+    end else begin
+      first_free <= first_free_next;
+      second_free <= second_free_next;
+      free_one <= first_free_next != '0;
+      free_two <= second_free_next != '0;
     end
   end
 
-  assign alu_free = free_count;
-  assign alu_full = free_count == 3'd0;
+  assign alu_full = !free_one;
 
   always_comb begin
     return_free = 1'b0;
@@ -147,16 +168,16 @@ module eu_merge_buffer #(
       if (low_hit) begin
         low_target = low_match;
       end else begin
-        low_target[first_free] = 1'b1;
+        low_target[MERGE_DEPTH-1:0] = first_free;
       end
     end
     if (high_request) begin
       if (high_hit) begin
         high_target = high_match;
       end else if (low_request && !low_hit) begin
-        high_target[second_free] = 1'b1;
+        high_target[MERGE_DEPTH-1:0] = second_free;
       end else begin
-        high_target[first_free] = 1'b1;
+        high_target[MERGE_DEPTH-1:0] = first_free;
       end
     end
     return_target = '0;
@@ -177,90 +198,86 @@ module eu_merge_buffer #(
   end
 
   // Claim a bank for a patient entry one cycle ahead
-  logic                  claim_valid;
-  logic [INDEX_BITS-1:0] claim_entry;
-  logic                  claim_valid_next;
-  logic [INDEX_BITS-1:0] claim_entry_next;
+  logic [ENTRIES-1:0] claim;
+  logic [ENTRIES-1:0] claim_next;
 
   always_comb begin
-    claim_valid_next = 1'b0;
-    claim_entry_next = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (patient[entry] && !return_claim[entry_bank[entry]]) begin
-        claim_valid_next = 1'b1;
-        claim_entry_next = INDEX_BITS'(entry);
-      end
-    end
+    claim_next = '0;
     patience_claim_next = '0;
-    if (claim_valid_next) begin
-      patience_claim_next[entry_bank[claim_entry_next]] = 1'b1;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (patient[entry] && (return_claim & entry_bank[entry]) == '0) begin
+        claim_next = '0;
+        claim_next[entry] = 1'b1;
+        patience_claim_next = entry_bank[entry];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      claim_valid <= 1'b0;
-      claim_entry <= '0;
+      claim <= '0;
     end else begin
-      claim_valid <= claim_valid_next;
-      claim_entry <= claim_entry_next;
+      claim <= claim_next;
     end
   end
 
   // Choose one merge operation
-  logic                  patience_active;
-  logic                  pick_valid;
-  logic [INDEX_BITS-1:0] pick_entry;
+  // Reserve the claimed bank even when a write blocks the entry, to keep W2 off it.
+  logic               patience_active;
+  logic [3:0]         others_busy;
+  logic [ENTRIES-1:0] can_pick;
+  logic [ENTRIES-1:0] first_pick;
+  logic [ENTRIES-1:0] pick;
+  logic               pick_valid;
 
-  // Reserve the claimed bank even when a write blocks the entry, to keep W2 off it
+  assign patience_active = (claim & wants) != '0;
+
   always_comb begin
-    patience_active = 1'b0;
     patience_busy = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (claim_valid && claim_entry == INDEX_BITS'(entry)) begin
-        patience_active = wants[entry];
-        if (entry_valid[entry] && !fill_pending[entry]) begin
-          patience_busy[entry_bank[entry]] = 1'b1;
-        end
+      if (claim[entry] && wants[entry]) begin
+        patience_busy = entry_bank[entry];
       end
     end
   end
 
+  assign others_busy = bank_busy | candidate_busy;
+
   always_comb begin
-    pick_valid = patience_active;
-    pick_entry = claim_entry;
-    if (!patience_active) begin
-      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-        if (wants[entry] && !bank_busy[entry_bank[entry]]) begin
-          pick_valid = 1'b1;
-          pick_entry = INDEX_BITS'(entry);
-        end
-      end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      can_pick[entry] = wants[entry] && (others_busy & entry_bank[entry]) == '0;
     end
+    first_pick = can_pick & (~can_pick + ENTRIES'(1));
   end
+
+  assign pick = patience_active ? claim : first_pick;
+  assign pick_valid = patience_active || can_pick != '0;
 
   assign op_valid = pick_valid;
 
   always_comb begin
+    logic [3:0] bank_bits;
+
     op_write = 1'b0;
-    op_bank = '0;
+    bank_bits = '0;
     op_row = '0;
     op_data = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (pick_entry == INDEX_BITS'(entry)) begin
-        op_write = entry_full[entry];
-        op_bank = entry_bank[entry];
-        op_row = {entry_thread[entry], entry_reg[entry][6:2]};
-        op_data = entry_data[entry];
+      if (pick[entry]) begin
+        op_write |= entry_full[entry];
+        bank_bits |= entry_bank[entry];
+        op_row |= {entry_thread[entry], entry_reg[entry][6:2]};
+        op_data |= entry_data[entry];
       end
     end
+    op_bank = {bank_bits[3] | bank_bits[2], bank_bits[3] | bank_bits[1]};
   end
 
   // Capture the fill data the cycle after its read
-  logic                  fill_valid;
-  logic [INDEX_BITS-1:0] fill_entry;
-  logic [1:0]            fill_bank;
-  logic [255:0]          fill_data;
+  logic               fill_valid;
+  logic [ENTRIES-1:0] fill_entry;
+  logic [1:0]         fill_bank;
+  logic [255:0]       fill_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,12 +286,31 @@ module eu_merge_buffer #(
       fill_bank <= '0;
     end else begin
       fill_valid <= pick_valid && !op_write;
-      fill_entry <= pick_entry;
+      fill_entry <= pick;
       fill_bank <= op_bank;
     end
   end
 
   assign fill_data = bank_rdata[fill_bank];
+
+  // Compare the next W2 writes with the tags that an entry can take at this edge
+  logic        return_low_match;
+  logic        return_high_match;
+  logic [1:0]  alloc_low_match;
+  logic [1:0]  alloc_high_match;
+  logic [3:0]  low_bank_onehot;
+  logic [3:0]  high_bank_onehot;
+  logic [3:0]  return_bank_onehot;
+
+  assign alloc_low_match = {write_thread == next_thread && high_reg == next_low_reg,
+                            write_thread == next_thread && low_reg == next_low_reg};
+  assign alloc_high_match = {write_thread == next_thread && high_reg == next_high_reg,
+                             write_thread == next_thread && low_reg == next_high_reg};
+  assign return_low_match = return_thread == next_thread && return_reg == next_low_reg;
+  assign return_high_match = return_thread == next_thread && return_reg == next_high_reg;
+  assign low_bank_onehot = bank_onehot(low_reg);
+  assign high_bank_onehot = bank_onehot(high_reg);
+  assign return_bank_onehot = bank_onehot(return_reg);
 
   // Update the entries
   // A write that meets the write-back of its entry starts the entry again with its own bytes, so nothing
@@ -285,16 +321,28 @@ module eu_merge_buffer #(
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic         write_now;
     logic         allocate;
+    logic         claimed;
     logic [255:0] write_data;
     logic [31:0]  write_mask;
     logic         fill_now;
     logic         done_now;
     logic         owes_credit;
+    logic         kept;
+    logic         next_low_now;
+    logic         next_high_now;
+    logic         next_low_taken;
+    logic         next_high_taken;
 
-    assign fill_now = fill_valid && fill_entry == INDEX_BITS'(entry);
-    assign done_now = pick_valid && pick_entry == INDEX_BITS'(entry) && op_write;
+    assign fill_now = fill_valid && fill_entry[entry];
+    assign done_now = pick[entry] && entry_full[entry];
     assign allocate = !entry_valid[entry] || done_now;
+    assign claimed = write_now && allocate;
+    assign kept = entry_valid[entry] && !done_now;
     assign credit_freed[entry] = done_now && owes_credit;
+
+    if (entry < MERGE_DEPTH) begin : g_valid_next
+      assign valid_next[entry] = claimed || kept;
+    end
     assign return_merged[entry] = return_target[entry] && !allocate;
 
     always_comb begin
@@ -316,6 +364,33 @@ module eu_merge_buffer #(
       end
     end
 
+    // Match the next W2 writes with the entry as it will be after this edge
+    assign next_low_now = entry_valid[entry] && entry_thread[entry] == next_thread
+                       && entry_reg[entry] == next_low_reg;
+    assign next_high_now = entry_valid[entry] && entry_thread[entry] == next_thread
+                        && entry_reg[entry] == next_high_reg;
+    assign next_low_taken = return_target[entry] ? return_low_match
+                          : (low_target[entry] ? alloc_low_match[0] : alloc_low_match[1]);
+    assign next_high_taken = return_target[entry] ? return_high_match
+                           : (low_target[entry] ? alloc_high_match[0] : alloc_high_match[1]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        low_match[entry] <= 1'b0;
+        high_match[entry] <= 1'b0;
+      end else if (claimed) begin
+        low_match[entry] <= next_load ? next_low_taken
+                          : low_target[entry] || (return_target[entry] && return_thread == write_thread
+                                                  && return_reg == low_reg);
+        high_match[entry] <= next_load ? next_high_taken
+                           : high_target[entry] || (return_target[entry] && return_thread == write_thread
+                                                    && return_reg == high_reg);
+      end else begin
+        low_match[entry] <= next_load ? kept && next_low_now : low_match[entry] && kept;
+        high_match[entry] <= next_load ? kept && next_high_now : high_match[entry] && kept;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid[entry] <= 1'b0;
@@ -323,21 +398,21 @@ module eu_merge_buffer #(
         entry_age[entry] <= '0;
         owes_credit <= 1'b0;
       end else begin
-        if (write_now && allocate) begin
+        if (claimed) begin
           entry_valid[entry] <= 1'b1;
           owes_credit <= return_target[entry] && !(&return_mask);
         end else if (done_now) begin
           entry_valid[entry] <= 1'b0;
           owes_credit <= 1'b0;
         end
-        if (pick_valid && pick_entry == INDEX_BITS'(entry) && !op_write) begin
+        if (pick[entry] && !entry_full[entry]) begin
           fill_pending[entry] <= 1'b1;
         end else if (fill_now) begin
           fill_pending[entry] <= 1'b0;
         end
-        if (pick_valid && pick_entry == INDEX_BITS'(entry)) begin
+        if (pick[entry]) begin
           entry_age[entry] <= '0;
-        end else if (write_now && allocate) begin
+        end else if (claimed) begin
           entry_age[entry] <= '0;
         end else if (entry_valid[entry] && !fill_pending[entry] && entry_age[entry] != AGE_BITS'(MERGE_PATIENCE)) begin
           entry_age[entry] <= entry_age[entry] + AGE_BITS'(1);
@@ -347,9 +422,11 @@ module eu_merge_buffer #(
 
     // Merge newest bytes over older ones and fill the rest
     always_ff @(posedge clk) begin
-      if (write_now && allocate) begin
+      if (claimed) begin
         entry_thread[entry] <= return_target[entry] ? return_thread : write_thread;
-        entry_reg[entry] <= low_target[entry] ? low_reg : (high_target[entry] ? high_reg : return_reg);
+        entry_reg[entry] <= return_target[entry] ? return_reg : (low_target[entry] ? low_reg : high_reg);
+        entry_bank[entry] <= return_target[entry] ? return_bank_onehot
+                           : (low_target[entry] ? low_bank_onehot : high_bank_onehot);
         entry_mask[entry] <= write_mask;
       end else if (write_now || fill_now) begin
         entry_mask[entry] <= entry_mask[entry] | write_mask | {32{fill_now}};

@@ -82,11 +82,13 @@ module eu_operand_fifo #(
   end
 
   // Drive the head from a flop
+  // The head takes the oldest stored entry whenever the store holds one, so the data select comes from flops
+  // and the late ready reaches only the clock-gate enables.
   gated_register #(.WIDTH(WIDTH)) u_head (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (head_load | head_from_store),
-    .data_in  (head_from_store ? oldest : push_data),
+    .data_in  (stored != '0 ? oldest : push_data),
     .data_out (head_data)
   );
 

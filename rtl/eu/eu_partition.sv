@@ -80,7 +80,41 @@ module eu_partition #(
   logic [127:0] queue_data;
   logic         queue_pop;
 
-  eu_instruction_queue u_queue (
+  // Predecode the region shifts on the way into Q, so that D shifts without adding
+  localparam int SHAPE_BITS = 2 * 11 + 4;
+
+  logic [3:0]            shape_row_shift [3];
+  logic                  shape_row_enable [3];
+  logic                  shape_row_split [3];
+  logic [3:0]            shape_column_shift [3];
+  logic                  shape_column_enable [3];
+  logic [SHAPE_BITS-1:0] inst_shape;
+  logic [SHAPE_BITS-1:0] queue_shape;
+
+  for (genvar region = 0; region < 3; region++) begin : g_shape
+    localparam int BASE = 32 * (region + 1);
+
+    eu_region_shape #(.SOURCE(region < 2)) u_shape (
+      .dword           (inst_data[10]),
+      .size            (inst_data[9:8]),
+      .width_code      (region < 2 ? inst_data[BASE+16:BASE+14] : 3'd0),
+      .vertical_code   (region < 2 ? inst_data[BASE+20:BASE+17] : 4'd0),
+      .horizontal_code (region < 2 ? inst_data[BASE+13:BASE+12] : inst_data[25:24]),
+      .row_shift       (shape_row_shift[region]),
+      .row_enable      (shape_row_enable[region]),
+      .row_split       (shape_row_split[region]),
+      .column_shift    (shape_column_shift[region]),
+      .column_enable   (shape_column_enable[region])
+    );
+  end
+
+  assign inst_shape = {shape_row_shift[0], shape_row_enable[0], shape_row_split[0], shape_column_shift[0],
+                       shape_column_enable[0],
+                       shape_row_shift[1], shape_row_enable[1], shape_row_split[1], shape_column_shift[1],
+                       shape_column_enable[1],
+                       shape_row_shift[2]};
+
+  eu_instruction_queue #(.SHAPE_BITS(SHAPE_BITS)) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -88,9 +122,11 @@ module eu_partition #(
     .inst_ready  (inst_ready),
     .inst_thread (inst_thread),
     .inst_data   (inst_data),
+    .inst_shape  (inst_shape),
     .head_valid  (queue_valid),
     .head_thread (queue_thread),
     .head_data   (queue_data),
+    .head_shape  (queue_shape),
     .head_pop    (queue_pop)
   );
 
@@ -126,6 +162,12 @@ module eu_partition #(
   logic [31:0] d_desc;
   logic [6:0]  d_rreg;
   logic [2:0]  d_rlen;
+  logic [6:0]  d_check_src0_reg;
+  logic        d_check_src0_two;
+  logic [6:0]  d_check_src1_reg;
+  logic        d_check_src1_two;
+  logic [6:0]  d_check_dst_reg;
+  logic        d_check_dst_two;
 
   eu_decoder u_decoder (
     .clk                  (clk),
@@ -135,6 +177,7 @@ module eu_partition #(
     .head_valid           (queue_valid),
     .head_thread          (queue_thread),
     .head_data            (queue_data),
+    .head_shape           (queue_shape),
     .head_pop             (queue_pop),
     .pass_valid           (d_valid),
     .pass_take            (d_take),
@@ -166,15 +209,20 @@ module eu_partition #(
     .pass_dst_horizontal  (d_dst_horizontal),
     .pass_desc            (d_desc),
     .pass_rreg            (d_rreg),
-    .pass_rlen            (d_rlen)
+    .pass_rlen            (d_rlen),
+    .check_src0_reg       (d_check_src0_reg),
+    .check_src0_two       (d_check_src0_two),
+    .check_src1_reg       (d_check_src1_reg),
+    .check_src1_two       (d_check_src1_two),
+    .check_dst_reg        (d_check_dst_reg),
+    .check_dst_two        (d_check_dst_two)
   );
 
   // Stage A
-  localparam int PASS_BITS = 121;
+  localparam int PASS_BITS = 137;
 
   logic [PASS_BITS-1:0] d_pass;
   logic [PASS_BITS-1:0] a_pass;
-  logic [PASS_BITS-1:0] next_pass;
   logic        a_valid;
   logic        a_phase;
   logic        stall_issue;
@@ -186,7 +234,17 @@ module eu_partition #(
   logic        next_valid;
   logic        next_phase;
 
-  assign d_pass = {d_thread, d_opcode, d_dword, d_index, d_word8, d_send, d_illegal, d_eot, d_last, d_split,
+  // Decode the read banks in D, so that A drives bank enables from flops
+  logic [3:0] d_read_onehot [4];
+  logic [3:0] a_read_onehot [4];
+
+  assign d_read_onehot[0] = 4'b0001 << bank_of(d_src0_reg);
+  assign d_read_onehot[1] = 4'b0001 << bank_of(d_src0_reg + 7'd1);
+  assign d_read_onehot[2] = 4'b0001 << bank_of(d_src1_reg);
+  assign d_read_onehot[3] = 4'b0001 << bank_of(d_src1_reg + 7'd1);
+
+  assign d_pass = {d_read_onehot[3], d_read_onehot[2], d_read_onehot[1], d_read_onehot[0],
+                   d_thread, d_opcode, d_dword, d_index, d_word8, d_send, d_illegal, d_eot, d_last, d_split,
                    d_src0_reg, d_src0_two, d_src0_start, d_src0_width, d_src0_vertical, d_src0_horizontal,
                    d_src1_reg, d_src1_two, d_src1_start, d_src1_width, d_src1_vertical, d_src1_horizontal,
                    d_dst_reg, d_dst_two, d_dst_start, d_dst_horizontal, d_desc, d_rreg, d_rlen};
@@ -221,7 +279,8 @@ module eu_partition #(
   logic [6:0]  a_rreg;
   logic [2:0]  a_rlen;
 
-  assign {a_thread, a_opcode, a_dword, a_index, a_word8, a_send, a_illegal, a_eot, a_last, a_split,
+  assign {a_read_onehot[3], a_read_onehot[2], a_read_onehot[1], a_read_onehot[0],
+          a_thread, a_opcode, a_dword, a_index, a_word8, a_send, a_illegal, a_eot, a_last, a_split,
           a_src0_reg, a_src0_two, a_src0_start, a_src0_width, a_src0_vertical, a_src0_horizontal,
           a_src1_reg, a_src1_two, a_src1_start, a_src1_width, a_src1_vertical, a_src1_horizontal,
           a_dst_reg, a_dst_two, a_dst_start, a_dst_horizontal, a_desc, a_rreg, a_rlen} = a_pass;
@@ -235,7 +294,6 @@ module eu_partition #(
 
   assign next_valid = a_load ? d_valid : a_valid;
   assign next_phase = a_load ? 1'b0 : (a_phase | a_issue);
-  assign next_pass = a_load ? d_pass : a_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,6 +304,27 @@ module eu_partition #(
       a_phase <= next_phase;
     end
   end
+
+  // Duplicate the A state that picks the next pass, for the fanout of the stall compare
+  logic pick_valid;
+  logic pick_phase;
+  logic pick_split;
+  logic stall_pick;
+  logic pick_from_d;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_phase <= 1'b0;
+      pick_split <= 1'b0;
+    end else begin
+      pick_valid <= next_valid;
+      pick_phase <= next_phase;
+      pick_split <= a_load ? d_split : a_split;
+    end
+  end
+
+  assign pick_from_d = !pick_valid | (!stall_pick & (!pick_split | pick_phase));
 
   gated_register #(.WIDTH(PASS_BITS)) u_stage_a (
     .clk      (clk),
@@ -291,6 +370,43 @@ module eu_partition #(
   logic [3:0]       return_claim;
   logic [3:0]       patience_claim;
 
+  // Copy the A fields that the stall compare reads, for its fanout
+  localparam int CHECK_BITS = 3 + 4 + 3 * 8 + 7 + 3 + 7 + 16;
+
+  logic [6:0] d_rlast;
+  logic [2:0] copy_thread;
+  logic       copy_send;
+  logic       copy_illegal;
+  logic       copy_eot;
+  logic       copy_split;
+  logic [6:0] copy_src0_reg;
+  logic       copy_src0_two;
+  logic [6:0] copy_src1_reg;
+  logic       copy_src1_two;
+  logic [6:0] copy_dst_reg;
+  logic       copy_dst_two;
+  logic [6:0] copy_rreg;
+  logic [2:0] copy_rlen;
+  logic [6:0] copy_rlast;
+  logic [3:0] copy_read_onehot [4];
+
+  assign d_rlast = d_rreg + 7'(d_rlen) - 7'd1;
+
+  gated_register #(.WIDTH(CHECK_BITS)) u_stage_a_check (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (d_take),
+    .data_in  ({d_thread, d_send, d_illegal, d_eot, d_split,
+                d_check_src0_reg, d_check_src0_two, d_check_src1_reg, d_check_src1_two,
+                d_check_dst_reg, d_check_dst_two,
+                d_rreg, d_rlen, d_rlast,
+                d_read_onehot[3], d_read_onehot[2], d_read_onehot[1], d_read_onehot[0]}),
+    .data_out ({copy_thread, copy_send, copy_illegal, copy_eot, copy_split,
+                copy_src0_reg, copy_src0_two, copy_src1_reg, copy_src1_two, copy_dst_reg, copy_dst_two,
+                copy_rreg, copy_rlen, copy_rlast,
+                copy_read_onehot[3], copy_read_onehot[2], copy_read_onehot[1], copy_read_onehot[0]})
+  );
+
   assign leave_alu = a_leave & !a_send & !a_illegal;
   assign leave_send = a_leave & a_send & !a_illegal;
   assign leave_response = leave_send & a_last & a_rlen != 3'd0;
@@ -303,21 +419,24 @@ module eu_partition #(
   ) u_interlock (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .next_valid           (next_valid),
-    .next_thread          (next_pass[120:118]),
-    .next_send            (next_pass[105]),
-    .next_illegal         (next_pass[104]),
-    .next_eot             (next_pass[103]),
-    .next_split           (next_pass[101]),
-    .next_phase           (next_phase),
-    .next_src0_reg        (next_pass[100:94]),
-    .next_src0_two        (next_pass[93]),
-    .next_src1_reg        (next_pass[78:72]),
-    .next_src1_two        (next_pass[71]),
-    .next_dst_reg         (next_pass[56:50]),
-    .next_dst_two         (next_pass[49]),
-    .next_rreg            (next_pass[9:3]),
-    .next_rlen            (next_pass[2:0]),
+    .next_from_d          (pick_from_d),
+    .side_valid           ('{d_valid, pick_valid}),
+    .side_thread          ('{d_thread, copy_thread}),
+    .side_send            ('{d_send, copy_send}),
+    .side_illegal         ('{d_illegal, copy_illegal}),
+    .side_eot             ('{d_eot, copy_eot}),
+    .side_split           ('{d_split, copy_split}),
+    .side_phase           ('{1'b0, pick_phase | (pick_valid & !stall_pick)}),
+    .side_src0_reg        ('{d_check_src0_reg, copy_src0_reg}),
+    .side_src0_two        ('{d_check_src0_two, copy_src0_two}),
+    .side_src1_reg        ('{d_check_src1_reg, copy_src1_reg}),
+    .side_src1_two        ('{d_check_src1_two, copy_src1_two}),
+    .side_dst_reg         ('{d_check_dst_reg, copy_dst_reg}),
+    .side_dst_two         ('{d_check_dst_two, copy_dst_two}),
+    .side_rreg            ('{d_rreg, copy_rreg}),
+    .side_rlen            ('{d_rlen, copy_rlen}),
+    .side_rlast           ('{d_rlast, copy_rlast}),
+    .side_read_onehot     ('{d_read_onehot, copy_read_onehot}),
     .leave_alu            (leave_alu),
     .leave_send           (leave_send),
     .leave_response       (leave_response),
@@ -344,7 +463,8 @@ module eu_partition #(
     .return_claim         (return_claim),
     .patience_claim       (patience_claim),
     .stall_issue          (stall_issue),
-    .stall_hold           (stall_hold)
+    .stall_hold           (stall_hold),
+    .stall_pick           (stall_pick)
   );
 
   // Issue reads
@@ -376,23 +496,59 @@ module eu_partition #(
     for (int slot = 0; slot < 4; slot++) begin
       read_bank[slot] = bank_of(read_reg[slot]);
       if (read_used[slot]) begin
-        read_enable[read_bank[slot]] = 1'b1;
+        read_enable |= a_read_onehot[slot];
         read_row[read_bank[slot]] = {a_thread, read_reg[slot][6:2]};
       end
     end
   end
 
   // Stage R
-  localparam int R_META_BITS = 3 + 8 + 1 + 2 + 1 + 1 + 1 + 2 * (5 + 3 + 4 + 2) + 32 + 7 + 3;
+  // The word offsets of the gather depend on the region codes alone, so A works them out and R adds the start.
+  localparam int R_META_BITS = 3 + 8 + 1 + 2 + 1 + 1 + 2 * 4 + 32 + 7 + 3;
+  localparam int R_WORD_BITS = 2 * 16 * 6;
 
   logic                   r_valid;
   logic                   r_final;
   logic [3:0]             r_capture;
   logic [1:0]             r_bank [4];
   logic [R_META_BITS-1:0] r_meta;
+  logic [R_WORD_BITS-1:0] r_words;
+  logic [R_WORD_BITS-1:0] a_words;
   logic                   r_load;
+  logic [4:0]             a_src0_offset [16];
+  logic                   a_src0_zero [16];
+  logic [4:0]             a_src1_offset [16];
+  logic                   a_src1_zero [16];
 
   assign r_load = a_issue & !a_illegal;
+
+  eu_gather_select u_src0_select (
+    .identity        (a_send),
+    .dword           (a_dword),
+    .word8           (a_word8),
+    .width_code      (a_src0_width),
+    .vertical_code   (a_src0_vertical),
+    .horizontal_code (a_src0_horizontal),
+    .offset          (a_src0_offset),
+    .zero            (a_src0_zero)
+  );
+
+  eu_gather_select u_src1_select (
+    .identity        (a_send),
+    .dword           (a_dword),
+    .word8           (a_word8),
+    .width_code      (a_src1_width),
+    .vertical_code   (a_src1_vertical),
+    .horizontal_code (a_src1_horizontal),
+    .offset          (a_src1_offset),
+    .zero            (a_src1_zero)
+  );
+
+  always_comb begin
+    for (int word = 0; word < 16; word++) begin
+      a_words[word*12 +: 12] = {a_src1_zero[word], a_src1_offset[word], a_src0_zero[word], a_src0_offset[word]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -410,40 +566,31 @@ module eu_partition #(
     r_bank <= read_bank;
   end
 
-  gated_register #(.WIDTH(R_META_BITS)) u_stage_r (
+  // Elements are word aligned, so the start counts in words, and a SEND reads its register unchanged
+  gated_register #(.WIDTH(R_META_BITS + R_WORD_BITS)) u_stage_r (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (r_load & a_final),
-    .data_in  ({a_thread, a_opcode, a_dword, a_index, a_word8, a_send, a_last,
-                a_src0_start, a_src0_width, a_src0_vertical, a_src0_horizontal,
-                a_src1_start, a_src1_width, a_src1_vertical, a_src1_horizontal,
-                a_desc, a_rreg, a_rlen}),
-    .data_out (r_meta)
+    .data_in  ({a_thread, a_opcode, a_dword, a_index, a_send, a_last,
+                a_send ? 4'd0 : a_src0_start[4:1], a_send ? 4'd0 : a_src1_start[4:1],
+                a_desc, a_rreg, a_rlen, a_words}),
+    .data_out ({r_meta, r_words})
   );
 
   logic [2:0]  r_thread;
   logic [7:0]  r_opcode;
   logic        r_dword;
   logic [1:0]  r_index;
-  logic        r_word8;
   logic        r_send;
   logic        r_last;
-  logic [4:0]  r_src0_start;
-  logic [2:0]  r_src0_width;
-  logic [3:0]  r_src0_vertical;
-  logic [1:0]  r_src0_horizontal;
-  logic [4:0]  r_src1_start;
-  logic [2:0]  r_src1_width;
-  logic [3:0]  r_src1_vertical;
-  logic [1:0]  r_src1_horizontal;
+  logic [3:0]  r_src0_start;
+  logic [3:0]  r_src1_start;
   logic [31:0] r_desc;
   logic [6:0]  r_rreg;
   logic [2:0]  r_rlen;
 
-  assign {r_thread, r_opcode, r_dword, r_index, r_word8, r_send, r_last,
-          r_src0_start, r_src0_width, r_src0_vertical, r_src0_horizontal,
-          r_src1_start, r_src1_width, r_src1_vertical, r_src1_horizontal,
-          r_desc, r_rreg, r_rlen} = r_meta;
+  assign {r_thread, r_opcode, r_dword, r_index, r_send, r_last,
+          r_src0_start, r_src1_start, r_desc, r_rreg, r_rlen} = r_meta;
 
   // Register file
   logic [3:0]   bank_ce;
@@ -474,35 +621,20 @@ module eu_partition #(
     );
   end
 
-  // Stage M, compute word selects
+  // Stage M, add the region start to the word offsets
   logic [4:0] src0_select_next [16];
   logic       src0_zero_next [16];
   logic [4:0] src1_select_next [16];
   logic       src1_zero_next [16];
 
-  eu_gather_select u_src0_select (
-    .identity        (r_send),
-    .dword           (r_dword),
-    .word8           (r_word8),
-    .start           (r_src0_start),
-    .width_code      (r_src0_width),
-    .vertical_code   (r_src0_vertical),
-    .horizontal_code (r_src0_horizontal),
-    .select          (src0_select_next),
-    .zero            (src0_zero_next)
-  );
-
-  eu_gather_select u_src1_select (
-    .identity        (r_send),
-    .dword           (r_dword),
-    .word8           (r_word8),
-    .start           (r_src1_start),
-    .width_code      (r_src1_width),
-    .vertical_code   (r_src1_vertical),
-    .horizontal_code (r_src1_horizontal),
-    .select          (src1_select_next),
-    .zero            (src1_zero_next)
-  );
+  always_comb begin
+    for (int word = 0; word < 16; word++) begin
+      src0_select_next[word] = {1'b0, r_src0_start} + r_words[word*12 +: 5];
+      src0_zero_next[word] = r_words[word*12 + 5];
+      src1_select_next[word] = {1'b0, r_src1_start} + r_words[word*12 + 6 +: 5];
+      src1_zero_next[word] = r_words[word*12 + 11];
+    end
+  end
 
   localparam int M_META_BITS = 2 * 16 * 6 + 14 + 1 + 32 + 7 + 3 + 1;
 
@@ -516,7 +648,8 @@ module eu_partition #(
   always_comb begin
     m_meta_next[M_META_BITS-1 -: 58] = {r_thread, r_index, r_dword, r_opcode, r_send, r_desc, r_rreg, r_rlen, r_last};
     for (int word = 0; word < 16; word++) begin
-      m_meta_next[word*12 +: 12] = {src1_zero_next[word], src1_select_next[word], src0_zero_next[word], src0_select_next[word]};
+      m_meta_next[word*12 +: 12] = {src1_zero_next[word], src1_select_next[word],
+                                    src0_zero_next[word], src0_select_next[word]};
     end
   end
 
@@ -745,18 +878,22 @@ module eu_partition #(
   logic [7:0]   op_row;
   logic [255:0] op_data;
   logic [3:0]   w2_busy;
+  logic [3:0]   candidate_busy;
+  logic         low_bank_select;
+  logic         next_load;
+  logic [2:0]   next_write_thread;
+  logic [6:0]   next_low_reg;
+  logic [6:0]   next_high_reg;
   logic         low_bank_write;
-  logic         high_bank_write;
   logic [1:0]   low_bank;
-  logic [1:0]   high_bank;
   logic [7:0]   low_row;
-  logic [7:0]   high_row;
   logic [2:0]   write_thread;
   logic [6:0]   low_reg;
   logic [6:0]   high_reg;
   logic         low_hit;
   logic         high_hit;
-  logic [2:0]   alu_free;
+  logic         free_one;
+  logic         free_two;
   logic         low_request;
   logic         high_request;
   logic [255:0] low_data;
@@ -773,13 +910,8 @@ module eu_partition #(
     end
   end
 
-  // Full ALU writes take a bank only after every merge operation
-  always_comb begin
-    w2_busy = return_busy | patience_busy | read_enable;
-    if (op_valid) begin
-      w2_busy[op_bank] = 1'b1;
-    end
-  end
+  // Full ALU writes take a bank after return writes, a patient entry and issue reads
+  assign w2_busy = return_busy | patience_busy | read_enable;
 
   eu_write_stage u_write (
     .clk               (clk),
@@ -799,18 +931,22 @@ module eu_partition #(
     .result_word8      (result_word8),
     .retire            (retire),
     .bank_busy         (w2_busy),
+    .candidate_busy    (candidate_busy),
     .low_bank_write    (low_bank_write),
-    .high_bank_write   (high_bank_write),
+    .low_bank_select   (low_bank_select),
     .low_bank          (low_bank),
-    .high_bank         (high_bank),
     .low_row           (low_row),
-    .high_row          (high_row),
     .write_thread      (write_thread),
     .low_reg           (low_reg),
     .high_reg          (high_reg),
+    .next_load         (next_load),
+    .next_thread       (next_write_thread),
+    .next_low_reg      (next_low_reg),
+    .next_high_reg     (next_high_reg),
     .low_hit           (low_hit),
     .high_hit          (high_hit),
-    .alu_free          (alu_free),
+    .free_one          (free_one),
+    .free_two          (free_two),
     .low_request       (low_request),
     .high_request      (high_request),
     .low_data          (low_data),
@@ -830,12 +966,17 @@ module eu_partition #(
   ) u_merge (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .next_load             (next_load),
+    .next_thread           (next_write_thread),
+    .next_low_reg          (next_low_reg),
+    .next_high_reg         (next_high_reg),
     .write_thread          (write_thread),
     .low_reg               (low_reg),
     .high_reg              (high_reg),
     .low_hit               (low_hit),
     .high_hit              (high_hit),
-    .alu_free              (alu_free),
+    .free_one              (free_one),
+    .free_two              (free_two),
     .low_request           (low_request),
     .low_data              (low_data),
     .low_mask              (low_mask),
@@ -858,6 +999,7 @@ module eu_partition #(
     .return_mask           (return_write_be),
     .return_claim          (return_claim),
     .bank_busy             (merge_busy),
+    .candidate_busy        (candidate_busy),
     .patience_busy         (patience_busy),
     .patience_claim_next   (patience_claim),
     .op_valid              (op_valid),
@@ -890,13 +1032,10 @@ module eu_partition #(
     .read_enable  (read_enable),
     .read_row     (read_row),
     .low_write    (low_bank_write),
+    .low_select   (low_bank_select),
     .low_bank     (low_bank),
     .low_row      (low_row),
     .low_data     (low_data),
-    .high_write   (high_bank_write),
-    .high_bank    (high_bank),
-    .high_row     (high_row),
-    .high_data    (high_data),
     .bank_ce      (bank_ce),
     .bank_we      (bank_we),
     .bank_addr    (bank_addr),

@@ -128,18 +128,27 @@ module eu_return_input #(
   end
 
   // Give return credits back one at a time
+  // The two late release requests only pick among precomputed counts, because they come from the merge pick.
   logic [2:0] releases_pending;
-  logic [2:0] releases_total;
+  logic [2:0] releases_next;
 
-  assign releases_total = releases_pending + 3'(release_now) + 3'(entry_written);
+  always_comb begin
+    if (release_now && entry_written) begin
+      releases_next = releases_pending + 3'd1;
+    end else if (release_now || entry_written) begin
+      releases_next = releases_pending;
+    end else begin
+      releases_next = releases_pending - 3'(releases_pending != 3'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       releases_pending <= '0;
       ret_release <= 1'b0;
     end else begin
-      releases_pending <= releases_total - 3'(releases_total != 3'd0);
-      ret_release <= releases_total != 3'd0;
+      releases_pending <= releases_next;
+      ret_release <= releases_pending != 3'd0 || release_now || entry_written;
     end
   end
 

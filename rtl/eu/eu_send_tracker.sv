@@ -24,12 +24,17 @@ module eu_send_tracker (
 );
 
   logic [2:0] due [8];
-  logic [7:0] distance;
+  logic [6:0] rlast [8];
+  logic [7:0] thread_match;
 
-  // Match a return beat with its thread's response
-  assign distance = {1'b0, check_reg} - {1'b0, rreg[check_thread]};
-  assign check_match = outstanding[check_thread] && due[check_thread] != 3'd0
-                    && !distance[7] && distance < {5'd0, rlen[check_thread]};
+  // Match a return beat with every thread's response at once, then pick by thread
+  // A legal response range ends at r127 at most, so two comparisons with its ends suffice.
+  for (genvar thread = 0; thread < 8; thread++) begin : g_match
+    assign thread_match[thread] = check_thread == 3'(thread) && outstanding[thread] && due[thread] != 3'd0
+                               && check_reg >= rreg[thread] && check_reg <= rlast[thread];
+  end
+
+  assign check_match = thread_match != '0;
   assign check_last = due[check_thread] == 3'd1;
 
   // Keep one record for each thread
@@ -43,7 +48,7 @@ module eu_send_tracker (
           outstanding[thread] <= 1'b1;
           due[thread] <= start_rlen;
         end else begin
-          if (count && check_match && check_thread == 3'(thread)) begin
+          if (count && thread_match[thread]) begin
             due[thread] <= due[thread] - 3'd1;
           end
           if (complete && complete_thread == 3'(thread)) begin
@@ -57,6 +62,7 @@ module eu_send_tracker (
       if (start && start_thread == 3'(thread)) begin
         rreg[thread] <= start_rreg;
         rlen[thread] <= start_rlen;
+        rlast[thread] <= start_rreg + 7'(start_rlen) - 7'd1;
       end
     end
   end

@@ -23,20 +23,24 @@ module eu_write_stage (
 
   // Bank writes in W2
   input  logic [3:0]   bank_busy,
+  output logic [3:0]   candidate_busy,
   output logic         low_bank_write,
-  output logic         high_bank_write,
+  output logic         low_bank_select,
   output logic [1:0]   low_bank,
-  output logic [1:0]   high_bank,
   output logic [7:0]   low_row,
-  output logic [7:0]   high_row,
 
   // Merge-buffer writes in W2
   output logic [2:0]   write_thread,
   output logic [6:0]   low_reg,
   output logic [6:0]   high_reg,
+  output logic         next_load,
+  output logic [2:0]   next_thread,
+  output logic [6:0]   next_low_reg,
+  output logic [6:0]   next_high_reg,
   input  logic         low_hit,
   input  logic         high_hit,
-  input  logic [2:0]   alu_free,
+  input  logic         free_one,
+  input  logic         free_two,
   output logic         low_request,
   output logic         high_request,
   output logic [255:0] low_data,
@@ -107,11 +111,24 @@ module eu_write_stage (
     .data_out ({high_data, low_data, high_mask, low_mask})
   );
 
+  // Register the W2 bank and whole-register test
+  // A pass writes at most 32 bytes in a row, so only its low register can be written whole: stride 1, region
+  // at the register start, 32 bytes in the pass and every enable set.
+  logic [3:0] low_bank_onehot;
+  logic       low_full;
+
+  assign next_load = w1_load;
+  assign next_thread = held_thread;
+  assign next_low_reg = held_reg;
+  assign next_high_reg = held_reg + 7'd1;
+
   always_ff @(posedge clk) begin
     if (w1_load) begin
-      write_thread <= held_thread;
-      low_reg <= held_reg;
-      high_reg <= held_reg + 7'd1;
+      write_thread <= next_thread;
+      low_reg <= next_low_reg;
+      high_reg <= next_high_reg;
+      low_bank_onehot <= 4'b0001 << (next_low_reg[1:0] + next_low_reg[3:2]);
+      low_full <= held_horizontal == 2'd1 && held_start[4:1] == 4'd0 && !held_word8 && &result_be;
     end
   end
 
@@ -135,32 +152,35 @@ module eu_write_stage (
   end
 
   // Route each register write to its bank or the merge buffer
+  // The merge buffer keeps its operations off a candidate's bank, so this choice does not wait for its pick.
   logic low_valid;
   logic high_valid;
+  logic low_candidate;
   logic low_direct;
-  logic high_direct;
   logic low_merge;
-  logic high_merge;
-  logic [2:0] needed;
+  logic low_allocates;
+  logic high_allocates;
 
   assign low_valid = w1_valid && low_mask != '0;
   assign high_valid = w1_valid && high_mask != '0;
   assign low_bank = low_reg[1:0] + low_reg[3:2];
-  assign high_bank = high_reg[1:0] + high_reg[3:2];
   assign low_row = {write_thread, low_reg[6:2]};
-  assign high_row = {write_thread, high_reg[6:2]};
 
-  assign low_direct = low_valid && &low_mask && !low_hit && !bank_busy[low_bank];
-  assign high_direct = high_valid && &high_mask && !high_hit && !bank_busy[high_bank];
+  assign low_candidate = low_valid && low_full && !low_hit;
+  assign candidate_busy = low_candidate ? low_bank_onehot : 4'd0;
+
+  assign low_direct = low_candidate && (bank_busy & low_bank_onehot) == '0;
   assign low_merge = low_valid && !low_direct;
-  assign high_merge = high_valid && !high_direct;
-  assign needed = 3'(low_merge && !low_hit) + 3'(high_merge && !high_hit);
+  assign low_allocates = low_merge && !low_hit;
+  assign high_allocates = high_valid && !high_hit;
 
-  assign done = w1_valid && needed <= alu_free;
+  assign done = w1_valid && (!(low_allocates || high_allocates)
+                          || (free_one && !(low_allocates && high_allocates))
+                          || free_two);
   assign retire = done;
   assign low_bank_write = done && low_direct;
-  assign high_bank_write = done && high_direct;
+  assign low_bank_select = low_candidate;
   assign low_request = done && low_merge;
-  assign high_request = done && high_merge;
+  assign high_request = done && high_valid;
 
 endmodule
