@@ -196,7 +196,10 @@ apb_slverr        out    with ``apb_ready``: the address is not mapped
 
 Accesses are APB3. ``apb_ready`` rises in the first cycle of the access phase,
 so every access takes two cycles of ``pclk``. Only the word address counts
-(``apb_addr[1:0]`` is ignored).
+(``apb_addr[1:0]`` is ignored). The exception is an access that is under way
+while ``presetn`` is low or while its release passes the synchronizer (the
+first two rising edges of ``pclk`` after ``presetn`` rises): ``apb_ready``
+stays low until that release, and rises in the cycle after it.
 
 Instructions
 ------------
@@ -274,7 +277,8 @@ sets its place in the packed operands and the result.
 
 An instruction is illegal when any of these holds:
 
-- the opcode, size, a stride, width or length code is illegal;
+- the opcode, size (for every opcode, SEND too), a stride, width or length
+  code is illegal;
 - ``sub`` or ``dst.sub`` is not a multiple of ``esize`` (ALU operations);
 - a region of any pass (the bytes of its ``P`` channels, for src0, src1 and
   dst) reaches past byte 4095, touches more than two registers, or touches two
@@ -397,9 +401,12 @@ Resets
 
 ``presetn`` alone (with ``rst_n`` high)
   ``apb_ready`` is low from the falling edge, and ``CTRL`` and ``ERROR``
-  return to their reset values. The core keeps running, but an EU that had
-  been disabled is enabled again when ``CTRL`` returns to 0xF. The first
-  access after ``presetn`` rises completes normally.
+  return to their reset values. ``presetn`` must stay low for at least 4
+  cycles of ``pclk``. The core keeps running, but an EU that had been disabled
+  is enabled again when ``CTRL`` returns to 0xF. An access started right after
+  ``presetn`` rises waits as described under APB and then completes normally;
+  one whose setup phase comes at the third rising edge of ``pclk`` or later
+  takes the usual two cycles.
 
 Test
 ----

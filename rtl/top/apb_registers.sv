@@ -38,7 +38,7 @@ module apb_registers (
   logic        mapped;
 
   assign word         = apb_addr[11:2];
-  assign setup        = apb_sel & ~apb_enable;
+  assign setup        = apb_sel & ~ready_q;
   assign write_access = apb_sel & apb_enable & apb_write & ready_q;
 
   // Decode the address in the setup phase
@@ -55,6 +55,7 @@ module apb_registers (
   end
 
   // Answer in the first cycle of the access phase
+  // A setup phase lost in the cycles of the reset release gets a wait state, not a hang.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q  <= 1'b0;

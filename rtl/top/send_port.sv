@@ -27,6 +27,7 @@ module send_port (
 
   // Beat layout: {eu, last, rlen, rreg, desc, thread, data}
   logic         pin_valid_q;
+  logic         pin_last_q;
   logic [303:0] pin_beat_q;
   logic         skid_valid_q;
   logic [303:0] skid_beat;
@@ -75,10 +76,12 @@ module send_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid_q  <= 1'b0;
+      pin_last_q   <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
       if (pin_load) begin
         pin_valid_q  <= skid_valid_q | take;
+        pin_last_q   <= skid_valid_q ? skid_beat[301] : take & incoming_beat[301];
         skid_valid_q <= 1'b0;
       end else begin
         skid_valid_q <= skid_valid_q | take;
@@ -102,7 +105,7 @@ module send_port (
 
   assign dp_send_valid  = pin_valid_q;
   assign dp_send_eu     = pin_beat_q[303:302];
-  assign dp_send_last   = pin_beat_q[301];
+  assign dp_send_last   = pin_last_q;
   assign dp_send_rlen   = pin_beat_q[300:298];
   assign dp_send_rreg   = pin_beat_q[297:291];
   assign dp_send_desc   = pin_beat_q[290:259];
