@@ -1,0 +1,1458 @@
+// Splitter top-level testbench
+
+`timescale 1ns/1ps
+
+module splitseq_tb;
+  import splitseq_ref_pkg::*;
+
+  // Clocks and resets
+  real  period_ns = 1.176;
+  logic clk = 0;
+  logic pclk = 0;
+  logic test_clk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [9:0] scan_in = '0;
+  wire  [9:0] scan_out;
+
+  // Fill and dispatch
+  logic         fill_valid = 0;
+  wire          fill_ready;
+  logic [8:0]   fill_addr = '0;
+  logic [127:0] fill_data = '0;
+  logic         dispatch_valid = 0;
+  wire          dispatch_ready;
+  logic [1:0]   dispatch_eu = '0;
+  logic [2:0]   dispatch_thread = '0;
+  logic [8:0]   dispatch_ip = '0;
+
+  // ALU pipes
+  wire          alu_issue_valid [EUS];
+  wire          alu_issue_ready [EUS];
+  wire  [255:0] alu_src0 [EUS];
+  wire  [255:0] alu_src1 [EUS];
+  wire  [13:0]  alu_ctrl [EUS];
+  wire          alu_result_valid [EUS];
+  wire          alu_result_ready [EUS];
+  wire  [255:0] alu_result_data [EUS];
+  wire  [31:0]  alu_result_be [EUS];
+
+  // Data port
+  wire          dp_send_valid;
+  wire          dp_send_ready;
+  wire  [255:0] dp_send_data;
+  wire  [1:0]   dp_send_eu;
+  wire  [2:0]   dp_send_thread;
+  wire  [31:0]  dp_send_desc;
+  wire  [6:0]   dp_send_rreg;
+  wire  [2:0]   dp_send_rlen;
+  wire          dp_send_last;
+  wire          dp_ret_valid;
+  wire          dp_ret_ready;
+  wire  [1:0]   dp_ret_eu;
+  wire  [2:0]   dp_ret_thread;
+  wire  [6:0]   dp_ret_reg;
+  wire  [31:0]  dp_ret_be;
+  wire  [255:0] dp_ret_data;
+
+  // APB
+  logic         apb_sel = 0;
+  logic         apb_enable = 0;
+  logic         apb_write = 0;
+  logic [11:0]  apb_addr = '0;
+  logic [31:0]  apb_wdata = '0;
+  wire  [31:0]  apb_rdata;
+  wire          apb_ready;
+  wire          apb_slverr;
+
+  splitseq dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .test_clk            (test_clk),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .fill_valid          (fill_valid),
+    .fill_ready          (fill_ready),
+    .fill_addr           (fill_addr),
+    .fill_data           (fill_data),
+    .dispatch_valid      (dispatch_valid),
+    .dispatch_ready      (dispatch_ready),
+    .dispatch_eu         (dispatch_eu),
+    .dispatch_thread     (dispatch_thread),
+    .dispatch_ip         (dispatch_ip),
+    .alu0_issue_valid    (alu_issue_valid[0]),
+    .alu0_issue_ready    (alu_issue_ready[0]),
+    .alu0_src0           (alu_src0[0]),
+    .alu0_src1           (alu_src1[0]),
+    .alu0_ctrl           (alu_ctrl[0]),
+    .alu0_result_valid   (alu_result_valid[0]),
+    .alu0_result_ready   (alu_result_ready[0]),
+    .alu0_result_data    (alu_result_data[0]),
+    .alu0_result_be      (alu_result_be[0]),
+    .alu1_issue_valid    (alu_issue_valid[1]),
+    .alu1_issue_ready    (alu_issue_ready[1]),
+    .alu1_src0           (alu_src0[1]),
+    .alu1_src1           (alu_src1[1]),
+    .alu1_ctrl           (alu_ctrl[1]),
+    .alu1_result_valid   (alu_result_valid[1]),
+    .alu1_result_ready   (alu_result_ready[1]),
+    .alu1_result_data    (alu_result_data[1]),
+    .alu1_result_be      (alu_result_be[1]),
+    .alu2_issue_valid    (alu_issue_valid[2]),
+    .alu2_issue_ready    (alu_issue_ready[2]),
+    .alu2_src0           (alu_src0[2]),
+    .alu2_src1           (alu_src1[2]),
+    .alu2_ctrl           (alu_ctrl[2]),
+    .alu2_result_valid   (alu_result_valid[2]),
+    .alu2_result_ready   (alu_result_ready[2]),
+    .alu2_result_data    (alu_result_data[2]),
+    .alu2_result_be      (alu_result_be[2]),
+    .alu3_issue_valid    (alu_issue_valid[3]),
+    .alu3_issue_ready    (alu_issue_ready[3]),
+    .alu3_src0           (alu_src0[3]),
+    .alu3_src1           (alu_src1[3]),
+    .alu3_ctrl           (alu_ctrl[3]),
+    .alu3_result_valid   (alu_result_valid[3]),
+    .alu3_result_ready   (alu_result_ready[3]),
+    .alu3_result_data    (alu_result_data[3]),
+    .alu3_result_be      (alu_result_be[3]),
+    .dp_send_valid       (dp_send_valid),
+    .dp_send_ready       (dp_send_ready),
+    .dp_send_data        (dp_send_data),
+    .dp_send_eu          (dp_send_eu),
+    .dp_send_thread      (dp_send_thread),
+    .dp_send_desc        (dp_send_desc),
+    .dp_send_rreg        (dp_send_rreg),
+    .dp_send_rlen        (dp_send_rlen),
+    .dp_send_last        (dp_send_last),
+    .dp_ret_valid        (dp_ret_valid),
+    .dp_ret_ready        (dp_ret_ready),
+    .dp_ret_eu           (dp_ret_eu),
+    .dp_ret_thread       (dp_ret_thread),
+    .dp_ret_reg          (dp_ret_reg),
+    .dp_ret_be           (dp_ret_be),
+    .dp_ret_data         (dp_ret_data),
+    .apb_sel             (apb_sel),
+    .apb_enable          (apb_enable),
+    .apb_write           (apb_write),
+    .apb_addr            (apb_addr),
+    .apb_wdata           (apb_wdata),
+    .apb_rdata           (apb_rdata),
+    .apb_ready           (apb_ready),
+    .apb_slverr          (apb_slverr)
+  );
+
+  // Model settings
+  int   seed = 1;
+  int   alu_latency_min = 2;
+  int   alu_latency_max = 2;
+  int   alu_ready_pct [EUS] = '{100, 100, 100, 100};
+  int   alu_result_pct = 100;
+  int   alu_partial_pct = 0;
+  logic alu_hold [EUS] = '{0, 0, 0, 0};
+  int   alu_in_flight [EUS];
+  int   send_ready_pct = 100;
+  logic send_hold = 0;
+  int   ret_delay_min = 4;
+  int   ret_delay_max = 12;
+  int   ret_pct = 100;
+  logic ret_shuffle = 0;
+  logic ret_align = 0;
+  int   ret_align_phase = 0;
+  logic [7:0] read_bank = '0;
+  int   dp_outstanding;
+
+  for (genvar n = 0; n < EUS; n++) begin : alu_pipe
+    alu_model #(.EU(n)) u_alu (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .issue_valid  (alu_issue_valid[n]),
+      .issue_ready  (alu_issue_ready[n]),
+      .src0         (alu_src0[n]),
+      .src1         (alu_src1[n]),
+      .ctrl         (alu_ctrl[n]),
+      .result_valid (alu_result_valid[n]),
+      .result_ready (alu_result_ready[n]),
+      .result_data  (alu_result_data[n]),
+      .result_be    (alu_result_be[n]),
+      .latency_min  (alu_latency_min),
+      .latency_max  (alu_latency_max),
+      .ready_pct    (alu_ready_pct[n]),
+      .result_pct   (alu_result_pct),
+      .partial_pct  (alu_partial_pct),
+      .seed         (seed),
+      .hold         (alu_hold[n]),
+      .in_flight    (alu_in_flight[n])
+    );
+  end
+
+  data_port_model u_data_port (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .send_valid     (dp_send_valid),
+    .send_ready     (dp_send_ready),
+    .send_data      (dp_send_data),
+    .send_eu        (dp_send_eu),
+    .send_thread    (dp_send_thread),
+    .send_desc      (dp_send_desc),
+    .send_rreg      (dp_send_rreg),
+    .send_rlen      (dp_send_rlen),
+    .send_last      (dp_send_last),
+    .ret_valid      (dp_ret_valid),
+    .ret_ready      (dp_ret_ready),
+    .ret_eu         (dp_ret_eu),
+    .ret_thread     (dp_ret_thread),
+    .ret_reg        (dp_ret_reg),
+    .ret_be         (dp_ret_be),
+    .ret_data       (dp_ret_data),
+    .send_ready_pct (send_ready_pct),
+    .send_hold      (send_hold),
+    .delay_min      (ret_delay_min),
+    .delay_max      (ret_delay_max),
+    .ret_pct        (ret_pct),
+    .shuffle        (ret_shuffle),
+    .align          (ret_align),
+    .align_phase    (ret_align_phase),
+    .read_bank      (read_bank),
+    .outstanding    (dp_outstanding)
+  );
+
+  // Scoreboard state
+  reference_model model = new();
+  int     errors = 0;
+  longint cycle = 0;
+  string  test_name = "workload";
+
+  typedef struct {
+    bit [8:0]   address;
+    bit [127:0] data;
+  } fill_t;
+
+  typedef struct {
+    int eu;
+    int slot;
+    int ip;
+  } dispatch_t;
+
+  typedef struct {
+    longint cycle;
+    int     address;
+    int     pass;
+    int     thread;
+    int     sends_before;
+  } issue_t;
+
+  fill_t     fill_queue [$];
+  dispatch_t dispatch_queue [$];
+  int        fill_pct = 100;
+  int        dispatch_pct = 100;
+  issue_t    issue_log [EUS][$];
+  bit        log_issues = 0;
+  int        dispatch_count = 0;
+  int        passes_checked = 0;
+  int        beats_checked = 0;
+  int        returns_taken = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 200) begin
+      $display("BENCH FAIL after 200 errors");
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.3f ns", period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #5.0 pclk = ~pclk;
+
+  initial forever #2.0 test_clk = ~test_clk;
+
+  // Core port monitors and drivers
+  bit     alu_waiting [EUS];
+  logic [255:0] alu_held_src0 [EUS];
+  logic [255:0] alu_held_src1 [EUS];
+  logic [13:0]  alu_held_ctrl [EUS];
+  bit     send_waiting = 0;
+  logic [304:0] send_held;
+  bit     send_open = 0;
+  int     send_open_eu;
+  int     send_open_thread;
+  int     reset_edges = 0;
+  int     release_edges = 100;
+  bit [6:0] ready_seen;
+  bit     checks_on = 0;
+  bit     unknown_reported = 0;
+
+  function automatic logic [304:0] send_payload();
+    return {dp_send_data, dp_send_eu, dp_send_thread, dp_send_desc, dp_send_rreg, dp_send_rlen, dp_send_last};
+  endfunction
+
+  function automatic int register_bank(int register);
+    return (register % 4 + (register / 4) % 4) % 4;
+  endfunction
+
+  // Check one pass taken by an ALU
+  function automatic void check_issue(int eu);
+    alu_expect_t item;
+    int thread;
+    thread = alu_ctrl[eu][13:11];
+    if (model.alu_queue[eu][thread].size() == 0) begin
+      fail($sformatf("EU%0d: unexpected pass, ctrl %h", eu, alu_ctrl[eu]));
+      return;
+    end
+    item = model.alu_queue[eu][thread].pop_front();
+    passes_checked++;
+    if (alu_ctrl[eu] !== item.ctrl)
+      fail($sformatf("EU%0d thread %0d @%0d: ctrl %h, expected %h", eu, thread, item.address,
+                     alu_ctrl[eu], item.ctrl));
+    for (int k = 0; k < 32; k++) begin
+      if (item.known0[k] && alu_src0[eu][k*8 +: 8] !== item.src0[k*8 +: 8]) begin
+        fail($sformatf("EU%0d thread %0d @%0d pass %0d: src0 byte %0d is %h, expected %h", eu, thread,
+                       item.address, item.ctrl[10:9], k, alu_src0[eu][k*8 +: 8], item.src0[k*8 +: 8]));
+        break;
+      end
+    end
+    for (int k = 0; k < 32; k++) begin
+      if (item.known1[k] && alu_src1[eu][k*8 +: 8] !== item.src1[k*8 +: 8]) begin
+        fail($sformatf("EU%0d thread %0d @%0d pass %0d: src1 byte %0d is %h, expected %h", eu, thread,
+                       item.address, item.ctrl[10:9], k, alu_src1[eu][k*8 +: 8], item.src1[k*8 +: 8]));
+        break;
+      end
+    end
+    if (item.thread_end)
+      model.threads_running[eu][thread]--;
+
+    // Bank that the next pass of this EU reads, for aligned returns
+    read_bank[2*eu +: 2] = 2'((register_bank(item.src0_register) + 1) % 4);
+    if (log_issues)
+      issue_log[eu].push_back('{cycle, item.address, item.ctrl[10:9], thread, item.sends_before});
+  endfunction
+
+  // Check one data-port beat
+  function automatic void check_send();
+    send_expect_t item;
+    int eu;
+    int thread;
+    eu = dp_send_eu;
+    thread = dp_send_thread;
+    if (send_open && (eu != send_open_eu || thread != send_open_thread))
+      fail($sformatf("beat of EU%0d thread %0d inside a SEND of EU%0d thread %0d", eu, thread,
+                     send_open_eu, send_open_thread));
+    send_open = !dp_send_last;
+    send_open_eu = eu;
+    send_open_thread = thread;
+    if (model.send_queue[eu][thread].size() == 0) begin
+      fail($sformatf("EU%0d thread %0d: unexpected send beat", eu, thread));
+      return;
+    end
+    item = model.send_queue[eu][thread].pop_front();
+    beats_checked++;
+    if (dp_send_desc !== item.desc || dp_send_rreg !== item.rreg || dp_send_rlen !== item.rlen
+        || dp_send_last !== item.last)
+      fail($sformatf("EU%0d thread %0d @%0d: beat desc %h rreg %0d rlen %0d last %b, expected %h %0d %0d %b",
+                     eu, thread, item.address, dp_send_desc, dp_send_rreg, dp_send_rlen, dp_send_last,
+                     item.desc, item.rreg, item.rlen, item.last));
+    for (int k = 0; k < 32; k++) begin
+      if (item.known[k] && dp_send_data[k*8 +: 8] !== item.data[k*8 +: 8]) begin
+        fail($sformatf("EU%0d thread %0d @%0d: beat byte %0d is %h, expected %h", eu, thread,
+                       item.address, k, dp_send_data[k*8 +: 8], item.data[k*8 +: 8]));
+        break;
+      end
+    end
+    if (item.thread_end)
+      model.threads_running[eu][thread]--;
+  endfunction
+
+  function automatic bit [6:0] readies();
+    return {fill_ready === 1'b1, dispatch_ready === 1'b1, dp_ret_ready === 1'b1,
+            alu_result_ready[0] === 1'b1, alu_result_ready[1] === 1'b1,
+            alu_result_ready[2] === 1'b1, alu_result_ready[3] === 1'b1};
+  endfunction
+
+  function automatic bit any_valid();
+    return dp_send_valid !== 1'b0 || alu_issue_valid[0] !== 1'b0 || alu_issue_valid[1] !== 1'b0
+        || alu_issue_valid[2] !== 1'b0 || alu_issue_valid[3] !== 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+
+      // Nothing may be taken in reset
+      if (checks_on && readies() != 0)
+        fail($sformatf("ready high in reset (fill, dispatch, ret, result3..0 = %b)", readies()));
+      if (checks_on && reset_edges > 0 && any_valid())
+        fail("valid output high after the first edge in reset");
+      reset_edges++;
+      release_edges = 0;
+      ready_seen = 0;
+      send_waiting = 0;
+      send_open = 0;
+      foreach (alu_waiting[n])
+        alu_waiting[n] = 0;
+    end else begin
+      reset_edges = 0;
+
+      // Readies rise within 4 cycles of the release
+      ready_seen |= readies();
+      release_edges++;
+      if (release_edges == 5 && checks_on && ready_seen != 7'h7f)
+        fail($sformatf("readies not up 4 cycles after rst_n (seen %b)", ready_seen));
+
+      // No unknown control output
+      if (release_edges > 4 && !unknown_reported && $isunknown({fill_ready, dispatch_ready, dp_ret_ready, dp_send_valid,
+          dp_send_last, scan_out, alu_issue_valid[0], alu_issue_valid[1], alu_issue_valid[2],
+          alu_issue_valid[3], alu_result_ready[0], alu_result_ready[1], alu_result_ready[2],
+          alu_result_ready[3]}))
+        fail($sformatf({"control output unknown after reset: fill_ready %b dispatch_ready %b dp_ret_ready %b",
+                        " dp_send_valid %b dp_send_last %b scan_out %b issue_valid %b%b%b%b result_ready %b%b%b%b"},
+                       fill_ready, dispatch_ready, dp_ret_ready, dp_send_valid, dp_send_last, scan_out,
+                       alu_issue_valid[3], alu_issue_valid[2], alu_issue_valid[1], alu_issue_valid[0],
+                       alu_result_ready[3], alu_result_ready[2], alu_result_ready[1], alu_result_ready[0]));
+      unknown_reported = unknown_reported || errors > 0;
+
+      // Fill
+      if (fill_valid && fill_ready === 1'b1) begin
+        model.imem[fill_addr] = fill_data;
+        void'(fill_queue.pop_front());
+      end
+
+      // Dispatch
+      if (dispatch_valid && dispatch_ready === 1'b1) begin
+        void'(model.run_thread(dispatch_eu, dispatch_thread, dispatch_ip));
+        void'(dispatch_queue.pop_front());
+        dispatch_count++;
+      end
+
+      // ALU issue
+      for (int n = 0; n < EUS; n++) begin
+        read_bank[2*n +: 2] = read_bank[2*n +: 2] + 2'd1;
+        if (alu_waiting[n] && (alu_issue_valid[n] !== 1'b1 || alu_src0[n] !== alu_held_src0[n]
+            || alu_src1[n] !== alu_held_src1[n] || alu_ctrl[n] !== alu_held_ctrl[n]))
+          fail($sformatf("EU%0d: issue valid or payload changed before the transfer", n));
+        if (alu_issue_valid[n] === 1'b1 && alu_issue_ready[n])
+          check_issue(n);
+        alu_waiting[n] = alu_issue_valid[n] === 1'b1 && !alu_issue_ready[n];
+        alu_held_src0[n] = alu_src0[n];
+        alu_held_src1[n] = alu_src1[n];
+        alu_held_ctrl[n] = alu_ctrl[n];
+      end
+
+      // Data-port send
+      if (send_waiting && (dp_send_valid !== 1'b1 || send_payload() !== send_held))
+        fail("send valid or payload changed before the transfer");
+      if (dp_send_valid === 1'b1 && dp_send_ready)
+        check_send();
+      if (dp_ret_valid && dp_ret_ready === 1'b1)
+        returns_taken++;
+      send_waiting = dp_send_valid === 1'b1 && !dp_send_ready;
+      send_held = send_payload();
+    end
+
+    // Offer the next fill and dispatch
+    if (!fill_valid || fill_ready === 1'b1 && rst_n) begin
+      if (fill_queue.size() > 0 && ($urandom % 100) < fill_pct) begin
+        fill_valid <= 1;
+        fill_addr <= fill_queue[0].address;
+        fill_data <= fill_queue[0].data;
+      end else begin
+        fill_valid <= 0;
+      end
+    end
+    if (!dispatch_valid || dispatch_ready === 1'b1 && rst_n) begin
+      if (dispatch_queue.size() > 0 && ($urandom % 100) < dispatch_pct) begin
+        dispatch_valid <= 1;
+        dispatch_eu <= dispatch_queue[0].eu;
+        dispatch_thread <= dispatch_queue[0].slot;
+        dispatch_ip <= dispatch_queue[0].ip;
+      end else begin
+        dispatch_valid <= 0;
+      end
+    end
+  end
+
+  // Readies fall with rst_n, before any edge
+  always @(negedge rst_n) begin
+    model.forget_all();
+    #(period_ns * 0.1);
+    if (checks_on && readies() != 0)
+      fail($sformatf("ready still high just after rst_n fell (%b)", readies()));
+  end
+
+  // APB master
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] data;
+  } apb_request_t;
+
+  typedef struct {
+    bit [31:0] data;
+    bit        slverr;
+    bit        aborted;
+  } apb_result_t;
+
+  apb_request_t apb_requests [$];
+  apb_result_t  apb_results [$];
+  int           apb_state = 0;
+  int           apb_wait = 0;
+  int           apb_release_edges = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_release_edges = 0;
+      if (apb_ready !== 1'b0 && checks_on)
+        fail("apb_ready high in APB reset");
+      if (apb_state != 0) begin
+        apb_results.push_back('{0, 0, 1});
+        void'(apb_requests.pop_front());
+      end
+      apb_state = 0;
+      apb_sel <= 0;
+      apb_enable <= 0;
+    end else begin
+      apb_release_edges++;
+      if (checks_on && apb_release_edges > 3 && $isunknown({apb_ready, apb_slverr}))
+        fail($sformatf("APB control output unknown: apb_ready %b apb_slverr %b", apb_ready, apb_slverr));
+      case (apb_state)
+        0: if (apb_requests.size() > 0) begin
+          apb_sel <= 1;
+          apb_enable <= 0;
+          apb_write <= apb_requests[0].write;
+          apb_addr <= apb_requests[0].address;
+          apb_wdata <= apb_requests[0].data;
+          apb_state = 1;
+        end
+        1: begin
+          apb_enable <= 1;
+          apb_state = 2;
+          apb_wait = 0;
+        end
+        default: begin
+          if (apb_ready === 1'b1) begin
+            if (apb_wait != 0)
+              fail($sformatf("apb_ready came %0d cycles late", apb_wait));
+            apb_results.push_back('{apb_rdata, apb_slverr, 0});
+            void'(apb_requests.pop_front());
+            apb_sel <= 0;
+            apb_enable <= 0;
+            apb_state = 0;
+          end else begin
+            apb_wait++;
+            if (apb_wait == 1)
+              fail("apb_ready low in the first cycle of the access phase");
+            if (apb_wait > 20) begin
+              fail("APB access never ended");
+              apb_results.push_back('{0, 0, 1});
+              void'(apb_requests.pop_front());
+              apb_sel <= 0;
+              apb_enable <= 0;
+              apb_state = 0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always @(negedge presetn) begin
+    #0.5;
+    if (checks_on && apb_ready !== 1'b0)
+      fail("apb_ready still high just after presetn fell");
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output apb_result_t result);
+    apb_requests.push_back('{write, address, data});
+    while (apb_results.size() == 0)
+      @(posedge pclk);
+    result = apb_results.pop_front();
+  endtask
+
+  task automatic apb_check(input bit [11:0] address, input bit [31:0] expected, input string what);
+    apb_result_t result;
+    apb_access(0, address, 0, result);
+    if (result.aborted || result.data !== expected || result.slverr !== 1'b0)
+      fail($sformatf("%s: read %h at %h, expected %h (slverr %b)", what, result.data, address,
+                     expected, result.slverr));
+  endtask
+
+  task automatic apb_write_word(input bit [11:0] address, input bit [31:0] data);
+    apb_result_t result;
+    apb_access(1, address, data, result);
+    if (result.slverr !== 1'b0)
+      fail($sformatf("slverr on write to %h", address));
+  endtask
+
+  // Instruction words
+  function automatic bit [31:0] region(int register, int sub, int h_code, int w_code, int v_code);
+    return {11'd0, v_code[3:0], w_code[2:0], h_code[1:0], sub[4:0], register[6:0]};
+  endfunction
+
+  function automatic bit [31:0] rows(int register, bit dword);
+    return dword ? region(register, 0, 1, 3, 4) : region(register, 0, 1, 4, 5);
+  endfunction
+
+  function automatic bit [127:0] alu(int opcode, int size, bit dword, int dst, bit [31:0] src0,
+                                     bit [31:0] src1, bit eot = 0, int dst_sub = 0, int dst_h_code = 1);
+    return {32'd0, src1, src0, 6'd0, dst_h_code[1:0], dst_sub[4:0], dst[6:0], eot, dword, size[1:0],
+            opcode[7:0]};
+  endfunction
+
+  function automatic bit [127:0] send(int payload, int mlen, int rreg, int rlen, bit [31:0] desc,
+                                      bit eot = 0);
+    return {desc, 29'd0, mlen[2:0], 25'd0, payload[6:0], 6'd0, 2'd1, 2'd0, rlen[2:0], rreg[6:0], eot,
+            3'd0, 8'h80};
+  endfunction
+
+  // Queue a program for fill at an address
+  task automatic load(int address, bit [127:0] words [$]);
+    foreach (words[i])
+      fill_queue.push_back('{(address + i) % IMEM_WORDS, words[i]});
+    while (fill_queue.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic dispatch(int eu, int slot, int ip);
+    dispatch_queue.push_back('{eu, slot, ip});
+  endtask
+
+  // Wait until every expected item has been seen and the ports are quiet
+  task automatic wait_idle(int limit = 20000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      waited++;
+      if (model.idle() && fill_queue.size() == 0 && dispatch_queue.size() == 0 && dp_outstanding == 0
+          && alu_in_flight[0] + alu_in_flight[1] + alu_in_flight[2] + alu_in_flight[3] == 0)
+        quiet++;
+      else
+        quiet = 0;
+      if (waited > limit) begin
+        fail($sformatf("not idle after %0d cycles: passes due %0d %0d %0d %0d, dispatches %0d, returns %0d",
+                       limit, model.pending(0), model.pending(1), model.pending(2), model.pending(3),
+                       dispatch_queue.size(), dp_outstanding));
+        $display("  ports: dp_ret valid %b ready %b, dp_send valid %b ready %b, issue valid %b%b%b%b, fill_ready %b, dispatch_ready %b",
+                 dp_ret_valid, dp_ret_ready, dp_send_valid, dp_send_ready, alu_issue_valid[3], alu_issue_valid[2],
+                 alu_issue_valid[1], alu_issue_valid[0], fill_ready, dispatch_ready);
+        for (int eu = 0; eu < EUS; eu++)
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            if (model.alu_queue[eu][slot].size() > 0)
+              $display("  EU%0d thread %0d: %0d passes due, next from @%0d", eu, slot,
+                       model.alu_queue[eu][slot].size(), model.alu_queue[eu][slot][0].address);
+            if (model.send_queue[eu][slot].size() > 0)
+              $display("  EU%0d thread %0d: %0d beats due, next from @%0d", eu, slot,
+                       model.send_queue[eu][slot].size(), model.send_queue[eu][slot][0].address);
+          end
+        finish();
+      end
+    end
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Core reset between clock edges
+  task automatic core_reset(int length);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+  endtask
+
+  task automatic finish();
+    $display("%0d passes, %0d send beats and %0d returns checked over %0d cycles, %0d threads",
+             passes_checked, beats_checked, returns_taken, cycle, dispatch_count);
+    $display("errors: %0d", errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Register loads and dumps
+  localparam int LOAD_IP = 448;
+  localparam int DUMP_IP = 464;
+
+  // Load r0 to r31 of a slot with full or partial returns
+  function automatic void add_load_program(ref bit [127:0] words [$], input bit partial);
+    for (int g = 0; g < 8; g++)
+      words.push_back(send(127, 1, 4 * g, 4, {partial, 1'b0, 30'($urandom)}));
+    words.push_back(send(127, 1, 0, 0, 32'h1, 1));
+  endfunction
+
+  function automatic void add_dump_program(ref bit [127:0] words [$], input int first, input int count);
+    for (int g = 0; g < count; g++)
+      words.push_back(send(first + 4 * g, 4, 0, 0, 32'h00d0_0000 + g, g == count - 1));
+  endfunction
+
+  task automatic load_and_dump_programs(bit partial);
+    bit [127:0] words [$];
+    add_load_program(words, partial);
+    load(LOAD_IP, words);
+    words.delete();
+    add_dump_program(words, 0, 8);
+    load(DUMP_IP, words);
+  endtask
+
+  task automatic run_on_slots(int ip, int slots, int eus = 4);
+    for (int slot = 0; slot < slots; slot++)
+      for (int eu = 0; eu < eus; eu++)
+        dispatch(eu, slot, ip);
+    wait_idle();
+  endtask
+
+  // Legal random instruction over r0 to r(span-1)
+  function automatic bit [127:0] random_instruction(int span, int send_pct, int illegal_pct);
+    bit [127:0] word;
+    if (($urandom % 100) < send_pct) begin
+      int mlen;
+      int rlen;
+      mlen = 1 + $urandom % 4;
+      rlen = $urandom % 5;
+      return send($urandom % (span - mlen + 1), mlen, $urandom % (span - 4), rlen,
+                  {1'($urandom), 1'b0, 30'($urandom)});
+    end
+    if (($urandom % 100) < illegal_pct)
+      return {$urandom, $urandom, $urandom, $urandom};
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      int size;
+      bit dword;
+      int esize;
+      bit [31:0] source [2];
+      size = $urandom % 3;
+      dword = $urandom % 2;
+      esize = dword ? 4 : 2;
+      for (int s = 0; s < 2; s++) begin
+        int style;
+        int register;
+        style = $urandom % 10;
+        register = $urandom % (span - 2);
+        if (style < 5)
+          source[s] = rows(register, dword);
+        else if (style < 7)
+          source[s] = region(register, esize * ($urandom % (32 / esize)), 0, 0, 0);
+        else
+          source[s] = region(register, esize * ($urandom % (32 / esize)), $urandom % 4, $urandom % 5,
+                             $urandom % 7);
+      end
+      word = alu(1 + $urandom % 127, size, dword, $urandom % (span - 2), source[0], source[1], 0,
+                 ($urandom % 3 == 0) ? esize * ($urandom % (32 / esize)) : 0,
+                 ($urandom % 3 == 0) ? 1 + $urandom % 3 : 1);
+      if (decode(word).legal)
+        return word;
+    end
+    return alu(1 + $urandom % 127, 0, 1, $urandom % span, rows(0, 1), rows(1, 1));
+  endfunction
+
+  function automatic void add_random_program(ref bit [127:0] words [$], input int length, input int span,
+                                             input int send_pct, input int illegal_pct);
+    for (int i = 0; i < length - 1; i++)
+      words.push_back(random_instruction(span, send_pct, illegal_pct));
+    if ($urandom % 2)
+      words.push_back(send($urandom % (span - 4), 1 + $urandom % 4, 0, 0, $urandom, 1));
+    else
+      words.push_back(alu(3, 2, 1, $urandom % (span - 4), rows(0, 1), rows(0, 1), 1));
+  endfunction
+
+  // Random threads on free slots, then dumps
+  task automatic random_traffic(int programs, int threads, int span, int send_pct, int illegal_pct,
+                                int slots = 4);
+    bit [127:0] words [$];
+    int starts [$];
+    int address;
+    address = 0;
+    for (int p = 0; p < programs; p++) begin
+      words.delete();
+      add_random_program(words, 8 + $urandom % 20, span, send_pct, illegal_pct);
+      starts.push_back(address);
+      load(address, words);
+      address += words.size();
+    end
+    for (int t = 0; t < threads; t++) begin
+      int eu;
+      int slot;
+      bit found;
+      found = 0;
+      while (!found) begin
+        eu = $urandom % EUS;
+        slot = $urandom % slots;
+        found = model.slot_idle(eu, slot) && !queued_for(eu, slot);
+        if (!found)
+          @(posedge clk);
+      end
+      dispatch(eu, slot, starts[$urandom % programs]);
+      cycles($urandom % 8);
+    end
+    wait_idle();
+  endtask
+
+  function automatic bit queued_for(int eu, int slot);
+    foreach (dispatch_queue[i])
+      if (dispatch_queue[i].eu == eu && dispatch_queue[i].slot == slot)
+        return 1;
+    return 0;
+  endfunction
+
+  // Expect ERROR, then clear it
+  task automatic check_error(bit [7:0] expected);
+    repeat (6) @(posedge pclk);
+    apb_check(12'h00c, {24'd0, expected}, "ERROR");
+    apb_write_word(12'h00c, 32'hff);
+    repeat (6) @(posedge pclk);
+    apb_check(12'h00c, 0, "ERROR after clear");
+  endtask
+
+  task automatic check_status(bit [31:0] expected);
+    repeat (6) @(posedge pclk);
+    apb_check(12'h008, expected, "STATUS");
+  endtask
+
+  // Runs
+  task automatic test_random(bit heavy);
+    load_and_dump_programs(1);
+    alu_latency_min = 1;
+    alu_latency_max = 8;
+    alu_ready_pct = '{70, 50, 90, 100};
+    alu_result_pct = 70;
+    alu_partial_pct = 25;
+    model.partial_pct = 25;
+    send_ready_pct = 60;
+    ret_pct = 70;
+    ret_shuffle = 1;
+    ret_delay_min = 2;
+    ret_delay_max = 30;
+    fill_pct = 70;
+    dispatch_pct = 60;
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+    $display("random threads");
+    random_traffic(8, heavy ? 16 : 40, heavy ? 12 : 32, 15, 0);
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Sustained conflict-free SIMD32 dword code with SENDs and returns
+  localparam int WORK_IP = 32;
+  bit feeding = 0;
+
+  task automatic test_workload();
+    bit [127:0] words [$];
+    int source0 [4];
+    int source1 [8];
+    int best_window;
+    real best_rate;
+    longint window_start [16];
+    longint window_end [16];
+    source0 = '{0, 16, 32, 48};
+    source1 = '{8, 24, 40, 56, 72, 88, 104, 120};
+
+    // Load, work and dump programs
+    foreach (source0[g])
+      words.push_back(send(127, 1, source0[g], 4, {2'b00, 30'($urandom)}));
+    foreach (source1[g])
+      words.push_back(send(127, 1, source1[g], 4, {2'b00, 30'($urandom)}));
+    words.push_back(send(127, 1, 0, 0, 32'h1, 1));
+    load(0, words);
+    words.delete();
+    for (int i = 0; i < 64; i++) begin
+      if (i == 63)
+        words.push_back(send(source0[(i / 8) % 4], 4, 0, 0, 32'h00e0_0000 + i, 1));
+      else if (i % 8 == 7)
+        words.push_back(send(source0[(i / 8) % 4], 4, 64 + 4 * ((i / 8) % 2), 2, {2'b00, 30'($urandom)}));
+      else
+        words.push_back(alu(1 + i % 4, 2, 1, source1[i % 8], rows(source0[i % 4], 1),
+                            rows(source1[(i + 1) % 8], 1)));
+    end
+    load(WORK_IP, words);
+    words.delete();
+    foreach (source0[g])
+      words.push_back(send(source0[g], 4, 0, 0, 32'h00d0_0000 + g, 0));
+    foreach (source1[g])
+      words.push_back(send(source1[g], 4, 0, 0, 32'h00d1_0000 + g, g == 7));
+    load(128, words);
+    $display("load registers");
+    run_on_slots(0, 4);
+
+    // Keep three threads running on every EU
+    $display("sustained run");
+    feeding = 1;
+    fork
+      while (feeding) begin
+        for (int eu = 0; eu < EUS; eu++) begin
+          int running;
+          int free_slot;
+          running = 0;
+          free_slot = -1;
+          for (int slot = 0; slot < 4; slot++)
+            if (!model.slot_idle(eu, slot) || queued_for(eu, slot))
+              running++;
+            else
+              free_slot = slot;
+          if (running < 3 && free_slot >= 0)
+            dispatch(eu, free_slot, WORK_IP);
+        end
+        @(posedge clk);
+      end
+    join_none
+
+    // The write-back bank of a pass follows the pipeline depth and the ALU latency, and a
+    // return's bank follows its arrival, so the windows step through four latencies and four
+    // return phases. The windows in which reads and writes never meet in a bank give the figure.
+    cycles(300);
+    log_issues = 1;
+    ret_align = 1;
+    for (int w = 0; w < 16; w++) begin
+      alu_latency_min = 1 + w % 4;
+      alu_latency_max = 1 + w % 4;
+      ret_align_phase = w / 4;
+      cycles(40);
+      window_start[w] = cycle;
+      cycles(250);
+      window_end[w] = cycle;
+    end
+    feeding = 0;
+    log_issues = 0;
+    ret_align = 0;
+    wait_idle();
+
+    // Passes per cycle of each window
+    best_rate = 0;
+    best_window = 0;
+    for (int w = 0; w < 16; w++) begin
+      real lowest;
+      string line;
+      lowest = 10;
+      line = $sformatf("window %0d latency %0d phase %0d:", w, 1 + w % 4, w / 4);
+      for (int eu = 0; eu < EUS; eu++) begin
+        int passes;
+        real rate;
+        passes = 0;
+        for (int i = 0; i < issue_log[eu].size(); i++) begin
+          longint at;
+          at = issue_log[eu][i].cycle;
+          if (at >= window_start[w] && at < window_end[w])
+            passes++;
+          for (int j = 1; j <= issue_log[eu][i].sends_before; j++)
+            if (at - j >= window_start[w] && at - j < window_end[w])
+              passes++;
+        end
+        rate = real'(passes) / real'(window_end[w] - window_start[w]);
+        line = {line, $sformatf(" %0.3f", rate)};
+        if (rate < lowest)
+          lowest = rate;
+      end
+      $display("%s", line);
+      if (lowest > best_rate) begin
+        best_rate = lowest;
+        best_window = w;
+      end
+    end
+    $display("best window %0d", best_window);
+    $display("FIGURE pass_rate_pct %0.1f", 100.0 * best_rate);
+    if (best_rate < 0.5)
+      fail("sustained pass rate below half a pass per cycle");
+
+    $display("dump registers");
+    run_on_slots(128, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Random threads on some slots, without waiting for them
+  task automatic start_random_threads(int count, int span);
+    bit [127:0] words [$];
+    int starts [$];
+    int address;
+    address = 0;
+    for (int p = 0; p < 6; p++) begin
+      words.delete();
+      add_random_program(words, 8 + $urandom % 20, span, 20, 0);
+      starts.push_back(address);
+      load(address, words);
+      address += words.size();
+    end
+    for (int t = 0; t < count; t++)
+      dispatch(t % EUS, (t / EUS) % 4, starts[$urandom % 6]);
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic test_reset_core();
+    bit [127:0] words [$];
+    load_and_dump_programs(0);
+    run_on_slots(LOAD_IP, 4);
+    alu_latency_min = 8;
+    alu_latency_max = 8;
+    ret_delay_min = 40;
+    ret_delay_max = 60;
+    send_ready_pct = 80;
+    start_random_threads(16, 32);
+    cycles(120);
+    $display("core reset with passes, results and responses in flight (%0d %0d %0d %0d due, %0d returns)",
+             model.pending(0), model.pending(1), model.pending(2), model.pending(3), dp_outstanding);
+    if (dp_outstanding == 0 || alu_in_flight[0] + alu_in_flight[1] + alu_in_flight[2] + alu_in_flight[3] == 0)
+      fail("reset run: nothing in flight at the reset");
+
+    // Hold a fill and a dispatch across the reset
+    words.push_back(alu(1, 2, 1, 40, rows(0, 1), rows(8, 1), 1));
+    fill_queue.push_back('{300, words[0]});
+    dispatch(2, 1, LOAD_IP);
+    fork
+      core_reset(80);
+      begin
+        #40;
+        apb_check(12'h008, 0, "STATUS in core reset");
+      end
+    join
+
+    // Unmatched beat offered as the reset ends
+    u_data_port.inject(3, 6, 9, '1, '1);
+    cycles(1);
+    alu_latency_min = 1;
+    alu_latency_max = 8;
+    ret_delay_min = 2;
+    ret_delay_max = 20;
+    wait_idle();
+    $display("threads after the reset");
+    dispatch(0, 0, 300);
+    run_on_slots(LOAD_IP, 4);
+    random_traffic(4, 16, 32, 15, 0);
+    run_on_slots(DUMP_IP, 4);
+    check_error(8'h80);
+    check_status(0);
+  endtask
+
+  // presetn alone in mid-traffic
+  task automatic test_reset_apb();
+    bit [127:0] words [$];
+    load_and_dump_programs(0);
+    run_on_slots(LOAD_IP, 4);
+
+    // Disable EU3 and set an error bit
+    apb_write_word(12'h004, 32'h7);
+    apb_check(12'h004, 32'h7, "CTRL");
+    words.push_back(alu(1, 0, 1, 40, rows(0, 1), rows(1, 1)));
+    words.push_back(alu(0, 0, 1, 41, rows(0, 1), rows(1, 1), 1));
+    load(400, words);
+    dispatch(0, 4, 400);
+    dispatch(3, 5, 400);
+    cycles(60);
+    check_status(32'h2000_0000);
+    start_random_threads(12, 32);
+    cycles(40);
+
+    // Reset the APB side in the middle of an access
+    $display("APB reset during an access");
+    fork
+      begin
+        apb_result_t result;
+        apb_access(0, 12'h00c, 0, result);
+        if (!result.aborted && result.data !== 32'h1)
+          fail($sformatf("ERROR read %h before APB reset", result.data));
+      end
+      begin
+        @(posedge pclk);
+        #13.0;
+        presetn = 0;
+        #38.0;
+        presetn = 1;
+      end
+    join
+
+    // First access right after the release
+    apb_check(12'h004, 32'hf, "CTRL after APB reset");
+    apb_check(12'h00c, 0, "ERROR after APB reset");
+    wait_idle();
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Illegal instructions, unmatched returns and the APB map
+  task automatic test_errors();
+    bit [127:0] words [$];
+    apb_result_t result;
+    load_and_dump_programs(0);
+    run_on_slots(LOAD_IP, 4);
+
+    // Register map
+    apb_check(12'h000, 32'h5351_0001, "ID");
+    apb_check(12'h003, 32'h5351_0001, "ID at a byte address");
+    apb_check(12'h004, 32'hf, "CTRL");
+    apb_write_word(12'h004, 32'hffff_fff5);
+    apb_check(12'h004, 32'h5, "CTRL written");
+    apb_write_word(12'h004, 32'hf);
+    apb_access(0, 12'h010, 0, result);
+    if (result.slverr !== 1'b1 || result.data !== 0)
+      fail("unmapped read: no slverr or data not 0");
+    apb_access(1, 12'hffc, 32'hffff_ffff, result);
+    if (result.slverr !== 1'b1)
+      fail("unmapped write: no slverr");
+    apb_write_word(12'h000, 32'h0);
+    apb_check(12'h000, 32'h5351_0001, "ID after write");
+
+    // EU0: codes, ending on an illegal EOT
+    words.push_back(alu(1, 0, 1, 20, rows(0, 1), rows(1, 1)));
+    words.push_back(alu(0, 0, 1, 21, rows(0, 1), rows(1, 1)));
+    words.push_back(alu(8'h81, 0, 1, 21, rows(0, 1), rows(1, 1)));
+    words.push_back(alu(1, 3, 1, 21, rows(0, 1), rows(1, 1)));
+    words.push_back(alu(1, 0, 1, 21, rows(0, 1), rows(1, 1), 0, 0, 0));
+    words.push_back(alu(2, 0, 1, 22, rows(2, 1), rows(3, 1)));
+    words.push_back(alu(8'hff, 0, 1, 23, rows(0, 1), rows(1, 1), 1));
+    words.push_back(alu(1, 0, 1, 24, rows(0, 1), rows(1, 1), 1));
+    load(100, words);
+
+    // EU1: width, stride and alignment, and a SEND with eot and rlen
+    words.delete();
+    words.push_back(alu(1, 0, 1, 20, region(0, 0, 1, 5, 4), rows(1, 1)));
+    words.push_back(alu(1, 0, 1, 20, region(0, 0, 1, 3, 7), rows(1, 1)));
+    words.push_back(alu(1, 0, 1, 20, region(0, 2, 1, 3, 4), rows(1, 1)));
+    words.push_back(alu(1, 0, 1, 20, rows(0, 1), rows(1, 1), 0, 6));
+    words.push_back(alu(1, 0, 0, 20, region(0, 1, 1, 3, 4), rows(1, 0)));
+    words.push_back(alu(3, 1, 1, 22, rows(4, 1), rows(4, 1)));
+    words.push_back(send(0, 1, 24, 2, 32'h5, 1));
+    words.push_back(alu(1, 0, 1, 25, rows(0, 1), rows(1, 1), 1));
+    load(110, words);
+
+    // EU2: three registers, registers apart, past the end
+    words.delete();
+    words.push_back(alu(1, 0, 1, 20, region(0, 16, 2, 3, 0), rows(1, 1)));
+    words.push_back(alu(1, 0, 1, 20, region(0, 0, 1, 2, 5), rows(1, 1)));
+    words.push_back(alu(1, 1, 1, 20, rows(127, 1), rows(1, 1)));
+    words.push_back(alu(1, 1, 1, 127, rows(0, 1), rows(1, 1)));
+    words.push_back(alu(1, 0, 1, 20, rows(0, 1), rows(1, 1), 0, 0, 3));
+    words.push_back(alu(1, 1, 0, 20, region(0, 0, 1, 4, 5), rows(1, 0), 0, 0, 3));
+    words.push_back(alu(2, 2, 0, 24, rows(6, 0), rows(8, 0), 1));
+    load(120, words);
+
+    // EU3: SEND lengths and ranges
+    words.delete();
+    words.push_back(send(0, 0, 20, 1, 32'h7));
+    words.push_back(send(0, 5, 20, 1, 32'h7));
+    words.push_back(send(0, 1, 20, 5, 32'h7));
+    words.push_back(send(126, 4, 20, 1, 32'h7));
+    words.push_back(send(0, 1, 126, 3, 32'h7));
+    words.push_back(send(0, 2, 20, 1, 32'h0000_0042));
+    words.push_back(alu(1, 2, 1, 24, rows(20, 1), rows(0, 1), 1));
+    load(130, words);
+    $display("illegal instructions");
+    dispatch(0, 0, 100);
+    dispatch(1, 0, 110);
+    dispatch(2, 0, 120);
+    dispatch(3, 0, 130);
+    wait_idle();
+    repeat (6) @(posedge pclk);
+    apb_check(12'h00c, 32'h0f, "ERROR after illegal instructions");
+    apb_write_word(12'h00c, 32'h1);
+    repeat (6) @(posedge pclk);
+    apb_check(12'h00c, 32'h0e, "ERROR after clearing bit 0");
+
+    // The slots that ended on illegal EOTs start again
+    dispatch(0, 0, 107);
+    dispatch(1, 0, 117);
+    wait_idle();
+    check_error(8'h0e);
+
+    // Unmatched returns
+    $display("unmatched returns");
+    words.delete();
+    words.push_back(send(0, 1, 20, 2, 32'h4000_0011));
+    for (int i = 0; i < 6; i++)
+      words.push_back(alu(1, 2, 1, 40 + 4 * (i % 2), rows(0, 1), rows(4, 1)));
+    words.push_back(alu(1, 0, 1, 30, rows(8, 1), rows(9, 1), 1));
+    load(140, words);
+    words.delete();
+    words.push_back(send(1, 1, 21, 1, 32'h0000_0022));
+    words.push_back(alu(2, 2, 1, 40, rows(0, 1), rows(8, 1)));
+    words.push_back(alu(2, 2, 1, 44, rows(22, 1), rows(8, 1), 1));
+    load(150, words);
+    u_data_port.inject(2, 5, 3, '1, '0);
+    u_data_port.inject(1, 3, 21, 32'h0000_00ff, '1);
+    dispatch(3, 1, 140);
+    ret_delay_min = 60;
+    ret_delay_max = 60;
+    dispatch(0, 2, 150);
+    cycles(30);
+    u_data_port.inject(0, 2, 22, '1, '1);
+    wait_idle();
+    ret_delay_min = 4;
+    ret_delay_max = 12;
+    repeat (6) @(posedge pclk);
+    apb_check(12'h00c, 32'hf0, "ERROR after unmatched returns");
+    for (int eu = 0; eu < EUS; eu++)
+      for (int slot = 0; slot < 4; slot++)
+        dispatch(eu, slot, DUMP_IP);
+    wait_idle();
+    check_error(8'hf0);
+    check_status(0);
+  endtask
+
+  // Check the cycles between the passes of one instruction
+  task automatic check_gaps(int eu, int address, int gap, string what);
+    longint last;
+    int seen;
+    last = -1;
+    seen = 0;
+    for (int i = 0; i < issue_log[eu].size(); i++) begin
+      if (issue_log[eu][i].address != address)
+        continue;
+      if (last >= 0 && issue_log[eu][i].cycle - last != gap)
+        fail($sformatf("EU%0d %s: pass %0d issued %0d cycles after the one before, expected %0d", eu, what,
+                       issue_log[eu][i].pass, issue_log[eu][i].cycle - last, gap));
+      last = issue_log[eu][i].cycle;
+      seen++;
+    end
+    if (seen != 4)
+      fail($sformatf("EU%0d %s: %0d passes seen", eu, what, seen));
+  endtask
+
+  // Bank conflicts, dependences and overlapping regions
+  task automatic test_banks();
+    bit [127:0] words [$];
+    int address;
+    load_and_dump_programs(0);
+    run_on_slots(LOAD_IP, 1);
+
+    // Same-bank sources and offsets 4, 8, 12, then crossing pairs
+    words.push_back(alu(1, 2, 1, 32, rows(0, 1), rows(16, 1)));
+    words.push_back(alu(2, 2, 1, 36, rows(0, 1), rows(4, 1)));
+    words.push_back(alu(1, 2, 1, 40, rows(0, 1), rows(8, 1)));
+    words.push_back(alu(4, 2, 1, 44, rows(0, 1), rows(12, 1)));
+    words.push_back(alu(1, 2, 1, 48, region(0, 0, 2, 3, 5), region(16, 0, 2, 3, 5)));
+
+    // Overlapping source and destination, both directions
+    words.push_back(alu(3, 2, 1, 21, rows(20, 1), rows(20, 1)));
+    words.push_back(alu(3, 2, 1, 26, rows(27, 1), rows(27, 1)));
+
+    // Dependences at distances 1 to 8
+    for (int distance = 1; distance <= 8; distance++) begin
+      words.push_back(alu(1 + distance % 3, distance % 2 ? 0 : 2, 1, 56, rows(distance, 1), rows(2, 1)));
+      for (int filler = 1; filler < distance; filler++)
+        words.push_back(alu(2, 0, 1, 60 + filler % 4, rows(filler, 1), rows(3, 1)));
+      words.push_back(alu(1, 0, 1, 52 + distance % 4, rows(56 + distance % 2, 1), rows(5, 1)));
+    end
+    words.push_back(alu(2, 1, 0, 47, rows(56, 0), rows(52, 0), 1));
+    load(0, words);
+    address = words.size();
+    words.delete();
+    add_dump_program(words, 20, 11);
+    load(address, words);
+    log_issues = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, 0);
+    wait_idle();
+    log_issues = 0;
+    for (int eu = 0; eu < EUS; eu++) begin
+      check_gaps(eu, 0, 2, "same-bank sources");
+      check_gaps(eu, 1, 1, "sources 4 apart");
+      check_gaps(eu, 2, 1, "sources 8 apart");
+      check_gaps(eu, 3, 1, "sources 12 apart");
+      check_gaps(eu, 4, 2, "two same-bank pairs");
+    end
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, address);
+    wait_idle();
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Threads: code after EOT, busy slots, issue enable, wrap-around
+  task automatic test_threads();
+    bit [127:0] words [$];
+    int held;
+    load_and_dump_programs(0);
+    run_on_slots(LOAD_IP, 8);
+
+    // Program with code after its EOT
+    words.push_back(alu(1, 2, 1, 32, rows(0, 1), rows(4, 1)));
+    words.push_back(send(0, 2, 0, 0, 32'h100));
+    words.push_back(alu(2, 1, 1, 36, rows(32, 1), rows(8, 1), 1));
+    words.push_back(alu(1, 2, 1, 0, rows(4, 1), rows(8, 1)));
+    words.push_back(send(4, 4, 8, 4, 32'h200));
+    words.push_back(alu(1, 2, 1, 12, rows(4, 1), rows(8, 1), 1));
+    load(200, words);
+
+    // Program across the end of the buffer
+    words.delete();
+    words.push_back(alu(1, 0, 1, 40, rows(1, 1), rows(2, 1)));
+    words.push_back(alu(2, 0, 0, 41, rows(3, 0), rows(40, 0)));
+    words.push_back(send(40, 2, 0, 0, 32'h300));
+    words.push_back(alu(3, 1, 1, 42, rows(40, 1), rows(40, 1), 1));
+    load(510, words);
+
+    // Hold EU1 and queue a dispatch behind its busy slot
+    $display("busy slot");
+    apb_write_word(12'h004, 32'hd);
+    repeat (4) @(posedge pclk);
+    dispatch(1, 2, 200);
+    cycles(40);
+    if (model.alu_queue[1][2].size() != 4 + 2)
+      fail("EU1 issued while disabled");
+    check_status(32'h0000_0400);
+    dispatch(1, 2, 510);
+    dispatch(0, 0, 510);
+    cycles(20);
+    held = dispatch_count;
+    for (int i = 0; i < 60; i++) begin
+      @(posedge clk);
+      if (dispatch_ready !== 1'b0)
+        fail("dispatch_ready high while a dispatch waits for a busy slot");
+    end
+    if (dispatch_count != held || dispatch_queue.size() != 1)
+      fail("dispatch taken while an earlier one waits");
+    apb_write_word(12'h004, 32'hf);
+    wait_idle();
+    check_status(0);
+
+    // Every slot busy while issue is disabled
+    $display("all slots");
+    apb_write_word(12'h004, 32'h0);
+    repeat (4) @(posedge pclk);
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int eu = 0; eu < EUS; eu++)
+        dispatch(eu, slot, slot % 2 ? 200 : 510);
+    while (dispatch_queue.size() > 0)
+      @(posedge clk);
+    check_status(32'hffff_ffff);
+    apb_write_word(12'h004, 32'h5);
+    cycles(200);
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (model.alu_queue[1][slot].size() == 0 || model.alu_queue[3][slot].size() == 0)
+        fail("disabled EU issued");
+    check_status(32'hff00_ff00);
+    apb_write_word(12'h004, 32'hf);
+    wait_idle();
+    run_on_slots(DUMP_IP, 8);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Merge entries that wait for a bank that issue reads every cycle, then random merge traffic
+  task automatic test_merge();
+    bit [127:0] words [$];
+    longint reader_last;
+    longint writer_last;
+    load_and_dump_programs(1);
+    run_on_slots(LOAD_IP, 4);
+    for (int i = 0; i < 40; i++)
+      words.push_back(alu(1 + i % 3, 2, 1, 40 + 4 * (i % 4), region(0, 4 * (i % 8), 0, 0, 0),
+                          region(5, 0, 0, 0, 0), i == 39));
+    load(0, words);
+    words.delete();
+    words.push_back(alu(1, 0, 0, 7, rows(1, 0), rows(2, 0)));
+    words.push_back(send(3, 1, 13, 1, 32'h8000_0071));
+    words.push_back(alu(2, 0, 1, 9, rows(7, 1), rows(13, 1), 1));
+    load(60, words);
+    $display("merge entries behind a busy bank");
+    log_issues = 1;
+    dispatch(0, 0, 0);
+    cycles(20);
+    dispatch(0, 1, 60);
+    wait_idle();
+    log_issues = 0;
+    reader_last = 0;
+    writer_last = 0;
+    for (int i = 0; i < issue_log[0].size(); i++) begin
+      if (issue_log[0][i].thread == 0)
+        reader_last = issue_log[0][i].cycle;
+      else if (issue_log[0][i].thread == 1)
+        writer_last = issue_log[0][i].cycle;
+    end
+    if (writer_last == 0 || writer_last > reader_last)
+      fail($sformatf("merge entry waited for the whole reader (writer done at %0d, reader at %0d)",
+                     writer_last, reader_last));
+    issue_log[0].delete();
+    test_random(1);
+  endtask
+
+  // SEND back-pressure with many SENDs and no responses
+  task automatic test_send_pressure();
+    bit [127:0] words [$];
+    load_and_dump_programs(1);
+    run_on_slots(LOAD_IP, 2);
+    for (int i = 0; i < 12; i++) begin
+      words.push_back(send(4 * (i % 8), 4, 0, 0, 32'h0500_0000 + i));
+      words.push_back(alu(1 + i % 3, 2, 1, 40 + 4 * (i % 4), rows(4 * (i % 8), 1), rows(16, 1)));
+    end
+    words.push_back(send(40, 4, 0, 0, 32'h0600_0000, 1));
+    load(0, words);
+    $display("send port held");
+    send_hold = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      for (int slot = 0; slot < 2; slot++)
+        dispatch(eu, slot, 0);
+    cycles(400);
+    for (int eu = 0; eu < EUS; eu++)
+      if (model.send_queue[eu][0].size() == 0)
+        fail("beats left while the data port held dp_send_ready low");
+    send_hold = 0;
+    send_ready_pct = 40;
+    alu_ready_pct = '{50, 50, 50, 50};
+    wait_idle();
+    run_on_slots(DUMP_IP, 2);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  initial begin
+    if ($value$plusargs("seed=%d", seed))
+      $display("seed %0d", seed);
+    void'($urandom(seed));
+    model.seed = seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s", test_name);
+
+    // Both resets at start, over several edges of every clock
+    #20.0;
+    checks_on = 1;
+    #20.3;
+    presetn = 1;
+    rst_n = 1;
+    repeat (8) @(posedge pclk);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random(0);
+      "merge": test_merge();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "errors": test_errors();
+      "banks": test_banks();
+      "threads": test_threads();
+      "send_pressure": test_send_pressure();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish();
+  end
+
+  // Watchdog
+  initial begin
+    #400us;
+    fail("watchdog: the run did not finish");
+    finish();
+  end
+
+endmodule
