@@ -93,6 +93,7 @@ module splitseq (
   logic         core_clock;
   logic         apb_clock;
   logic [3:0]   eu_clock;
+  logic [3:0]   eu_reset_n;
   logic [3:0]   eu_test_clock;
   logic         top_test_clock;
   logic         core_reset_n;
@@ -227,6 +228,18 @@ module splitseq (
     .d     (1'b1),
     .q     (ready_reset_n)
   );
+
+  // Release each partition from a synchronizer of its own
+  // Each one is placed under its partition, so that the reset reaches the
+  // partition's ready gates within the port budget.
+  for (genvar eu = 0; eu < 4; eu++) begin : eu_reset_loop
+    sync_2ff u_eu_reset_sync (
+      .clk   (eu_clock[eu]),
+      .rst_n (rst_n),
+      .d     (1'b1),
+      .q     (eu_reset_n[eu])
+    );
+  end
 
   sync_2ff u_apb_reset_sync (
     .clk   (apb_clock),
@@ -518,7 +531,7 @@ module splitseq (
 
   eu_partition u_eu0 (
     .clk              (eu_clock[0]),
-    .rst_n            (core_reset_n),
+    .rst_n            (eu_reset_n[0]),
     .cfg_enable       (issue_enable[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[0]),
@@ -558,7 +571,7 @@ module splitseq (
 
   eu_partition u_eu1 (
     .clk              (eu_clock[1]),
-    .rst_n            (core_reset_n),
+    .rst_n            (eu_reset_n[1]),
     .cfg_enable       (issue_enable[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[1]),
@@ -598,7 +611,7 @@ module splitseq (
 
   eu_partition u_eu2 (
     .clk              (eu_clock[2]),
-    .rst_n            (core_reset_n),
+    .rst_n            (eu_reset_n[2]),
     .cfg_enable       (issue_enable[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[2]),
@@ -638,7 +651,7 @@ module splitseq (
 
   eu_partition u_eu3 (
     .clk              (eu_clock[3]),
-    .rst_n            (core_reset_n),
+    .rst_n            (eu_reset_n[3]),
     .cfg_enable       (issue_enable[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[3]),
