@@ -1,0 +1,223 @@
+# Ibar-SplitSeq build
+
+SHELL   := /bin/bash
+THREADS ?= 8
+BUILD   := build
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS      := R L SL
+corner_libs   = $(foreach vt,$(VT_TAGS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+MACRO_LIB    := $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# DFFHQx4 has no scan twin, and scan and clock-gate cells are placed on purpose only.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+
+export PLATFORM_DIR THREADS
+export SLOW_LIBS := $(strip $(call corner_libs,SS) $(MACRO_LIB))
+export FAST_LIBS := $(strip $(call corner_libs,FF) $(MACRO_LIB))
+export TYP_LIBS  := $(strip $(call corner_libs,TT) $(MACRO_LIB))
+export TECH_LEF CELL_LEFS MACRO_LEF
+export DONT_USE
+
+# Sources and constraints
+EU_RTL    ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/eu/*.sv))
+TOP_RTL   ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+EU_SDC    ?= sdc/eu_partition_flow.sdc
+EU_VIEWS_SDC ?= sdc/eu_partition_views.sdc
+TOP_SDC   ?= sdc/splitseq_flow.sdc
+EU_SDC_ALL  := $(sort $(EU_SDC) $(wildcard sdc/eu_partition_*.sdc))
+TOP_SDC_ALL := $(sort $(TOP_SDC) $(wildcard sdc/splitseq_*.sdc))
+
+EU  := $(BUILD)/eu_partition
+TOP := $(BUILD)/splitseq
+
+# Stage runner
+# A stage runs again only when the hash of its inputs or of its command changes.
+# $(1) stamp, $(2) input files, $(3) command
+define stage
+@mkdir -p $$(readlink -m $(dir $(1)))/logs; \
+name=$(notdir $(basename $(1))); \
+hash=$$( { sha256sum $(2) || echo missing; printf '%s' '$(subst ','\'',$(3))'; } | sha256sum | cut -c1-64 ); \
+if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+  echo "== $$name: inputs unchanged"; \
+else \
+  rm -f $(1); echo "== $$name: running"; start=$$(date +%s); \
+  ( $(3) ) > $(dir $(1))logs/$$name.log 2>&1; status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  echo "$$name $$seconds s" >> $(dir $(1))runtimes.txt; \
+  if [ $$status -ne 0 ]; then tail -n 30 $(dir $(1))logs/$$name.log; echo "== $$name: FAILED after $$seconds s (log $(dir $(1))logs/$$name.log)"; exit 1; fi; \
+  echo "$$hash" > $(1); echo "== $$name: done in $$seconds s"; \
+fi
+endef
+
+# Environment of a layout stage
+# $(1) level folder, $(2) level name, $(3) input database, $(4) output database, $(5) SDC
+layout_env = LEVEL=$(2) LEVEL_DIR=$(1) SDC_FILE=$(5) IN_DB=$(3) OUT_DB=$(4)
+
+FLOW_COMMON := flow/common.tcl tools/tools.mk
+EU_SETTINGS  := flow/settings_eu_partition.tcl
+TOP_SETTINGS := flow/settings_splitseq.tcl
+
+.PHONY: FORCE all ci-flow check-floorplan check-floorplan-eu check-floorplan-top \
+        synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
+        synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci
+FORCE:
+
+all: place-eu abstract-eu place-top picture-eu picture-top check-floorplan
+
+# Partition
+synth-eu: $(EU)/1_synth.stamp
+$(EU)/1_synth.stamp: FORCE
+	$(call stage,$@,$(EU_RTL) $(EU_SDC_ALL) tools/synth.tcl tools/tools.mk, \
+	  DESIGN=eu_partition SYNTH_DIR=$(EU)/1_synth SYNTH_SDC=$(EU_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_RTL="$(EU_RTL)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_RUN))
+
+floorplan-eu: $(EU)/2_floorplan.stamp
+$(EU)/2_floorplan.stamp: $(EU)/1_synth.stamp FORCE
+	$(call stage,$@,$(EU)/1_synth/synth.v $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/floorplan_partition.tcl, \
+	  $(call layout_env,$(EU),eu_partition,,$(EU)/2_floorplan.odb,$(EU_SDC)) NETLIST=$(EU)/1_synth/synth.v \
+	  $(PNR_RUN) flow/floorplan_partition.tcl)
+
+pdn-eu: $(EU)/3_pdn.stamp
+$(EU)/3_pdn.stamp: $(EU)/2_floorplan.stamp FORCE
+	$(call stage,$@,$(EU)/2_floorplan.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/pdn_partition.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/2_floorplan.odb,$(EU)/3_pdn.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/pdn_partition.tcl)
+
+scan-eu: $(EU)/4_scan.stamp
+$(EU)/4_scan.stamp: $(EU)/3_pdn.stamp FORCE
+	$(call stage,$@,$(EU)/3_pdn.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/scan_swap.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/3_pdn.odb,$(EU)/4_scan.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/scan_swap.tcl)
+
+gpl-eu: $(EU)/5_gpl.stamp
+$(EU)/5_gpl.stamp: $(EU)/4_scan.stamp FORCE
+	$(call stage,$@,$(EU)/4_scan.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/global_place.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/4_scan.odb,$(EU)/5_gpl.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/global_place.tcl)
+
+stitch-eu: $(EU)/6_stitch.stamp
+$(EU)/6_stitch.stamp: $(EU)/5_gpl.stamp FORCE
+	$(call stage,$@,$(EU)/5_gpl.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/scan_stitch.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/5_gpl.odb,$(EU)/6_stitch.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/scan_stitch.tcl)
+
+place-eu: $(EU)/7_place.stamp
+$(EU)/7_place.stamp: $(EU)/6_stitch.stamp FORCE
+	$(call stage,$@,$(EU)/6_stitch.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/detail_place.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/6_stitch.odb,$(EU)/7_place.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/detail_place.tcl)
+
+# One session a corner, or the fast view takes the slow clock-to-output
+# The views' constraints leave out the input drivers, which would count into every arc.
+abstract-eu: $(EU)/8_abstract.stamp
+$(EU)/8_abstract.stamp: $(EU)/7_place.stamp FORCE
+	$(call stage,$@,$(EU)/7_place.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/abstract.tcl, \
+	  for corner in slow fast typ; do \
+	    $(call layout_env,$(EU),eu_partition,$(EU)/7_place.odb,,$(EU_VIEWS_SDC)) CORNER=$$corner \
+	    $(PNR_RUN) flow/abstract.tcl || exit 1; \
+	  done)
+
+picture-eu: $(EU)/7_place.stamp
+	QT_QPA_PLATFORM=offscreen LEVEL=eu_partition DEF=$(EU)/7_place.def IMAGE=$(EU)/eu_partition_placed.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Equivalence of the CI flow's last netlist against the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs
+# in the real folder behind the build link.
+equiv-eu: $(EU)/9_equiv.stamp
+$(EU)/9_equiv.stamp: $(EU)/6_stitch.stamp FORCE
+	$(call stage,$@,$(EU)/6_stitch.v $(EU)/1_synth.stamp tools/equiv_eu_partition.yaml tools/tools.mk, \
+	  equiv=$$(readlink -m $(EU))/equiv && rm -rf $$equiv && mkdir -p $$equiv/in && \
+	  $(EQUIV_REF_RUN) --top eu_partition $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $$equiv/in/ref.v $(EU_RTL) && \
+	  scripts/drop_port.py eu_partition scan_out $(EU)/6_stitch.v $$equiv/in/net.v && \
+	  cp -r $(EU)/1_synth/stages $$equiv/in/stages && \
+	  sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
+	    tools/equiv_eu_partition.yaml > $$equiv/job.yaml && \
+	  cd $$equiv && $(EQUIV_RUN) job.yaml)
+
+# Top
+# The top is synthesized and placed with the placed partition's abstract.
+EU_VIEWS := $(EU)/abstract
+synth-top: $(TOP)/1_synth.stamp
+$(TOP)/1_synth.stamp: $(EU)/8_abstract.stamp FORCE
+	$(call stage,$@,$(TOP_RTL) $(TOP_SDC_ALL) $(EU_VIEWS)/eu_partition_slow.lib tools/synth.tcl tools/tools.mk, \
+	  DESIGN=splitseq SYNTH_DIR=$(TOP)/1_synth SYNTH_SDC=$(TOP_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(SLOW_LIBS) $(EU_VIEWS)/eu_partition_slow.lib" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(EU_VIEWS)/eu_partition.lef" \
+	  SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_RUN))
+
+floorplan-top: $(TOP)/2_floorplan.stamp
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp FORCE
+	$(call stage,$@,$(TOP)/1_synth/synth.v $(TOP_SDC_ALL) $(EU_VIEWS)/eu_partition.lef $(FLOW_COMMON) $(TOP_SETTINGS) flow/floorplan_top.tcl, \
+	  $(call layout_env,$(TOP),splitseq,,$(TOP)/2_floorplan.odb,$(TOP_SDC)) NETLIST=$(TOP)/1_synth/synth.v \
+	  $(PNR_RUN) flow/floorplan_top.tcl)
+
+pdn-top: $(TOP)/3_pdn.stamp
+$(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.stamp FORCE
+	$(call stage,$@,$(TOP)/2_floorplan.odb $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/pdn_top.tcl, \
+	  $(call layout_env,$(TOP),splitseq,$(TOP)/2_floorplan.odb,$(TOP)/3_pdn.odb,$(TOP_SDC)) \
+	  $(PNR_RUN) flow/pdn_top.tcl)
+
+scan-top: $(TOP)/4_scan.stamp
+$(TOP)/4_scan.stamp: $(TOP)/3_pdn.stamp FORCE
+	$(call stage,$@,$(TOP)/3_pdn.odb $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/scan_swap.tcl, \
+	  $(call layout_env,$(TOP),splitseq,$(TOP)/3_pdn.odb,$(TOP)/4_scan.odb,$(TOP_SDC)) \
+	  $(PNR_RUN) flow/scan_swap.tcl)
+
+gpl-top: $(TOP)/5_gpl.stamp
+$(TOP)/5_gpl.stamp: $(TOP)/4_scan.stamp FORCE
+	$(call stage,$@,$(TOP)/4_scan.odb $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/global_place.tcl, \
+	  $(call layout_env,$(TOP),splitseq,$(TOP)/4_scan.odb,$(TOP)/5_gpl.odb,$(TOP_SDC)) \
+	  $(PNR_RUN) flow/global_place.tcl)
+
+stitch-top: $(TOP)/6_stitch.stamp
+$(TOP)/6_stitch.stamp: $(TOP)/5_gpl.stamp FORCE
+	$(call stage,$@,$(TOP)/5_gpl.odb $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/scan_stitch.tcl, \
+	  $(call layout_env,$(TOP),splitseq,$(TOP)/5_gpl.odb,$(TOP)/6_stitch.odb,$(TOP_SDC)) \
+	  $(PNR_RUN) flow/scan_stitch.tcl)
+
+place-top: $(TOP)/7_place.stamp
+$(TOP)/7_place.stamp: $(TOP)/6_stitch.stamp FORCE
+	$(call stage,$@,$(TOP)/6_stitch.odb $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/detail_place.tcl, \
+	  $(call layout_env,$(TOP),splitseq,$(TOP)/6_stitch.odb,$(TOP)/7_place.odb,$(TOP_SDC)) \
+	  $(PNR_RUN) flow/detail_place.tcl)
+
+picture-top: $(TOP)/7_place.stamp
+	QT_QPA_PLATFORM=offscreen LEVEL=splitseq DEF=$(TOP)/7_place.def IMAGE=$(TOP)/splitseq_placed.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+# CI: the partition through global placement, its checks, and the equivalence check
+ci-flow: stitch-eu equiv-eu check-floorplan-eu
+ci: ci-flow
+
+# Floorplan and scan targets
+check-floorplan: check-floorplan-eu check-floorplan-top
+check-floorplan-eu: $(EU)/7_place.stamp
+	LEVEL=eu_partition FLOORPLAN_DEF=$(EU)/2_floorplan.def DEF=$(EU)/7_place.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan-top: $(TOP)/7_place.stamp
+	LEVEL=splitseq FLOORPLAN_DEF=$(TOP)/2_floorplan.def DEF=$(TOP)/7_place.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+clean-eu:
+	rm -rf $(EU)
+clean-top:
+	rm -rf $(TOP)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,

@@ -1,0 +1,49 @@
+# Partition settings
+
+# Hardened blocks inside this level
+set hardened_blocks {}
+
+# Floorplan
+set utilization   0.54
+set aspect        1.333
+set core_margin   2.16
+set site          asap7sc7p5t
+set sram_master   fakeram_256x128
+set macro_halo    0.54
+set pair_channel  7.56
+set pair_gap      1.08
+set tap_master    TAPCELL_ASAP7_75t_R
+set tap_distance  25
+
+# Bank pairs
+# Each bank's two macros share their address nets. The macro whose name matches
+# low_half_pattern holds bits 127:0 and is mirrored to face its partner.
+set low_half_pattern {*low*}
+
+# Pins
+# Edges are listed west to east, and the interfaces along them in this order.
+# The scan pins sit near the middle of the south edge, so that the scan enable
+# tree reaches the whole partition within its port budget.
+set pin_layer  M5
+set pin_depth  0.5
+set north_pins {alu_issue_* alu_src0* alu_src1* alu_ctrl* alu_result_valid alu_result_ready alu_result_data* alu_result_be*}
+set south_pins {rst_n cfg_enable inst_* eot_* err_* clk ret_* scan_in* scan_en scan_out* send_*}
+
+# Routing and supply
+set min_layer        M2
+set max_layer        M6
+set supply_pin_layer M6
+
+# Placement
+set place_density 0.55
+
+# Scan
+set scan_chains       6
+set scan_chain_first  0
+set scan_pin_edge     south
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_enable_port  scan_en
+set scan_band_height  5.4
+set sync_first_stage  {*.first_stage*}
+set unscanned_flops   {}
