@@ -24,6 +24,9 @@ module eu_merge_buffer #(
   output logic                  high_hit,
   output logic                  free_one,
   output logic                  free_two,
+  output logic                  spare_two,
+  output logic                  spare_three,
+  output logic                  spare_four,
   input  logic                  low_request,
   input  logic [255:0]          low_data,
   input  logic [31:0]           low_mask,
@@ -440,6 +443,20 @@ module eu_merge_buffer #(
       end
     end
   end
+
+  // Count the ALU entries that stay free through this cycle's return write, for the result ready
+  logic [3:0] spare_count;
+
+  always_comb begin
+    spare_count = '0;
+    for (int entry = 0; entry < MERGE_DEPTH; entry++) begin
+      spare_count += 4'(!entry_valid[entry] && !return_target[entry]);
+    end
+  end
+
+  assign spare_two = spare_count >= 4'd2;
+  assign spare_three = spare_count >= 4'd3;
+  assign spare_four = spare_count >= 4'd4;
 
   assign return_written = credit_freed != '0;
   assign return_merge_done = return_merged != '0;

@@ -894,6 +894,9 @@ module eu_partition #(
   logic         high_hit;
   logic         free_one;
   logic         free_two;
+  logic         spare_two;
+  logic         spare_three;
+  logic         spare_four;
   logic         low_request;
   logic         high_request;
   logic [255:0] low_data;
@@ -947,6 +950,9 @@ module eu_partition #(
     .high_hit          (high_hit),
     .free_one          (free_one),
     .free_two          (free_two),
+    .spare_two         (spare_two),
+    .spare_three       (spare_three),
+    .spare_four        (spare_four),
     .low_request       (low_request),
     .high_request      (high_request),
     .low_data          (low_data),
@@ -977,6 +983,9 @@ module eu_partition #(
     .high_hit              (high_hit),
     .free_one              (free_one),
     .free_two              (free_two),
+    .spare_two             (spare_two),
+    .spare_three           (spare_three),
+    .spare_four            (spare_four),
     .low_request           (low_request),
     .low_data              (low_data),
     .low_mask              (low_mask),

@@ -41,6 +41,9 @@ module eu_write_stage (
   input  logic         high_hit,
   input  logic         free_one,
   input  logic         free_two,
+  input  logic         spare_two,
+  input  logic         spare_three,
+  input  logic         spare_four,
   output logic         low_request,
   output logic         high_request,
   output logic [255:0] low_data,
@@ -133,8 +136,11 @@ module eu_write_stage (
   end
 
   // Move results along and keep room for one more
+  // With both stages full, ready stays high while two merge entries are sure to be free after this edge, so
+  // that W2 retires in the next cycle whatever it holds and the stages move at one result per cycle.
   logic result_valid_next;
   logic w1_valid_next;
+  logic free_two_after;
 
   assign result_valid_next = result_take | (result_valid & !w1_load);
   assign w1_valid_next = w1_load | (w1_valid & !done);
@@ -147,7 +153,7 @@ module eu_write_stage (
     end else begin
       result_valid <= result_valid_next;
       w1_valid <= w1_valid_next;
-      ready_flop <= !(result_valid_next & w1_valid_next);
+      ready_flop <= !(result_valid_next & w1_valid_next) | free_two_after;
     end
   end
 
@@ -182,5 +188,14 @@ module eu_write_stage (
   assign low_bank_select = low_candidate;
   assign low_request = done && low_merge;
   assign high_request = done && high_valid;
+
+  // Count the entries that this cycle's writes can still take
+  always_comb begin
+    case ({low_allocates, high_allocates})
+      2'b00:   free_two_after = spare_two;
+      2'b11:   free_two_after = spare_four;
+      default: free_two_after = spare_three;
+    endcase
+  end
 
 endmodule
