@@ -70,7 +70,7 @@ FLOW_COMMON := flow/common.tcl tools/tools.mk
 EU_SETTINGS  := flow/settings_eu_partition.tcl
 TOP_SETTINGS := flow/settings_splitseq.tcl
 
-.PHONY: FORCE all ci-flow check-floorplan check-floorplan-eu check-floorplan-top \
+.PHONY: FORCE all ci ci-flow check-floorplan-case check-floorplan check-floorplan-eu check-floorplan-top \
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci
 FORCE:
@@ -202,7 +202,10 @@ picture-top: $(TOP)/7_place.stamp
 
 # CI: the partition through global placement, its checks, and the equivalence check
 ci-flow: stitch-eu equiv-eu check-floorplan-eu
-ci: ci-flow
+
+# CI: sign-off's function and early checks, the flow and the project's own checks
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 # Floorplan and scan targets
 check-floorplan: check-floorplan-eu check-floorplan-top
@@ -211,6 +214,11 @@ check-floorplan-eu: $(EU)/7_place.stamp
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan-top: $(TOP)/7_place.stamp
 	LEVEL=splitseq FLOORPLAN_DEF=$(TOP)/2_floorplan.def DEF=$(TOP)/7_place.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Floorplan check of a given layout, such as a bad case
+check-floorplan-case:
+	LEVEL=eu_partition FLOORPLAN_DEF=$(CASE) DEF=$(CASE) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 clean-eu:

@@ -4,7 +4,10 @@
 create_clock -name clk -period 1176 [get_ports clk]
 
 # scan_en stays free here, so that placement repairs hold on the shift paths too.
+# Its buffer tree reaches every scan flip-flop, and the only setup check that it
+# meets at sign-off is against the 20 ns shift clock, so the flow gives the scan
+# ports a short budget on clk that leaves the tree most of the cycle.
 set port_clock clk
-set scan_budget 800
+set scan_budget 400
 source [file join [file dirname [info script]] eu_partition_drivers.sdc]
 source [file join [file dirname [info script]] eu_partition_common.sdc]
