@@ -11,3 +11,12 @@ set apb_clock pclk
 set scan_clock clk
 set scan_budget 200
 source [file join [file dirname [info script]] splitseq_common.sdc]
+
+# Scan enable
+# Sign-off holds scan_en constant in every mode, so no mode times it against clk. The tester changes it
+# between a load and a capture in its own test_clk cycle, as the capture file times the other test ports,
+# so it is timed against test_clk here too. Hold stays timed from the same delay.
+set scan_enable [get_ports scan_en]
+unset_input_delay -clock clk $scan_enable
+set_input_delay {*}[at_mean_arrival test_clk] -max 1600 $scan_enable
+set_input_delay {*}[at_mean_arrival test_clk] -min 0 $scan_enable

@@ -93,7 +93,7 @@ input_ns = [0.0, 0.200]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted at any time and released through u_core_reset_sync, u_ready_reset_sync and one synchronizer under each partition"
+reason = "core reset pin, asserted at any time and released through u_core_reset_sync, the port blocks' own u_reset_sync and u_queueN.u_partition_reset_sync under each partition"
 
 [[crossing]]
 scheme = "reset"

@@ -3,7 +3,6 @@
 module fetch_sequencer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         ready_reset_n,
 
   input  logic         dispatch_valid,
   output logic         dispatch_ready,
@@ -22,7 +21,7 @@ module fetch_sequencer (
   output logic [127:0] push_first,
   output logic [127:0] push_second,
   output logic         push_second_valid,
-  input  logic [3:0]   queue_pop,
+  input  logic [3:0]   queue_popped,
 
   input  logic [3:0]   eot_valid,
   input  logic [11:0]  eot_thread,
@@ -37,6 +36,8 @@ module fetch_sequencer (
   logic [31:0]  slot_ended_q;
   logic [31:0]  slot_in_flight_q;
   logic [8:0]   slot_ip_q [32];
+
+  logic         reset_n;
 
   // Dispatch holding register
   logic         dispatch_ready_q;
@@ -106,13 +107,23 @@ module fetch_sequencer (
     end
   endfunction
 
+  // Release from a synchronizer beside the dispatch pins
+  // It resets this block and gates dispatch_ready, so the ready gate is near
+  // its pin and the reset net stays inside the west end.
+  sync_2ff u_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (reset_n)
+  );
+
   // Hold one dispatch until its slot is free
   assign hold_start      = hold_valid_q & ~slot_valid_q[hold_slot_q];
   assign hold_valid_next = (dispatch_valid & dispatch_ready) | (hold_valid_q & ~hold_start);
-  assign dispatch_ready  = dispatch_ready_q & ready_reset_n;
+  assign dispatch_ready  = dispatch_ready_q & reset_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       dispatch_ready_q <= 1'b0;
       hold_valid_q     <= 1'b0;
     end else begin
@@ -121,8 +132,11 @@ module fetch_sequencer (
     end
   end
 
+  // Land the dispatch fields in every cycle with ready high
+  // The holding register is empty whenever dispatch_ready_q is high, so only
+  // hold_valid_q waits for dispatch_valid, and the fields land in flops.
   always_ff @(posedge clk) begin
-    if (dispatch_valid & dispatch_ready) begin
+    if (dispatch_ready_q) begin
       hold_slot_q <= {dispatch_eu, dispatch_thread};
       hold_ip_q   <= dispatch_ip;
     end
@@ -146,7 +160,7 @@ module fetch_sequencer (
   assign select_ip     = slot_ip_q[select_slot];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       eu_last_q <= 2'd0;
       for (int eu = 0; eu < 4; eu++) begin
         thread_last_q[eu] <= 3'd7;
@@ -159,7 +173,7 @@ module fetch_sequencer (
 
   // Read both macros once the fill lets go
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       request_valid_q <= 1'b0;
       read_valid_q    <= 1'b0;
       data_valid_q    <= 1'b0;
@@ -212,14 +226,17 @@ module fetch_sequencer (
   assign push_second_valid = ~data_second_unused;
 
   // Count queue entries, reserving two for every fetch in flight
+  // A pop is seen one cycle after it happens, so the count holds one entry
+  // too many for that cycle. It never counts too few, so a queue cannot
+  // overflow.
   always_ff @(posedge clk) begin
     for (int eu = 0; eu < 4; eu++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         queue_reserved_q[eu] <= 3'd0;
       end else begin
         queue_reserved_q[eu] <= queue_reserved_q[eu]
                                 + ((select && select_eu == 2'(eu)) ? 3'd2 : 3'd0)
-                                - {2'd0, queue_pop[eu]}
+                                - {2'd0, queue_popped[eu]}
                                 - {2'd0, push_valid[eu] & data_second_unused};
       end
     end
@@ -228,7 +245,7 @@ module fetch_sequencer (
   // Update the thread table
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 32; slot++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         slot_valid_q[slot]     <= 1'b0;
         slot_ended_q[slot]     <= 1'b0;
         slot_in_flight_q[slot] <= 1'b0;

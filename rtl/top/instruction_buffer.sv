@@ -3,7 +3,6 @@
 module instruction_buffer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         ready_reset_n,
   input  logic         scan_en,
 
   input  logic         fill_valid,
@@ -18,6 +17,7 @@ module instruction_buffer (
   output logic [127:0] second_word
 );
 
+  logic         reset_n;
   logic         fill_ready_q;
   logic         fill_pending_q;
   logic [8:0]   fill_addr_q;
@@ -33,11 +33,20 @@ module instruction_buffer (
   logic [127:0] even_rdata;
   logic [127:0] odd_rdata;
 
+  // Release from a synchronizer beside the fill pins
+  // It resets this block and gates fill_ready.
+  sync_2ff u_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (reset_n)
+  );
+
   // Take one fill word a cycle
-  assign fill_ready = fill_ready_q & ready_reset_n;
+  assign fill_ready = fill_ready_q & reset_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill_ready_q   <= 1'b0;
       fill_pending_q <= 1'b0;
     end else begin

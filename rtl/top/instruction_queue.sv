@@ -4,13 +4,16 @@ module instruction_queue (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         partition_clk,
+  input  logic         port_rst_n,
+  output logic         partition_rst_n,
 
   input  logic         push_valid,
   input  logic [2:0]   push_thread,
   input  logic [127:0] push_first,
   input  logic [127:0] push_second,
   input  logic         push_second_valid,
-  output logic         pop,
+  output logic         popped,
 
   output logic         inst_valid,
   input  logic         inst_ready,
@@ -30,8 +33,33 @@ module instruction_queue (
   logic [QUEUE_DEPTH-1:0] second_below_valid;
   logic [QUEUE_DEPTH-1:0] take_first;
   logic [QUEUE_DEPTH-1:0] take_second;
+  logic                   pop;
+  logic                   popped_q;
+
+  // Release the partition from a synchronizer under it
+  // It sits here so that it is placed with the queue, near the partition's
+  // rst_n pin. The partition ANDs its reset into its ready outputs.
+  sync_2ff u_partition_reset_sync (
+    .clk   (partition_clk),
+    .rst_n (port_rst_n),
+    .d     (1'b1),
+    .q     (partition_rst_n)
+  );
 
   assign pop = entry_valid_q[0] & inst_ready;
+
+  // Report each pop a cycle late
+  // The fetch sequencer sits at the far end of the spine, so the pop leaves
+  // here from a flop and gets a whole cycle for the wire.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped_q <= 1'b0;
+    end else begin
+      popped_q <= pop;
+    end
+  end
+
+  assign popped = popped_q;
 
   // Find the entries that the pushed words land in
   assign shifted_valid      = pop ? {1'b0, entry_valid_q[QUEUE_DEPTH-1:1]} : entry_valid_q;

@@ -3,7 +3,6 @@
 module return_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         ready_reset_n,
 
   input  logic         dp_ret_valid,
   output logic         dp_ret_ready,
@@ -23,6 +22,7 @@ module return_port (
 
   localparam int RETURN_ENTRIES = 2;
 
+  logic         reset_n;
   logic         ready_q;
   logic [3:0]   valid_q;
   logic [3:0]   charge_q;
@@ -31,8 +31,17 @@ module return_port (
   logic [3:0]   enough;
   logic         accept;
 
+  // Release from a synchronizer beside the return pins
+  // It resets this block and gates dp_ret_ready.
+  sync_2ff u_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (reset_n)
+  );
+
   assign accept       = dp_ret_valid & dp_ret_ready;
-  assign dp_ret_ready = ready_q & ready_reset_n;
+  assign dp_ret_ready = ready_q & reset_n;
 
   // Register the beat at the pins
   // The data loads every cycle, and ret_valid of each EU qualifies it.
@@ -45,7 +54,7 @@ module return_port (
 
   always_ff @(posedge clk) begin
     for (int eu = 0; eu < 4; eu++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         valid_q[eu]  <= 1'b0;
         charge_q[eu] <= 1'b0;
       end else begin
@@ -69,7 +78,7 @@ module return_port (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ready_q <= 1'b0;
       for (int eu = 0; eu < 4; eu++) begin
         credits_q[eu] <= 2'(RETURN_ENTRIES);

@@ -97,7 +97,6 @@ module splitseq (
   logic [3:0]   eu_test_clock;
   logic         top_test_clock;
   logic         core_reset_n;
-  logic         ready_reset_n;
   logic         apb_reset_n;
 
   logic [3:0]   issue_enable_apb;
@@ -117,7 +116,7 @@ module splitseq (
   logic [127:0] push_first;
   logic [127:0] push_second;
   logic         push_second_valid;
-  logic [3:0]   queue_pop;
+  logic [3:0]   queue_popped;
 
   logic [3:0]   inst_valid;
   logic [3:0]   inst_ready;
@@ -219,27 +218,8 @@ module splitseq (
     .q     (core_reset_n)
   );
 
-  // Gate the ready outputs from a reset net of their own
-  // It matches core_reset_n but drives only the three ready gates, which sit
-  // late in the cycle because of their output budgets.
-  sync_2ff u_ready_reset_sync (
-    .clk   (core_clock),
-    .rst_n (rst_n),
-    .d     (1'b1),
-    .q     (ready_reset_n)
-  );
-
-  // Release each partition from a synchronizer of its own
-  // Each one is placed under its partition, so that the reset reaches the
-  // partition's ready gates within the port budget.
-  for (genvar eu = 0; eu < 4; eu++) begin : eu_reset_loop
-    sync_2ff u_eu_reset_sync (
-      .clk   (eu_clock[eu]),
-      .rst_n (rst_n),
-      .d     (1'b1),
-      .q     (eu_reset_n[eu])
-    );
-  end
+  // The fill, dispatch and return ports, and each partition through its
+  // queue, are released by synchronizers of their own, placed by their pins.
 
   sync_2ff u_apb_reset_sync (
     .clk   (apb_clock),
@@ -251,8 +231,7 @@ module splitseq (
   // Instruction fill and fetch
   instruction_buffer u_instruction_buffer (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
-    .ready_reset_n (ready_reset_n),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .fill_valid    (fill_valid),
     .fill_ready    (fill_ready),
@@ -267,8 +246,7 @@ module splitseq (
 
   fetch_sequencer u_fetch_sequencer (
     .clk               (core_clock),
-    .rst_n             (core_reset_n),
-    .ready_reset_n     (ready_reset_n),
+    .rst_n             (rst_n),
     .dispatch_valid    (dispatch_valid),
     .dispatch_ready    (dispatch_ready),
     .dispatch_eu       (dispatch_eu),
@@ -284,7 +262,7 @@ module splitseq (
     .push_first        (push_first),
     .push_second       (push_second),
     .push_second_valid (push_second_valid),
-    .queue_pop         (queue_pop),
+    .queue_popped      (queue_popped),
     .eot_valid         (eot_valid),
     .eot_thread        (eot_thread),
     .busy              (busy)
@@ -293,13 +271,16 @@ module splitseq (
   instruction_queue u_queue0 (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
+    .partition_clk     (eu_clock[0]),
+    .port_rst_n        (rst_n),
+    .partition_rst_n   (eu_reset_n[0]),
     .scan_en           (scan_en),
     .push_valid        (push_valid[0]),
     .push_thread       (push_thread),
     .push_first        (push_first),
     .push_second       (push_second),
     .push_second_valid (push_second_valid),
-    .pop               (queue_pop[0]),
+    .popped            (queue_popped[0]),
     .inst_valid        (inst_valid[0]),
     .inst_ready        (inst_ready[0]),
     .inst_thread       (inst_thread[0]),
@@ -309,13 +290,16 @@ module splitseq (
   instruction_queue u_queue1 (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
+    .partition_clk     (eu_clock[1]),
+    .port_rst_n        (rst_n),
+    .partition_rst_n   (eu_reset_n[1]),
     .scan_en           (scan_en),
     .push_valid        (push_valid[1]),
     .push_thread       (push_thread),
     .push_first        (push_first),
     .push_second       (push_second),
     .push_second_valid (push_second_valid),
-    .pop               (queue_pop[1]),
+    .popped            (queue_popped[1]),
     .inst_valid        (inst_valid[1]),
     .inst_ready        (inst_ready[1]),
     .inst_thread       (inst_thread[1]),
@@ -325,13 +309,16 @@ module splitseq (
   instruction_queue u_queue2 (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
+    .partition_clk     (eu_clock[2]),
+    .port_rst_n        (rst_n),
+    .partition_rst_n   (eu_reset_n[2]),
     .scan_en           (scan_en),
     .push_valid        (push_valid[2]),
     .push_thread       (push_thread),
     .push_first        (push_first),
     .push_second       (push_second),
     .push_second_valid (push_second_valid),
-    .pop               (queue_pop[2]),
+    .popped            (queue_popped[2]),
     .inst_valid        (inst_valid[2]),
     .inst_ready        (inst_ready[2]),
     .inst_thread       (inst_thread[2]),
@@ -341,13 +328,16 @@ module splitseq (
   instruction_queue u_queue3 (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
+    .partition_clk     (eu_clock[3]),
+    .port_rst_n        (rst_n),
+    .partition_rst_n   (eu_reset_n[3]),
     .scan_en           (scan_en),
     .push_valid        (push_valid[3]),
     .push_thread       (push_thread),
     .push_first        (push_first),
     .push_second       (push_second),
     .push_second_valid (push_second_valid),
-    .pop               (queue_pop[3]),
+    .popped            (queue_popped[3]),
     .inst_valid        (inst_valid[3]),
     .inst_ready        (inst_ready[3]),
     .inst_thread       (inst_thread[3]),
@@ -460,8 +450,7 @@ module splitseq (
   // Return pins and credits
   return_port u_return_port (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
-    .ready_reset_n (ready_reset_n),
+    .rst_n         (rst_n),
     .dp_ret_valid  (dp_ret_valid),
     .dp_ret_ready  (dp_ret_ready),
     .dp_ret_eu     (dp_ret_eu),
