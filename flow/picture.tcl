@@ -14,7 +14,7 @@ foreach lef [glob -nocomplain $views/*/abstract/*.lef] {
 read_def $::env(DEF)
 
 # Draw cells, macros and pins without the grid
-save_image -resolution 0.2 \
+save_image -resolution [expr { [info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2 }] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

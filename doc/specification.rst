@@ -1,0 +1,342 @@
+Ibar-SplitSeq specification
+===========================
+
+Ibar-SplitSeq is the instruction splitter and register-file sequencer of a
+four-EU GPU cluster. It is built in ASAP7 for 850 MHz at the slow corner (SS,
+0.63 V, 100 C) as a top level, ``splitseq``, that holds four hardened copies
+of one partition, ``eu_partition``. Each partition is the front end and
+register file of one execution unit. The top holds the shared instruction
+buffer, the per-EU queues, the data-port path, the APB registers and test
+control.
+
+What you see at the ports is specified in *Ibar-SplitSeq interface*. This
+document gives the design behind it: levels, clocks, the pipelines, the
+floorplan and the power plan, with the sizes and margins derived.
+
+Levels
+------
+
+=========  ================  ==========================  ==============  ======
+Level      Module            Instances                   Cells           SRAMs
+=========  ================  ==========================  ==============  ======
+top        ``splitseq``      1                           21,000          2
+partition  ``eu_partition``  ``u_eu0`` to ``u_eu3``,     49,700 each     8
+                             west to east
+=========  ================  ==========================  ==============  ======
+
+The cell counts are those of the first synthesis (Runs, first synthesis).
+The requirements estimated 27,000 cells for a partition and 16,000 for the
+top. Both were low, and the estimate is corrected here rather than the
+function padded or cut. Most of the difference is storage that the function
+needs: each partition holds about 9,800 flip-flops (the six-entry operand
+FIFO alone is 3,200), the top about 8,900 (send buffers, queues and pin
+registers), and an ASAP7 flip-flop has only an inverted output, so a
+same-polarity netlist adds an inverter to many of them. ``MERGE_DEPTH`` moves
+the partition by about 1,500 cells an entry (45,800 at 2, 49,400 at 4 and
+52,400 at 6), so no depth in the accepted range comes near 27,000, and the
+planned four entries are kept.
+
+Every SRAM is the kit's ``fakeram_256x128`` (256 words of 128 bits, one
+read/write port, no write mask, 16.72 x 84 um, pins on the west edge on M4),
+used only through the wrapper ``sram_256x128``. The kit's behavioural model
+ORs a write into the old word and drives X on its output after any cycle
+without a read, so the design captures read data in the cycle it appears, and
+the project's simulations use a corrected model (``tb/models``). Clock gates,
+clock multiplexers and synchronizers are used only through the wrappers
+``clock_gate``, ``clock_mux`` and ``sync_2ff``.
+
+Clocks and modes
+----------------
+
+=================================  =========================  ========  ==========================================
+Clock                              Source                     Period    Registers
+=================================  =========================  ========  ==========================================
+``clk``                            port ``clk``               1.176 ns  core logic, partitions and SRAMs (func)
+``pclk``                           port ``pclk``              10 ns     APB registers (func)
+``test_clk``                       port ``test_clk``          4 ns      shift ring and lockup latches; every scan
+                                                                        flip-flop in capture
+``shift_clk_eu0`` to ``_eu3``,     the top's group clock      20 ns     the five shift groups
+``shift_clk_top``                  gates
+=================================  =========================  ========  ==========================================
+
+The three port clocks are asynchronous to each other. The uncertainty is
+35 ps for setup and 10 ps for hold on every clock. The modes are ``func``
+(``test_mode`` 0, ``scan_en`` 0), ``shift`` (1, 1) and ``capture`` (1, 0).
+Every top-level constraint file creates all three port clocks, and case
+analysis on ``test_mode`` and ``scan_en`` selects the paths of its mode, so
+that no register is unclocked in any mode. The partition has one clock port,
+``clk``, which carries ``clk`` in func, ``test_clk`` in capture and its shift
+group clock (20 ns, 2 ns high) in shift.
+
+``test_mode`` selects the test clock at each partition's ``clock_mux`` and at
+the top's own root multiplexers for ``clk`` and ``pclk``, so the APB registers
+join the top's shift group. A five-bit one-hot ring on ``test_clk`` enables one
+group clock gate in each test-clock cycle, in the order ``eu3``, ``eu2``,
+``eu1``, ``eu0``, ``top``. Each group therefore gets a 2 ns pulse every 20 ns
+on its own test-clock edge, and a downstream group always captures before its
+upstream group launches. In capture all five gates are enabled together. The
+ring is reset to its first phase and held there whenever ``scan_en`` or
+``test_mode`` is low, so a load always starts with ``eu3`` after a capture
+pulse.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
+asynchronously and released through a ``sync_2ff`` in their own domain. Core
+flip-flops use the synchronized reset as a synchronous reset, because no ASAP7
+scan flip-flop has an asynchronous reset. Every ready output is its flip-flop
+ANDed with the synchronized reset, whose assertion is asynchronous, so no
+transfer is accepted from the reset edge on. The outcome of each reset alone
+is given in *Ibar-SplitSeq interface* (Resets).
+
+Scan
+~~~~
+
+Each partition has six chains and the top four of its own. Top channels 0
+to 5 run ``scan_in[c]`` through chain c of ``u_eu0``, ``u_eu1``, ``u_eu2`` and
+``u_eu3`` in turn to ``scan_out[c]``. A lockup latch (``DLLx1``, transparent
+low, clocked by the launching group's clock) sits in the spine at each of the
+18 crossings between partitions. Chains are ordered by placement after the
+first global placement, and chain lengths at each level are within 10% of
+each other. Clock gates in the partitions have their test enable tied to
+``scan_en``. Channels 0 to 5 are about four times as long as channels 6 to 9,
+which costs test time but is not a target.
+
+Partition microarchitecture
+---------------------------
+
+Register file
+~~~~~~~~~~~~~
+
+The register file holds eight threads of 128 registers of 256 bits in four
+banks. The bank of register r is (r[1:0] + r[3:2]) mod 4, so the two
+registers of a region that crosses a register boundary are always in
+different banks, and so are operands 4, 8 or 12 registers apart. A bank row is
+``{thread, r[6:2]}``, 256 rows of 256 bits, stored as two ``sram_256x128``
+side by side (low and high 128 bits). A bank does one read or one write in a
+cycle.
+
+Pipeline
+~~~~~~~~
+
+=====  ========================  ==============================================================
+Stage  Unit                      Work
+=====  ========================  ==============================================================
+Q      instruction input         registers the next instruction from the EU's queue
+D      decoder and splitter      splits the instruction into passes, rewrites each pass's
+                                 register and subregister for src0, src1 and dst, flags illegal
+                                 encodings, makes the hazard compare
+A      region address            per-channel byte addresses of src0, src1 and dst, the one or
+       generators                two registers that each region touches, crossbar selects;
+                                 issue decision
+R      bank arbiter              SRAM address and enables for the pass's reads, return writes
+                                 and merge-buffer traffic
+M      read data                 SRAM read data into two 256-bit holding registers and the
+                                 first crossbar level
+G      gather crossbar           16-bit words of one or two registers into each 256-bit
+                                 operand, into the operand FIFO
+W1     byte-enable scatter       the ALU result and its byte enables into the destination
+                                 region, as one or two register writes with byte masks
+W2     write stage               a whole-register write whose bank is free goes to the bank;
+                                 any other goes to the merge buffer
+=====  ========================  ==============================================================
+
+Every element is word or dword aligned, so the crossbars select 16-bit words,
+not bytes. Each output word of an operand picks one of the 32 words of the one
+or two registers that its region touches.
+
+Issue rules
+~~~~~~~~~~~
+
+A pass leaves stage A when none of these holds:
+
+- a source or destination register of the pass matches a valid merge entry or
+  a write that can allocate one in the next cycle;
+- a source or destination register matches an entry of the in-flight table
+  (``ALU_INFLIGHT`` entries, entered in order when a pass leaves D and cleared
+  when its result has been written);
+- a source or destination register lies in its thread's outstanding SEND
+  response range;
+- the merge buffer is full;
+- the operand FIFO has no room for the pass and every pass ahead of it;
+- the pass is a SEND payload pass and holds no send credit;
+- the pass is the first of a SEND with a response and its thread still has a
+  response outstanding, or an earlier pass of the thread has a write to the
+  response range in flight;
+- the instruction carries ``eot`` and its thread has a response outstanding;
+- a return write that is due, or a merge entry past ``MERGE_PATIENCE``,
+  claims a bank that the pass reads.
+
+The compare is made in D, against that superset and against the pass in A,
+and registered, so the stall that leaves A is a flip-flop. The stall holds
+only Q, D and A. Their wide registers are clock gated in groups of at most 64
+bits, so the stall drives a few dozen gate enables, and the stall flip-flop is
+duplicated for fanout. Stages R, M and G never stall: a pass that has left A
+runs into the operand FIFO.
+
+Two sources in one bank are read in two cycles and the pass stalls exactly one
+cycle. The first cycle's reads are kept in two 256-bit holding registers at M,
+so that a pass whose two sources both cross a register boundary in the same
+pair of banks (src0 r0 and r1, src1 r16 and r17) keeps all four registers.
+
+Bank priority
+~~~~~~~~~~~~~
+
+In each cycle a bank serves, in this order: a return write that is due, a
+merge entry that has waited ``MERGE_PATIENCE`` cycles, the issuing pass's
+reads, and other merge-buffer reads and write-backs. The first two are known
+from flip-flops one cycle ahead, so a pass whose banks they claim waits one
+cycle in A. When the merge buffer is full, issue stalls so that write-backs
+get their banks.
+
+Merge unit
+~~~~~~~~~~
+
+The merge buffer holds ``MERGE_DEPTH`` entries for ALU writes and
+``RETURN_ENTRIES`` for partial returns, each ``{thread, register,
+data[255:0], mask[31:0], state}``. A write to a register that already has an
+entry is merged into it, newer bytes over older. An entry whose mask is not
+full reads the old register when its bank is free, fills the unmasked bytes,
+and writes the register back when its bank is free. A whole-register write,
+from the ALU or a return, to a register that has an entry is merged into the
+entry and never written past it. ``alu_result_ready`` falls when the buffer
+could not take the writes of the results already accepted, so a result is
+never lost.
+
+SEND and returns
+~~~~~~~~~~~~~~~~
+
+A SEND reads its payload registers, one pass each, and gives one beat each to
+the EU's send buffer at the top. A payload pass leaves A only with a send
+credit, so every beat in R, M and G has a reserved entry and the send path can
+back up for any time without loss. The partition keeps, for each thread, the
+outstanding flag, the response range and the beats still due, and checks
+every return beat against them. A beat that matches nothing is dropped, its
+credit is released, and ``err_unmatched`` pulses.
+
+Sizes
+~~~~~
+
+================  =====  =====================================================================
+Parameter         Value  Derivation
+================  =====  =====================================================================
+OPERAND_DEPTH     6      A pass that leaves A at cycle t is in R, M and G at t+1 to t+3 and
+                         in the FIFO from t+4. Issue must reserve room for the three passes
+                         in R, M and G and the one being written. The pop of an always-ready
+                         ALU is seen by A through a registered count one cycle late, and the
+                         stall itself is a flip-flop, which adds one more. Four entries give
+                         four passes in five cycles (80%), or in six with the registered stall;
+                         six give one pass per cycle.
+ALU_INFLIGHT      16     A (1) + R, M, G (3) + FIFO (1 in steady state) + ALU latency (at most
+                         8) + W1, W2 (2) = 15 passes in flight at one pass per cycle.
+RETURN_ENTRIES    2      ``dp_ret_ready`` is a flip-flop, so when it is high one beat can sit
+                         in the pin register and one more can be accepted at the next edge
+                         before a release is seen. Both may be partial beats of one EU.
+MERGE_DEPTH       4      The planned depth. At 2 to 6 the partition stays between 45,800 and
+                         52,400 cells, far from the 27,000 first estimated (Levels).
+SEND_DEPTH        4      The credit loop from A to the send buffer and back is four cycles.
+================  =====  =====================================================================
+
+Top microarchitecture
+---------------------
+
+The instruction buffer is two ``sram_256x128``, 512 instructions of 128 bits,
+interleaved on address bit 0. The fetch sequencer keeps the thread table (32
+slots) and serves the EUs round robin, each time picking one of that EU's
+runnable threads round robin. Each fetch reads both macros, giving the
+thread's next two instructions (IP and IP + 1), and pushes both into that
+EU's queue. It predecodes the ``eot`` bit and stops fetching a thread once it
+has pushed that thread's EOT.
+
+Fetch supplies two instructions a cycle. A SIMD32 dword instruction is four
+passes, so four partitions need one instruction a cycle between them, and one
+pass per cycle is sustained with half the fetch bandwidth to spare for fills.
+SIMD32 word code (two passes) needs all of it. Code of one-pass instructions
+(SIMD8, SIMD16 word) is limited by fetch to half a pass per cycle for each EU.
+Fill writes take priority over fetch.
+
+The send path takes whole SENDs from the four EUs' send buffers round robin
+onto ``dp_send_*``, in two levels (one for each pair of partitions, then one
+at the pins), so one send bus runs along each half of the spine.
+
+The return path registers ``dp_ret_*`` at the pins (cycle 1), drives the
+300-bit bus along the spine to all four partitions' input registers
+(cycle 2), decides between bank write and merge in the partition (cycle 3),
+and writes the bank or the merge entry at the end of cycle 4. It never stalls
+after the pins. The data port uses 765 ps of the first cycle, so 376 ps
+(35% of the cycle, less the 35 ps uncertainty) are left to land in the pin
+register. The top counts return credits beside the pin register, charging
+each partial beat as it enters, and the partitions send releases back.
+
+Floorplan
+---------
+
+Utilization is standard-cell plus macro area over core area, taken from the
+synthesized netlist at the floorplan.
+
+Partition
+~~~~~~~~~
+
+The partition's eight SRAMs take 8 x 16.72 x 84 = 11,236 um2. With the
+standard cells of the first synthesis (Runs) they set the core area at 54%.
+The SRAMs form one row along the south edge as four bank pairs. In each pair
+the low-half macro is mirrored so that its pins face the high half's pins
+across a shared channel of about 7.5 um, where the bank's address, write data
+and read capture flip-flops sit. The row is 8 x 16.72 + 4 x 7.5 = 164 um plus
+the gaps between pairs, so the partition is about 200 um wide. The logic sits
+north of the row, with the gather crossbars and operand registers toward the
+north edge and the return and send logic toward the south. ALU pins are on the
+north edge, every other pin on the south edge facing the spine. The partition
+routes signals on M2 to M6 and carries its supply to M6.
+
+ASAP7 is a FinFET process, so no SRAM is rotated by 90 degrees: only R0, MX,
+MY and R180 are used.
+
+Top
+~~~
+
+The instruction-buffer SRAMs stand upright at 84 um, so the spine must be at
+least 84 um high plus rows above and below them. With a partition of area
+``a`` and width ``w``, four partitions and three channels of 12 um, a spine
+of 90 um and a 4 um strip for the ALU port buffers, the top is
+``(4w + 36) x (a/w + 94)``. Setting that ratio to 3.5 with ``a`` of about
+30,000 um2 gives ``w`` of about 200 um and a partition height of about
+150 um, so the partitions are made slightly wider than tall, and the top is
+about 840 x 245 um.
+
+The four partitions sit in a row on the north, with plain channels of 12 um at
+most. The spine below them holds the instruction buffer's two SRAMs (upright)
+at its west end with the fetch sequencer and the fill pins, so that no bus
+crosses them. The data-port pins, the return pin registers and the credit
+counters sit at the centre of the south edge. Each EU's queue and send buffer
+sits under its partition, the APB registers and test control sit toward the
+west, and the lockup latches sit in the spine below the channels. The top
+routes signals on M2 to M7.
+
+The busiest vertical cut of the spine, west of the centre, carries the
+300-bit return bus, the fetch bus to the queues beyond it (2 x 131 bits) and
+the west send bus (304 bits), about 870 wires. M4 and M6 run east to west at
+pitches of 0.048 and 0.064 um, so a 90 um spine offers about 1,875 + 1,400
+tracks on those layers alone, well above the bus count even where the SRAMs
+block M4 at the west end. The spine height is therefore set by the SRAMs, not
+by the buses.
+
+Power and IR
+------------
+
+Power comes from bumps on a 50 um pitch over the whole outline, VDD and VSS
+alternating, on an M9 and M8 mesh. The top's grid steps down through M7 to the
+partitions' M6 supply pins and to its own rails. The IR sign-off feeds the top
+only at the bump locations, never over all straps.
+
+The target is 3% of the supply per rail at 1.25 times the sustained
+workload's power and at 1.25 times shift power. Static drop scales with
+current, so at the workload's own power the levels share 3% / 1.25 = 2.4%:
+0.6% inside a partition and 1.8% from the bumps to the partition pins and the
+top's cells. Each SRAM is taken to draw 4 mW, as if accessed every cycle. Its
+Liberty view already gives about 2.4 mW when clocked every cycle (1.345 pJ on
+each clock edge at 850 MHz, and leakage), so the sign-off adds 1.6 mW to each
+instance. The partition's own IR run feeds its M6 supply pins where the top's
+M7 straps land on them, so the drop along those pins is counted. Shift power
+has half the scan flip-flops toggling at 50 MHz with the SRAMs idle.
