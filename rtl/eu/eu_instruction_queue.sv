@@ -5,6 +5,7 @@ module eu_instruction_queue #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         inst_valid,
@@ -34,7 +35,7 @@ module eu_instruction_queue #(
   logic         head_valid_next;
   logic         spare_valid_next;
 
-  assign inst_ready = ready_flop & rst_n;
+  assign inst_ready = ready_flop & port_rst_n;
   assign push = inst_valid & inst_ready;
 
   // Steer the push to head or spare

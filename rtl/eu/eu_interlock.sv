@@ -12,6 +12,7 @@ module eu_interlock #(
   // The passes in D (side 0) and in A (side 1), and which of them A holds in the next cycle
   // Both are checked in full and the pick comes last, because it is known late.
   input  logic       next_from_d,
+  input  logic [2:0] side_thread_next [2],
   input  logic       side_valid [2],
   input  logic [2:0] side_thread [2],
   input  logic       side_send [2],
@@ -52,10 +53,10 @@ module eu_interlock #(
   input  logic [6:0] merge_reg [ENTRIES],
   input  logic       merge_alu_full,
 
-  // Outstanding responses
-  input  logic [7:0] response_outstanding,
-  input  logic [6:0] response_rreg [8],
-  input  logic [2:0] response_rlen [8],
+  // Outstanding responses as of the next cycle
+  input  logic [7:0] response_outstanding_next,
+  input  logic [6:0] response_rreg_next [8],
+  input  logic [2:0] response_rlen_next [8],
 
   // Credits and bank claims
   input  logic       operand_pop,
@@ -138,6 +139,49 @@ module eu_interlock #(
   assign leave_dst_high = leave_dst_reg + 7'd1;
   assign leave_dst_below = leave_dst_reg - 7'd1;
 
+  // Select each side's response record a cycle early
+  // The record is picked by the thread that the side holds next and stored with its members worked out, so
+  // the compare starts from flops instead of a thread select and an adder.
+  logic       view_outstanding [2];
+  logic [6:0] view_member [2][5];
+  logic [4:0] view_member_valid [2];
+
+  for (genvar side = 0; side < 2; side++) begin : g_view
+    logic [6:0] next_first;
+    logic [2:0] next_length;
+
+    assign next_first = response_rreg_next[side_thread_next[side]];
+    assign next_length = response_rlen_next[side_thread_next[side]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        view_outstanding[side] <= 1'b0;
+      end else begin
+        view_outstanding[side] <= response_outstanding_next[side_thread_next[side]];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < 5; index++) begin
+        view_member[side][index] <= next_first + 7'(index) - 7'd1;
+      end
+      view_member_valid[side] <= {next_length > 3'd3, next_length > 3'd2, next_length > 3'd1, next_length > 3'd0,
+                                  next_first != 7'd0};
+    end
+  end
+
+  // List the leaving SEND's range the same way
+  logic [6:0] leave_member [5];
+  logic [4:0] leave_member_valid;
+
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      leave_member[index] = leave_rreg + 7'(index) - 7'd1;
+    end
+    leave_member_valid = {leave_rlen > 3'd3, leave_rlen > 3'd2, leave_rlen > 3'd1, leave_rlen > 3'd0,
+                          leave_rreg != 7'd0};
+  end
+
   // Decide the stall of each side
   logic       side_stall [2];
   logic       claimed_banks [2];
@@ -151,10 +195,8 @@ module eu_interlock #(
     logic       source_hazard;
     logic       leaving;
     logic       outstanding;
-    logic [6:0] first;
-    logic [2:0] length;
-    logic [6:0] member [5];
-    logic [4:0] member_valid;
+    logic       view_hazard;
+    logic       leave_hazard;
     logic       response_hazard;
     logic       send_wait;
     logic [3:0] read_banks;
@@ -190,23 +232,22 @@ module eu_interlock #(
     end
 
     // Compare the pass with its thread's response range
+    // A SEND that leaves A in this cycle replaces the record, so its range is checked instead.
     assign leaving = leave_response && leave_same;
-    assign outstanding = response_outstanding[side_thread[side]] || leaving;
-    assign first = leaving ? leave_rreg : response_rreg[side_thread[side]];
-    assign length = leaving ? leave_rlen : response_rlen[side_thread[side]];
+    assign outstanding = view_outstanding[side] || leaving;
 
-    // List the register below the range, for a two-register region, then the range itself
-    always_comb begin
-      for (int index = 0; index < 5; index++) begin
-        member[index] = first + 7'(index) - 7'd1;
-      end
-      member_valid = {length > 3'd3, length > 3'd2, length > 3'd1, length > 3'd0, first != 7'd0};
-    end
+    assign view_hazard = view_outstanding[side] && (
+        in_response(side_src0_reg[side], side_src0_two[side], view_member[side], view_member_valid[side])
+     || (!side_send[side] && in_response(side_src1_reg[side], side_src1_two[side], view_member[side],
+                                         view_member_valid[side]))
+     || (!side_send[side] && in_response(side_dst_reg[side], side_dst_two[side], view_member[side],
+                                         view_member_valid[side])));
 
-    assign response_hazard = outstanding && (
-        in_response(side_src0_reg[side], side_src0_two[side], member, member_valid)
-     || (!side_send[side] && in_response(side_src1_reg[side], side_src1_two[side], member, member_valid))
-     || (!side_send[side] && in_response(side_dst_reg[side], side_dst_two[side], member, member_valid)));
+    assign leave_hazard = in_response(side_src0_reg[side], side_src0_two[side], leave_member, leave_member_valid)
+     || (!side_send[side] && in_response(side_src1_reg[side], side_src1_two[side], leave_member, leave_member_valid))
+     || (!side_send[side] && in_response(side_dst_reg[side], side_dst_two[side], leave_member, leave_member_valid));
+
+    assign response_hazard = leaving ? leave_hazard : view_hazard;
 
     // Hold a SEND with a response behind earlier writes to its range
     always_comb begin

@@ -6,6 +6,7 @@ module eu_operand_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic             push,
@@ -40,14 +41,22 @@ module eu_operand_fifo #(
     return (pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : pointer + POINTER_BITS'(1);
   endfunction
 
+  // Drop the head valid at the first edge in reset
+  // The rest of the partition enters reset a cycle later, but alu_issue_valid must fall at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_load | head_from_store | (head_valid & !pop);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
     end else begin
-      head_valid <= head_load | head_from_store | (head_valid & !pop);
       if (store_push) begin
         write_pointer <= step(write_pointer);
       end

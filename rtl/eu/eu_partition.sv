@@ -63,11 +63,20 @@ module eu_partition #(
     return register[1:0] + register[3:2];
   endfunction
 
+  // Register the reset
+  // The port drives only this flop, the two ready gates and the ALU issue valid, so it stays a short branch. The
+  // rest of the partition enters and leaves reset a cycle after rst_n, while the readies are already held low.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Land the issue enable
   logic enable_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       enable_q <= 1'b0;
     end else begin
       enable_q <= cfg_enable;
@@ -116,7 +125,8 @@ module eu_partition #(
 
   eu_instruction_queue #(.SHAPE_BITS(SHAPE_BITS)) u_queue (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
+    .port_rst_n  (rst_n),
     .scan_en     (scan_en),
     .inst_valid  (inst_valid),
     .inst_ready  (inst_ready),
@@ -171,7 +181,7 @@ module eu_partition #(
 
   eu_decoder u_decoder (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .scan_en              (scan_en),
     .enable               (enable_q),
     .head_valid           (queue_valid),
@@ -296,7 +306,7 @@ module eu_partition #(
   assign next_phase = a_load ? 1'b0 : (a_phase | a_issue);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       a_valid <= 1'b0;
       a_phase <= 1'b0;
     end else begin
@@ -313,7 +323,7 @@ module eu_partition #(
   logic pick_from_d;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pick_valid <= 1'b0;
       pick_phase <= 1'b0;
       pick_split <= 1'b0;
@@ -336,7 +346,7 @@ module eu_partition #(
 
   // Report the end of a thread and dropped instructions
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       eot_valid <= 1'b0;
       err_illegal <= 1'b0;
     end else begin
@@ -363,9 +373,11 @@ module eu_partition #(
   logic [2:0]       merge_thread [ENTRIES];
   logic [6:0]       merge_reg [ENTRIES];
   logic             merge_alu_full;
-  logic [7:0]       response_outstanding;
-  logic [6:0]       response_rreg [8];
-  logic [2:0]       response_rlen [8];
+  logic [7:0]       response_outstanding_next;
+  logic [6:0]       response_rreg_next [8];
+  logic [2:0]       response_rlen_next [8];
+  logic [2:0]       d_thread_next;
+  logic [2:0]       a_thread_next;
   logic             operand_pop;
   logic [3:0]       return_claim;
   logic [3:0]       patience_claim;
@@ -407,6 +419,9 @@ module eu_partition #(
                 copy_read_onehot[3], copy_read_onehot[2], copy_read_onehot[1], copy_read_onehot[0]})
   );
 
+  assign d_thread_next = queue_pop ? queue_thread : d_thread;
+  assign a_thread_next = d_take ? d_thread : copy_thread;
+
   assign leave_alu = a_leave & !a_send & !a_illegal;
   assign leave_send = a_leave & a_send & !a_illegal;
   assign leave_response = leave_send & a_last & a_rlen != 3'd0;
@@ -418,8 +433,9 @@ module eu_partition #(
     .SEND_DEPTH    (SEND_DEPTH)
   ) u_interlock (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .next_from_d          (pick_from_d),
+    .side_thread_next     ('{d_thread_next, a_thread_next}),
     .side_valid           ('{d_valid, pick_valid}),
     .side_thread          ('{d_thread, copy_thread}),
     .side_send            ('{d_send, copy_send}),
@@ -455,9 +471,9 @@ module eu_partition #(
     .merge_thread         (merge_thread),
     .merge_reg            (merge_reg),
     .merge_alu_full       (merge_alu_full),
-    .response_outstanding (response_outstanding),
-    .response_rreg        (response_rreg),
-    .response_rlen        (response_rlen),
+    .response_outstanding_next (response_outstanding_next),
+    .response_rreg_next   (response_rreg_next),
+    .response_rlen_next   (response_rlen_next),
     .operand_pop          (operand_pop),
     .send_credit          (send_credit),
     .return_claim         (return_claim),
@@ -551,7 +567,7 @@ module eu_partition #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       r_valid <= 1'b0;
       r_final <= 1'b0;
       r_capture <= '0;
@@ -654,7 +670,7 @@ module eu_partition #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       m_valid <= 1'b0;
     end else begin
       m_valid <= m_load;
@@ -716,7 +732,8 @@ module eu_partition #(
     .WIDTH (526)
   ) u_operand_fifo (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
+    .port_rst_n (rst_n),
     .scan_en    (scan_en),
     .push       (fifo_push),
     .push_data  ({m_ctrl, operand1, operand0}),
@@ -736,7 +753,7 @@ module eu_partition #(
   assign send_load = m_valid & m_send;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       send_valid <= 1'b0;
     end else begin
       send_valid <= send_load;
@@ -764,7 +781,7 @@ module eu_partition #(
 
   eu_inflight_table #(.ALU_INFLIGHT(ALU_INFLIGHT)) u_inflight (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .push              (leave_alu),
     .push_thread       (a_thread),
     .push_reg          (a_dst_reg),
@@ -817,7 +834,7 @@ module eu_partition #(
 
   eu_return_input #(.INDEX_BITS(INDEX_BITS)) u_return (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .ret_valid         (ret_valid),
     .ret_thread        (ret_thread),
     .ret_reg           (ret_reg),
@@ -853,7 +870,7 @@ module eu_partition #(
 
   eu_send_tracker u_send_tracker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .start           (leave_response),
     .start_thread    (a_thread),
     .start_rreg      (a_rreg),
@@ -865,9 +882,9 @@ module eu_partition #(
     .count           (check_valid),
     .complete        (return_complete),
     .complete_thread (return_write_thread),
-    .outstanding     (response_outstanding),
-    .rreg            (response_rreg),
-    .rlen            (response_rlen)
+    .outstanding_next (response_outstanding_next),
+    .rreg_next       (response_rreg_next),
+    .rlen_next       (response_rlen_next)
   );
 
   // Write stages
@@ -918,7 +935,8 @@ module eu_partition #(
 
   eu_write_stage u_write (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
+    .port_rst_n        (rst_n),
     .scan_en           (scan_en),
     .alu_result_valid  (alu_result_valid),
     .alu_result_ready  (alu_result_ready),
@@ -971,7 +989,7 @@ module eu_partition #(
     .MERGE_PATIENCE (MERGE_PATIENCE)
   ) u_merge (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .next_load             (next_load),
     .next_thread           (next_write_thread),
     .next_low_reg          (next_low_reg),
@@ -1028,7 +1046,7 @@ module eu_partition #(
   // Bank arbiter
   eu_bank_arbiter u_arbiter (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .return_write (return_bank_write),
     .return_bank  (return_bank),
     .return_row   (return_row),

@@ -18,11 +18,14 @@ module eu_send_tracker (
   input  logic       complete,
   input  logic [2:0] complete_thread,
 
-  output logic [7:0] outstanding,
-  output logic [6:0] rreg [8],
-  output logic [2:0] rlen [8]
+  output logic [7:0] outstanding_next,
+  output logic [6:0] rreg_next [8],
+  output logic [2:0] rlen_next [8]
 );
 
+  logic [7:0] outstanding;
+  logic [6:0] rreg [8];
+  logic [2:0] rlen [8];
   logic [2:0] due [8];
   logic [6:0] rlast [8];
   logic [7:0] thread_match;
@@ -38,28 +41,31 @@ module eu_send_tracker (
   assign check_last = due[check_thread] == 3'd1;
 
   // Keep one record for each thread
+  // The next state is an output, so that the interlock can select its thread's record a cycle early.
   for (genvar thread = 0; thread < 8; thread++) begin : g_thread
+    logic starting;
+
+    assign starting = start && start_thread == 3'(thread);
+    assign outstanding_next[thread] = starting || (outstanding[thread] && !(complete && complete_thread == 3'(thread)));
+    assign rreg_next[thread] = starting ? start_rreg : rreg[thread];
+    assign rlen_next[thread] = starting ? start_rlen : rlen[thread];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding[thread] <= 1'b0;
         due[thread] <= 3'd0;
       end else begin
-        if (start && start_thread == 3'(thread)) begin
-          outstanding[thread] <= 1'b1;
+        outstanding[thread] <= outstanding_next[thread];
+        if (starting) begin
           due[thread] <= start_rlen;
-        end else begin
-          if (count && thread_match[thread]) begin
-            due[thread] <= due[thread] - 3'd1;
-          end
-          if (complete && complete_thread == 3'(thread)) begin
-            outstanding[thread] <= 1'b0;
-          end
+        end else if (count && thread_match[thread]) begin
+          due[thread] <= due[thread] - 3'd1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (start && start_thread == 3'(thread)) begin
+      if (starting) begin
         rreg[thread] <= start_rreg;
         rlen[thread] <= start_rlen;
         rlast[thread] <= start_rreg + 7'(start_rlen) - 7'd1;

@@ -3,6 +3,7 @@
 module eu_write_stage (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         alu_result_valid,
@@ -67,7 +68,7 @@ module eu_write_stage (
   logic         w1_load;
   logic         done;
 
-  assign alu_result_ready = ready_flop & rst_n;
+  assign alu_result_ready = ready_flop & port_rst_n;
   assign result_take = alu_result_valid & alu_result_ready;
 
   gated_register #(.WIDTH(288)) u_result (
