@@ -87,7 +87,14 @@ asynchronously and released through a ``sync_2ff`` in their own domain. Core
 flip-flops use the synchronized reset as a synchronous reset, because no ASAP7
 scan flip-flop has an asynchronous reset. Every ready output is its flip-flop
 ANDed with the synchronized reset, whose assertion is asynchronous, so no
-transfer is accepted from the reset edge on. The outcome of each reset alone
+transfer is accepted from the reset edge on.
+
+The top releases each port block and each partition from a synchronizer of
+its own, placed by the block's pins, so that no reset net runs the length of
+the spine. Inside a partition the reset port drives only the two ready gates,
+the operand FIFO's head valid and one local reset flip-flop, which resets
+everything else a cycle later. The readies therefore rise at the fourth edge
+of ``clk`` after ``rst_n`` rises, the last that the interface allows. The outcome of each reset alone
 is given in *Ibar-SplitSeq interface* (Resets).
 
 Scan
