@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+cores=${SIGNOFF_CORES:-$(nproc)}
 passed=0
 failed=0
 failures=()
@@ -49,9 +50,9 @@ check lock signoff lock
 
 # Run the bench on the RTL at both levels
 check function-eu_partition signoff run signoff/eu_partition.toml --only lock,design,bench \
-    -j "$threads" --out build/signoff/ci-eu_partition
+    -j "$cores" --out build/signoff/ci-eu_partition
 check function-splitseq signoff run signoff/splitseq.toml --only lock,design,bench \
-    -j "$threads" --out build/signoff/ci-splitseq
+    -j "$cores" --out build/signoff/ci-splitseq
 
 # Check for unknown control outputs in four states
 check x-check tests/x_check.sh
@@ -61,10 +62,10 @@ check flow-eu_partition make ci-flow THREADS="$threads"
 
 # Hold the constraints to the limits before routing
 check early-eu_partition signoff run signoff/eu_partition.toml --early build/eu_partition/7_place.def \
-    -j "$threads" --out build/signoff/ci-eu_partition-early
+    -j "$cores" --out build/signoff/ci-eu_partition-early
 check synth-splitseq make synth-top THREADS="$threads"
 check early-splitseq signoff run signoff/splitseq.toml --early build/splitseq/1_synth/synth.v \
-    -j "$threads" --out build/signoff/ci-splitseq-early
+    -j "$cores" --out build/signoff/ci-splitseq-early
 
 # Show that the floorplan check refuses a bad layout
 check_fails floorplan-bad-input make check-floorplan-case CASE=tests/cases/floorplan_bad.def
