@@ -11,11 +11,11 @@ set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the clock net
 # The tree builder puts macros on a tree of their own, which clocks them well ahead of the
-# registers. They are hung on the register tree once it stands.
+# registers. They are hung on the register tree once it stands. Hardened blocks are left
+# to the tree builder.
 set srams {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] } { continue }
+  if { [[$inst getMaster] getName] ne $sram_master } { continue }
   foreach iterm [$inst getITerms] {
     if { [$iterm isClocked] } {
       lappend srams $iterm

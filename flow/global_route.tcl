@@ -26,8 +26,7 @@ estimate_parasitics -global_routing
 report_scenes "repair on global routes"
 
 # Check antennas on the global routes
-# Bridges on upper metal are left to the detailed router. Diodes are added only
-# where the kit has rules that a bridge cannot meet.
+# The kit has no diode cell, so a violation is repaired with metal bridges alone.
 set antennas [check_antennas -report_file $reports/antenna_grt.rpt]
 puts "antenna violations after global routing: $antennas"
 if { $antennas > 0 } {

@@ -24,8 +24,7 @@ report_scenes "setup repair"
 
 # Repair hold at both corners, shift paths included
 # SRAM inputs ask 50 ps of hold at every corner, which takes several buffers each.
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 report_scenes "hold repair"
 
 # Legalize

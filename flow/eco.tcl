@@ -1,0 +1,107 @@
+# Timing ECO on the routed database
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
+
+set reports $level_dir/reports
+file mkdir $reports
+
+# Time the routed layout with extracted parasitics at every scene
+set spef [file rootname $::env(OUT_DB)]_in.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach scene $scenes {
+  read_spef -corner $scene $spef
+}
+report_scenes "detailed routing"
+
+# Note each cell's master, place and nets
+proc cell_states { } {
+  set states {}
+  foreach inst [$::block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } { lappend nets [$net getName] }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $states
+}
+
+# Find the scenes that miss their margins
+# Hold keeps a few picoseconds in hand, since the level above times the block flat.
+set setup_margin 0
+set hold_margin 5
+set misses 0
+foreach scene $scenes {
+  set setup [scene_slack $scene max]
+  set hold [scene_slack $scene min]
+  if { $setup ne "none" && $setup < $setup_margin } { incr misses }
+  if { $hold ne "none" && $hold < $hold_margin } { incr misses }
+}
+puts "eco: $misses scene checks below their margins"
+
+if { $misses > 0 } {
+  set before [cell_states]
+
+  # Hold the standing cells in place
+  # Only new and resized cells move when the rows are legalized.
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+
+  # Repair what remains
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+
+  # Strip the wires of every net whose pins changed or moved
+  set after [cell_states]
+  set touched {}
+  dict for { name state } $after {
+    if { ![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $state 0 1] } {
+      foreach net [lindex $state 2] { dict set touched $net 1 }
+    }
+  }
+  dict for { name state } $before {
+    if { ![dict exists $after $name] } {
+      foreach net [lindex $state 2] { dict set touched $net 1 }
+    }
+  }
+  set stripped 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } { continue }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  puts "eco: [expr { [dict size $after] - [dict size $before] }] cells added, wires of $stripped nets stripped"
+
+  # Route the changes
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
+  puts "antenna violations after the ECO: $antennas"
+}
+
+report_flavours
+report_hold_buffers
+check_placement -verbose
+check_supplies
+check_macros
+save_stage
