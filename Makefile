@@ -3,6 +3,7 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 BUILD   := build
+PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 
@@ -72,7 +73,9 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
 
 .PHONY: FORCE all ci ci-flow check-floorplan-case check-floorplan check-floorplan-eu check-floorplan-top \
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
-        synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci
+        synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
+        cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
+        cts-top repair-top grt-top route-top eco-top final-top gds-top signoff signoff-checks
 FORCE:
 
 all: place-eu abstract-eu place-top picture-eu picture-top check-floorplan
@@ -134,6 +137,62 @@ $(EU)/8_abstract.stamp: $(EU)/7_place.stamp FORCE
 picture-eu: $(EU)/7_place.stamp
 	QT_QPA_PLATFORM=offscreen LEVEL=eu_partition DEF=$(EU)/7_place.def IMAGE=$(EU)/eu_partition_placed.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Partition back end
+# Each stage reads the database of the one before and writes its own.
+cts-eu: $(EU)/8_cts.stamp
+$(EU)/8_cts.stamp: $(EU)/7_place.stamp FORCE
+	$(call stage,$@,$(EU)/7_place.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/cts.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/7_place.odb,$(EU)/8_cts.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/cts.tcl)
+
+repair-eu: $(EU)/9_repair.stamp
+$(EU)/9_repair.stamp: $(EU)/8_cts.stamp FORCE
+	$(call stage,$@,$(EU)/8_cts.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/timing.tcl flow/repair_timing.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/8_cts.odb,$(EU)/9_repair.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/repair_timing.tcl)
+
+grt-eu: $(EU)/10_grt.stamp
+$(EU)/10_grt.stamp: $(EU)/9_repair.stamp FORCE
+	$(call stage,$@,$(EU)/9_repair.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/timing.tcl flow/global_route.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/9_repair.odb,$(EU)/10_grt.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/global_route.tcl)
+
+route-eu: $(EU)/11_route.stamp
+$(EU)/11_route.stamp: $(EU)/10_grt.stamp FORCE
+	$(call stage,$@,$(EU)/10_grt.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/detail_route.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/10_grt.odb,$(EU)/11_route.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/detail_route.tcl)
+
+eco-eu: $(EU)/11_eco.stamp
+$(EU)/11_eco.stamp: $(EU)/11_route.stamp FORCE
+	$(call stage,$@,$(EU)/11_route.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/timing.tcl flow/eco.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/11_route.odb,$(EU)/11_eco.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/eco.tcl)
+
+# Sign-off reads the final layout under a fixed name.
+final-eu: $(EU)/12_final.stamp
+$(EU)/12_final.stamp: $(EU)/11_eco.stamp FORCE
+	$(call stage,$@,$(EU)/11_eco.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/timing.tcl flow/finish.tcl, \
+	  $(call layout_env,$(EU),eu_partition,$(EU)/11_eco.odb,$(EU)/12_final.odb,$(EU_SDC)) \
+	  $(PNR_RUN) flow/finish.tcl && ln -sf 12_final.def $(EU)/final.def)
+
+gds-eu: $(EU)/13_gds.stamp
+$(EU)/13_gds.stamp: $(EU)/12_final.stamp FORCE
+	$(call stage,$@,$(EU)/12_final.def flow/gds.py, \
+	  LEVEL=eu_partition DEF=$(EU)/12_final.def GDS=$(EU)/final.gds $(PYTHON) flow/gds.py)
+
+# Routed views, one session a corner
+# They replace the placed abstract, so that the top is built and signed off on them.
+views-eu: $(EU)/14_views.stamp
+$(EU)/14_views.stamp: $(EU)/12_final.stamp $(EU)/8_abstract.stamp FORCE
+	$(call stage,$@,$(EU)/12_final.odb $(EU)/12_final.spef $(EU_VIEWS_SDC) $(FLOW_COMMON) $(EU_SETTINGS) flow/views.tcl, \
+	  for corner in slow fast typ; do \
+	    $(call layout_env,$(EU),eu_partition,$(EU)/12_final.odb,,$(EU_VIEWS_SDC)) CORNER=$$corner \
+	    $(PNR_RUN) flow/views.tcl || exit 1; \
+	  done && \
+	  cp $(EU)/views/eu_partition.lef $(EU)/views/eu_partition_slow.lib $(EU)/views/eu_partition_fast.lib \
+	    $(EU)/views/eu_partition_typ.lib $(EU)/abstract/)
 
 # Equivalence of the CI flow's last netlist against the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs
@@ -199,6 +258,90 @@ $(TOP)/7_place.stamp: $(TOP)/6_stitch.stamp FORCE
 picture-top: $(TOP)/7_place.stamp
 	QT_QPA_PLATFORM=offscreen LEVEL=splitseq DEF=$(TOP)/7_place.def IMAGE=$(TOP)/splitseq_placed.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Top back end
+# The routed and signed-off top is built on the partition's routed views, so these goals
+# wait for them before the top is synthesized.
+TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top eco-top final-top gds-top signoff
+ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
+$(TOP)/1_synth.stamp: $(EU)/14_views.stamp
+endif
+
+# Scenes at the top time the partitions with their own view of each corner.
+TOP_VIEWS   := $(EU_VIEWS)/eu_partition.lef $(EU_VIEWS)/eu_partition_slow.lib $(EU_VIEWS)/eu_partition_fast.lib
+top_env      = $(call layout_env,$(TOP),splitseq,$(1),$(2),$(TOP_SDC)) \
+               SLOW_LIBS="$(SLOW_LIBS) $(EU_VIEWS)/eu_partition_slow.lib" \
+               FAST_LIBS="$(FAST_LIBS) $(EU_VIEWS)/eu_partition_fast.lib"
+
+cts-top: $(TOP)/8_cts.stamp
+$(TOP)/8_cts.stamp: $(TOP)/7_place.stamp FORCE
+	$(call stage,$@,$(TOP)/7_place.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/cts_top.tcl, \
+	  $(call top_env,$(TOP)/7_place.odb,$(TOP)/8_cts.odb) $(PNR_RUN) flow/cts_top.tcl)
+
+repair-top: $(TOP)/9_repair.stamp
+$(TOP)/9_repair.stamp: $(TOP)/8_cts.stamp FORCE
+	$(call stage,$@,$(TOP)/8_cts.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/repair_timing.tcl, \
+	  $(call top_env,$(TOP)/8_cts.odb,$(TOP)/9_repair.odb) $(PNR_RUN) flow/repair_timing.tcl)
+
+grt-top: $(TOP)/10_grt.stamp
+$(TOP)/10_grt.stamp: $(TOP)/9_repair.stamp FORCE
+	$(call stage,$@,$(TOP)/9_repair.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/global_route.tcl, \
+	  $(call top_env,$(TOP)/9_repair.odb,$(TOP)/10_grt.odb) $(PNR_RUN) flow/global_route.tcl)
+
+route-top: $(TOP)/11_route.stamp
+$(TOP)/11_route.stamp: $(TOP)/10_grt.stamp FORCE
+	$(call stage,$@,$(TOP)/10_grt.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/detail_route.tcl, \
+	  $(call top_env,$(TOP)/10_grt.odb,$(TOP)/11_route.odb) $(PNR_RUN) flow/detail_route.tcl)
+
+eco-top: $(TOP)/11_eco.stamp
+$(TOP)/11_eco.stamp: $(TOP)/11_route.stamp FORCE
+	$(call stage,$@,$(TOP)/11_route.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/eco.tcl, \
+	  $(call top_env,$(TOP)/11_route.odb,$(TOP)/11_eco.odb) $(PNR_RUN) flow/eco.tcl)
+
+final-top: $(TOP)/12_final.stamp
+$(TOP)/12_final.stamp: $(TOP)/11_eco.stamp FORCE
+	$(call stage,$@,$(TOP)/11_eco.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/finish.tcl, \
+	  $(call top_env,$(TOP)/11_eco.odb,$(TOP)/12_final.odb) $(PNR_RUN) flow/finish.tcl && ln -sf 12_final.def $(TOP)/final.def)
+
+# The partitions' cells are left empty by the first step and filled from the partition's GDS.
+gds-top: $(TOP)/13_gds.stamp
+$(TOP)/13_gds.stamp: $(TOP)/12_final.stamp $(EU)/13_gds.stamp FORCE
+	$(call stage,$@,$(TOP)/12_final.def $(EU)/final.gds $(EU_VIEWS)/eu_partition.lef flow/gds.py flow/merge_blocks.py, \
+	  LEVEL=splitseq DEF=$(TOP)/12_final.def GDS=$(TOP)/own.gds MACRO_LEF="$(MACRO_LEF) $(EU_VIEWS)/eu_partition.lef" \
+	    NO_LAYOUT="(fakeram|eu_partition)*" $(PYTHON) flow/gds.py && \
+	  $(PYTHON) flow/merge_blocks.py $(TOP)/own.gds $(TOP)/final.gds $(EU)/final.gds)
+
+# Sign-off of both levels and the project's own checks on the final layouts
+# Every check runs, and the goal fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+final_checks = \
+	echo "== shift simulation of the final netlists"; \
+	TOP_NETLIST=$(TOP)/12_final.v EU_NETLIST=$(EU)/12_final.v BUILD_DIR=$(BUILD)/shift-final \
+	  tests/shift/run.sh || failed="$$failed shift"; \
+	echo "== threshold and hold-buffer shares"; \
+	$(PYTHON) scripts/check_cells.py $(EU)/12_final.v $(TOP)/12_final.v --lef $(EU_VIEWS)/eu_partition.lef \
+	  || failed="$$failed cells"; \
+	for level in eu_partition splitseq; do \
+	  echo "== shift IR drop of $$level"; \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/final.def $(PNR_RUN) scripts/shift_ir.tcl || failed="$$failed shift_ir_$$level"; \
+	done; \
+	echo "== flat timing across the hierarchy"; \
+	TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v TOP_SPEF=$(TOP)/12_final.spef \
+	  PARTITION_SPEF=$(EU)/12_final.spef $(PNR_RUN) scripts/flat_timing.tcl || failed="$$failed flat_timing"
+
+signoff: gds-eu views-eu gds-top
+	@failed=""; \
+	signoff run signoff/eu_partition.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eu_partition || failed="$$failed eu_partition"; \
+	signoff run signoff/splitseq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/splitseq || failed="$$failed splitseq"; \
+	$(final_checks); \
+	if [ -n "$$failed" ]; then echo "== signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "== signoff: every level and check passed"
+
+signoff-checks:
+	@failed=""; \
+	$(final_checks); \
+	if [ -n "$$failed" ]; then echo "== checks: FAILED:$$failed"; exit 1; fi; \
+	echo "== checks: all passed"
 
 # CI: the partition through global placement, its checks, and the equivalence check
 ci-flow: stitch-eu equiv-eu check-floorplan-eu

@@ -62,7 +62,7 @@ proc check_constrained { { exempt {} } } {
   set open {}
   foreach line [split $text \n] {
     if { ![regexp {^\s+(\S+)$} $line -> pin] } { continue }
-    set skip 0
+    set skip [expr { [info exists ::unread_inputs] && $pin in $::unread_inputs }]
     foreach pattern $exempt {
       if { [string match $pattern $pin] } { set skip 1 }
     }

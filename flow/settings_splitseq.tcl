@@ -56,6 +56,14 @@ set west_pins  {dispatch_* apb_* pclk presetn rst_n test_clk test_mode scan_en s
 set south_west {fill_*}
 set south_pins {dp_send_* clk dp_ret_*}
 
+# Unread inputs
+# APB decodes word addresses only and no register has bits above 7, so these ports end
+# nowhere. They are left out of the unconstrained endpoint check.
+set unread_inputs {apb_addr[0] apb_addr[1]}
+for { set bit 8 } { $bit < 32 } { incr bit } {
+  lappend unread_inputs "apb_wdata\[$bit\]"
+}
+
 # Routing and supply
 set min_layer        M2
 set max_layer        M7
