@@ -1,6 +1,10 @@
 include = ["signoff/eu_partition.limits.toml", "signoff/eu_partition.sources.toml"]
 design = "designs/eu_partition.json"
 
+# The clocks check traces each of the 1,637 ports in a session of its own, which
+# outlasted the stock time-out on a loaded machine.
+patience = 3
+
 [files]
 synth = "build/eu_partition/1_synth/synth.v"
 def = "build/eu_partition/final.def"

@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it: operation at full rate, limits, errors and
+mode changes, and the budgets of area, pins, tracks, timing and power. A
+second review of the plan followed with the same aim. Each row gives the
+failing case, its severity, the change that was made, and the test or run
+that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``add (32) r20 r10 r14`` with bank = r[1:0] puts both sources in bank 2
+       on every pass; the pass waits on itself and the EU hangs.
+     - serious
+     - Bank = (r[1:0] + r[3:2]) mod 4. A same-bank pair is read over two cycles
+       through a holding register, and the pass stalls exactly one cycle.
+     - Bench ``test=banks``: same-bank sources 16 apart and sources 4, 8 and 12 apart, checking the data and the pass spacing (two cycles against one).
+   * - DR-2
+     - The stall froze M and G, but SRAM read data lasts one cycle, so a pass
+       read during a stall got X or another register's data.
+     - serious
+     - The stall holds only Q, D and A. R, M and G drain into the operand FIFO,
+       and A issues only while the FIFO has room.
+     - Bench ``test=merge`` and ``test=random``: random ALU back-pressure with merge-buffer hits; the scoreboard checks every operand.
+   * - DR-3
+     - I1 writes r20 and I2 reads r20 in the next cycle; I1 is not yet in the
+       in-flight table when I2's registered compare is made.
+     - serious
+     - A pass enters the in-flight table when it leaves D, and D's compare
+       includes the pass in A.
+     - Bench ``test=banks``: dependent instructions of one thread at distances 1 to 8.
+   * - DR-4
+     - Fetch ran past EOT, so words after it ran as the thread, and a new thread
+       in the freed slot could run them.
+     - serious
+     - The fetch sequencer predecodes EOT and stops fetching the thread once
+       its EOT is queued.
+     - Bench ``test=threads``: code after an EOT in the buffer, and a dispatch held for a busy slot until it frees.
+   * - DR-5
+     - One fetch a cycle gave at most one instruction a cycle, half of what
+       SIMD32 word code on four EUs needs.
+     - serious
+     - Each fetch reads both macros (IP and IP + 1). The sustained figure is
+       measured on SIMD32 dword code, and the specification states the fetch
+       budget for other code.
+     - Bench ``test=workload``, ``FIGURE pass_rate_pct`` (Runs, throughput).
+   * - DR-6
+     - Return credits did not fit inside ``MERGE_DEPTH``; at depth 2 ALU partial
+       writes deadlocked, and pending partial writes in a busy bank blocked
+       returns for all four EUs.
+     - serious
+     - ``RETURN_ENTRIES`` (2) apart from ``MERGE_DEPTH``; full returns take no
+       credit; credits counted at the pin register; ``MERGE_PATIENCE``
+       escalation.
+     - Bench ``test=merge`` (one bank read every cycle while a partial write and a partial return wait); ``tests/merge_depth.sh`` at ``MERGE_DEPTH`` 2 and 6.
+   * - DR-7
+     - Returns were not checked against an outstanding SEND, so after ``rst_n``
+       alone old responses landed in a new thread's registers.
+     - serious
+     - Per-thread outstanding flag, response range and beats due; unmatched
+       beats dropped with an APB error bit; the data port discards responses
+       while ``rst_n`` is low.
+     - Bench ``test=errors`` (returns with no SEND outstanding, beyond ``rlen``, wrong thread) and ``test=reset_core`` (``rst_n`` with a SEND outstanding, then new threads).
+   * - DR-8
+     - APB registers had no clock in shift and capture, and the ring and lockup
+       latches none in func, so every mode had unclocked registers.
+     - serious
+     - Every top constraint file creates ``clk``, ``pclk`` and ``test_clk``;
+       case analysis selects each mode; a ``clock_mux`` at the ``pclk`` root
+       puts the APB registers in the top's shift group.
+     - ``signoff run --early`` at both levels in every mode and corner, in CI: the constrained check is clean.
+   * - DR-9
+     - The stagger ring kept turning through capture, so the first shift after
+       a capture started with the wrong group and lost one bit per channel.
+     - serious
+     - The ring is reset to its first phase and held there whenever
+       ``scan_en`` or ``test_mode`` is low; shifts come in multiples of five.
+     - ``tests/shift/run.sh``: a load, a capture pulse and an unload, checking every bit and exactly one group on each test-clock edge, starting at ``eu3`` after functional mode and after the capture.
+   * - DR-10
+     - A ready flop with a synchronous reset stayed high for the cycle after
+       ``rst_n`` fell, so a transfer was accepted and lost.
+     - serious
+     - Each ready output is its flop ANDed with the asynchronously asserted
+       synchronized reset.
+     - Bench ``test=reset_core`` and ``test=reset_apb``: each reset asserted between clock edges in mid-traffic; no ready high from the reset edge on; a transfer in the first cycle that each ready allows after release.
+   * - DR-11
+     - The instruction-buffer SRAM at the centre of a 31 um spine blocked M1 to
+       M4, leaving about 950 tracks for 1,100 nets.
+     - serious
+     - The SRAMs sit at the west end of the spine, away from the buses, and the
+       spine height follows from its track count. (The rotation that the first
+       fix used was withdrawn by R2-3.)
+     - Top floorplan and the floorplan check (``make check-floorplan``). The top's global route is not yet run, so the track count is not yet confirmed by the router.
+   * - DR-12
+     - SRAM power was counted twice, 4 mW on top of the Liberty view's 2.4 mW.
+     - moderate
+     - 1.6 mW is added per SRAM, so each totals about 4 mW.
+     - The limits add 1.6 mW to each SRAM (``macro_mw``). The sign-off power report that would quote each SRAM's total has not run yet.
+   * - DR-13
+     - Byte-granular crossbars would put the partition near 40,000 cells.
+     - moderate
+     - Gather and scatter work on 16-bit words. If the count is still far off,
+       the planned size is corrected, not padded or cut.
+     - First synthesis, cells by unit (Runs, first synthesis). The count stayed far above 27,000 and the planned size was corrected.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With ``dp_send_ready`` held low, one EU running SENDs without responses
+       fills the send buffer while payload passes are still in R, M and G,
+       which cannot stall, so beats are lost.
+     - serious
+     - A payload pass leaves A only with a send credit, so every beat in R, M
+       and G has an entry reserved.
+     - Bench ``test=send_pressure``: ``dp_send_ready`` low for 400 cycles while eight threads run SENDs; every beat checked in order.
+   * - R2-2
+     - Three ALU results are pending when ``rst_n`` falls; after the reset the
+       first new pass is paired with an old result, and every later one is
+       three passes out of step.
+     - serious
+     - The ALU pipes discard accepted passes and pending results while
+       ``rst_n`` is low, which must last at least four cycles.
+     - Bench ``test=reset_core``: ``rst_n`` alone with ALU results pending; the ALU model discards them and every later pass is checked.
+   * - R2-3
+     - The instruction-buffer SRAMs were rotated by 90 degrees, which a FinFET
+       process cannot build; upright, they do not fit a 36 um spine.
+     - serious
+     - Only R0, MX, MY and R180 are used. The spine is sized for the upright
+       SRAMs and the partitions are made wider than tall to keep the top near
+       3.5:1.
+     - Floorplan check in CI: refuses an SRAM at R90 (``tests/cases/floorplan_bad.def``); top outline 3.45:1 with upright SRAMs (Runs, placement).
+   * - R2-4
+     - A SIMD32 move from r0-r3 into r1-r4 had two possible results, and the
+       plan chose neither.
+     - moderate
+     - Passes execute in order and a later pass sees earlier writes; the
+       interface specification states it and the reference model follows it.
+     - Bench ``test=banks``: overlapping source and destination in both directions, against the pass-by-pass reference model.
+   * - R2-5
+     - A four-entry operand FIFO with a registered stall gave at most four
+       passes in six cycles.
+     - serious
+     - The FIFO has six entries.
+     - Bench ``test=workload``, ``FIGURE pass_rate_pct`` (Runs, throughput).
+   * - R2-6
+     - src0 r0-r1 and src1 r16-r17 need two reads in each of two banks, but one
+       256-bit holding register keeps only one of the first cycle's reads.
+     - serious
+     - Two 256-bit holding registers at M.
+     - Bench ``test=banks``: src0 r0-r1 and src1 r16-r17 with stride 2, checking the data and a stall of one cycle.

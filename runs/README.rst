@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is one run that decided something, with its record beside this
+file. Slack figures are in ps at the slow corner with 5% derates and 35 ps of
+setup uncertainty; before the clock tree they are taken with ideal clocks.
+Hold is at the fast corner. Overflow is the global router's and DRC the
+router's own checker's. Area is standard-cell area in um2, SRAMs aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - first_synthesis
+     - eu_partition
+     - synthesis
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not run
+     - 49,738
+     - 7,143
+   * - first_synthesis
+     - splitseq
+     - synthesis
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not run
+     - 21,080
+     - not taken
+   * - placement (first)
+     - eu_partition
+     - detailed placement
+     - -34.2
+     - -5,400
+     - not run
+     - not run
+     - not run
+     - 57,007
+     - 7,363 (at synthesis)
+   * - placement (first)
+     - splitseq
+     - detailed placement
+     - -103.1
+     - -816
+     - not run
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - placement (after fixes)
+     - eu_partition
+     - detailed placement
+     - +72.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 59,315
+     - not taken
+   * - placement (after fixes)
+     - splitseq
+     - detailed placement
+     - +29.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - not taken
+     - 5,857
+   * - partition_route
+     - eu_partition
+     - GDS (trial)
+     - +18.9 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 3,145 gcell edges
+     - 0
+     - 68,587
+     - 9,674
+   * - top_clock_tree
+     - splitseq
+     - timing repair (failed)
+     - -260.5
+     - not taken
+     - -272.9
+     - not run
+     - not run
+     - not taken
+     - not taken
