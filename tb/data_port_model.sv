@@ -61,17 +61,21 @@ module data_port_model
     outstanding = 0;
   end
 
-  // Queue a beat that matches nothing
-  function automatic void inject(int eu, int thread, int register, logic [31:0] be, logic [255:0] data);
+  // Queue a beat that matches nothing, at once or among the responses after a delay
+  function automatic void inject(int eu, int thread, int register, logic [31:0] be, logic [255:0] data,
+                                 int delay = -1);
     beat_t beat;
     beat.eu = eu;
     beat.thread = thread;
     beat.register = register;
     beat.be = be;
     beat.data = data;
-    beat.due = 0;
+    beat.due = cycle + delay;
     beat.extra = 1;
-    injected.push_back(beat);
+    if (delay < 0)
+      injected.push_back(beat);
+    else
+      waiting.push_back(beat);
   endfunction
 
   function automatic bit response_due(logic [1:0] eu, logic [2:0] thread);

@@ -268,6 +268,97 @@ package splitseq_ref_pkg;
     return d;
   endfunction
 
+  // Instruction words and programs
+  // Static methods are compiled once, where module functions would be copied into every caller.
+  class isa;
+
+    static function bit [31:0] region(int register, int sub, int h_code, int w_code, int v_code);
+      return {11'd0, v_code[3:0], w_code[2:0], h_code[1:0], sub[4:0], register[6:0]};
+    endfunction
+
+    static function bit [31:0] rows(int register, bit dword);
+      return dword ? region(register, 0, 1, 3, 4) : region(register, 0, 1, 4, 5);
+    endfunction
+
+    static function bit [127:0] alu(int opcode, int size, bit dword, int dst, bit [31:0] src0,
+                                    bit [31:0] src1, bit eot = 0, int dst_sub = 0, int dst_h_code = 1);
+      return {32'd0, src1, src0, 6'd0, dst_h_code[1:0], dst_sub[4:0], dst[6:0], eot, dword, size[1:0],
+              opcode[7:0]};
+    endfunction
+
+    static function bit [127:0] send(int payload, int mlen, int rreg, int rlen, bit [31:0] desc,
+                                     bit eot = 0);
+      return {desc, 29'd0, mlen[2:0], 25'd0, payload[6:0], 6'd0, 2'd1, 2'd0, rlen[2:0], rreg[6:0], eot,
+              3'd0, 8'h80};
+    endfunction
+
+    // Load r0 to r31 of a slot with full or partial returns
+    static function void add_load_program(ref bit [127:0] words [$], input bit partial);
+      for (int g = 0; g < 8; g++)
+        words.push_back(send(127, 1, 4 * g, 4, {partial, 1'b0, 30'($urandom)}));
+      words.push_back(send(127, 1, 0, 0, 32'h1, 1));
+    endfunction
+
+    static function void add_dump_program(ref bit [127:0] words [$], input int first, input int count);
+      for (int g = 0; g < count; g++)
+        words.push_back(send(first + 4 * g, 4, 0, 0, 32'h00d0_0000 + g, g == count - 1));
+    endfunction
+
+    // Legal random instruction over r0 to r(span-1)
+    static function bit [127:0] random_instruction(int span, int send_pct, int illegal_pct);
+      bit [127:0] word;
+      if (($urandom % 100) < send_pct) begin
+        int mlen;
+        int rlen;
+        mlen = 1 + $urandom % 4;
+        rlen = $urandom % 5;
+        return send($urandom % (span - mlen + 1), mlen, $urandom % (span - 4), rlen,
+                    {1'($urandom), 1'b0, 30'($urandom)});
+      end
+      if (($urandom % 100) < illegal_pct)
+        return {$urandom, $urandom, $urandom, $urandom};
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        int size;
+        bit dword;
+        int esize;
+        bit [31:0] source [2];
+        size = $urandom % 3;
+        dword = $urandom % 2;
+        esize = dword ? 4 : 2;
+        for (int s = 0; s < 2; s++) begin
+          int style;
+          int register;
+          style = $urandom % 10;
+          register = $urandom % (span - 2);
+          if (style < 5)
+            source[s] = rows(register, dword);
+          else if (style < 7)
+            source[s] = region(register, esize * ($urandom % (32 / esize)), 0, 0, 0);
+          else
+            source[s] = region(register, esize * ($urandom % (32 / esize)), $urandom % 4, $urandom % 5,
+                               $urandom % 7);
+        end
+        word = alu(1 + $urandom % 127, size, dword, $urandom % (span - 2), source[0], source[1], 0,
+                   ($urandom % 3 == 0) ? esize * ($urandom % (32 / esize)) : 0,
+                   ($urandom % 3 == 0) ? 1 + $urandom % 3 : 1);
+        if (decode(word).legal)
+          return word;
+      end
+      return alu(1 + $urandom % 127, 0, 1, $urandom % span, rows(0, 1), rows(1, 1));
+    endfunction
+
+    static function void add_random_program(ref bit [127:0] words [$], input int length, input int span,
+                                           input int send_pct, input int illegal_pct);
+      for (int i = 0; i < length - 1; i++)
+        words.push_back(random_instruction(span, send_pct, illegal_pct));
+      if ($urandom % 2)
+        words.push_back(send($urandom % (span - 4), 1 + $urandom % 4, 0, 0, $urandom, 1));
+      else
+        words.push_back(alu(3, 2, 1, $urandom % (span - 4), rows(0, 1), rows(0, 1), 1));
+    endfunction
+
+  endclass
+
   // Register files, expectations and error bits
   class reference_model;
     bit [7:0] mem [EUS][SLOTS][BYTES];

@@ -166,6 +166,7 @@ module splitseq_tb;
   logic ret_align = 0;
   int   ret_align_phase = 0;
   logic [7:0] read_bank = '0;
+  int   next_bank [EUS];
   int   dp_outstanding;
 
   for (genvar n = 0; n < EUS; n++) begin : alu_pipe
@@ -229,9 +230,14 @@ module splitseq_tb;
   longint cycle = 0;
   string  test_name = "workload";
 
+  // A fill can start a thread at its address once it is taken (start 1), and may require that
+  // dispatch in the very next cycle (start 2)
   typedef struct {
     bit [8:0]   address;
     bit [127:0] data;
+    int         start;
+    int         eu;
+    int         slot;
   } fill_t;
 
   typedef struct {
@@ -258,6 +264,14 @@ module splitseq_tb;
   int        passes_checked = 0;
   int        beats_checked = 0;
   int        returns_taken = 0;
+  longint    thread_end_cycle [EUS][SLOTS];
+  longint    fill_start_cycle = -1;
+  int        watch_eu = -1;
+  int        watch_address = -1;
+  fill_t     watch_fills [$];
+  int        free_eu = -1;
+  int        free_slot = 0;
+  longint    free_gap = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -332,11 +346,21 @@ module splitseq_tb;
         break;
       end
     end
-    if (item.thread_end)
+    if (item.thread_end) begin
       model.threads_running[eu][thread]--;
+      thread_end_cycle[eu][thread] = cycle;
+    end
+
+    // Fills that wait for this pass
+    if (eu == watch_eu && item.address == watch_address) begin
+      foreach (watch_fills[i])
+        fill_queue.push_back(watch_fills[i]);
+      watch_fills.delete();
+      watch_eu = -1;
+    end
 
     // Bank that the next pass of this EU reads, for aligned returns
-    read_bank[2*eu +: 2] = 2'((register_bank(item.src0_register) + 1) % 4);
+    next_bank[eu] = (register_bank(item.src0_register) + 1) % 4;
     if (log_issues)
       issue_log[eu].push_back('{cycle, item.address, item.ctrl[10:9], thread, item.sends_before});
   endfunction
@@ -372,8 +396,10 @@ module splitseq_tb;
         break;
       end
     end
-    if (item.thread_end)
+    if (item.thread_end) begin
       model.threads_running[eu][thread]--;
+      thread_end_cycle[eu][thread] = cycle;
+    end
   endfunction
 
   function automatic bit [6:0] readies();
@@ -425,13 +451,22 @@ module splitseq_tb;
       unknown_reported = unknown_reported || errors > 0;
 
       // Fill
+      if (release_edges > 4 && checks_on && fill_ready !== 1'b1)
+        fail("fill_ready low outside reset");
       if (fill_valid && fill_ready === 1'b1) begin
         model.imem[fill_addr] = fill_data;
+        if (fill_queue[0].start == 2)
+          fill_start_cycle = cycle;
+        if (fill_queue[0].start > 0)
+          dispatch_queue.push_back('{fill_queue[0].eu, fill_queue[0].slot, fill_addr});
         void'(fill_queue.pop_front());
       end
 
       // Dispatch
       if (dispatch_valid && dispatch_ready === 1'b1) begin
+        if (fill_start_cycle >= 0 && cycle != fill_start_cycle + 1)
+          fail($sformatf("dispatch taken %0d cycles after the fill of its first word", cycle - fill_start_cycle));
+        fill_start_cycle = -1;
         void'(model.run_thread(dispatch_eu, dispatch_thread, dispatch_ip));
         void'(dispatch_queue.pop_front());
         dispatch_count++;
@@ -439,7 +474,7 @@ module splitseq_tb;
 
       // ALU issue
       for (int n = 0; n < EUS; n++) begin
-        read_bank[2*n +: 2] = read_bank[2*n +: 2] + 2'd1;
+        next_bank[n] = (next_bank[n] + 1) % 4;
         if (alu_waiting[n] && (alu_issue_valid[n] !== 1'b1 || alu_src0[n] !== alu_held_src0[n]
             || alu_src1[n] !== alu_held_src1[n] || alu_ctrl[n] !== alu_held_ctrl[n]))
           fail($sformatf("EU%0d: issue valid or payload changed before the transfer", n));
@@ -449,6 +484,13 @@ module splitseq_tb;
         alu_held_src0[n] = alu_src0[n];
         alu_held_src1[n] = alu_src1[n];
         alu_held_ctrl[n] = alu_ctrl[n];
+        read_bank[2*n +: 2] <= 2'(next_bank[n]);
+      end
+
+      // Readiness for a dispatch into a slot that has just freed
+      if (free_eu >= 0 && thread_end_cycle[free_eu][free_slot] >= 0 && dispatch_ready === 1'b1) begin
+        free_gap = cycle - thread_end_cycle[free_eu][free_slot];
+        free_eu = -1;
       end
 
       // Data-port send
@@ -493,80 +535,95 @@ module splitseq_tb;
   end
 
   // APB master
+  // An access that meets a presetn pulse is not abandoned: it keeps sel and enable up and
+  // waits for apb_ready. If its setup phase was sampled in reset, at the first or second edge
+  // after the release, or presetn fell during it, apb_ready must come at the fourth edge after
+  // the release and not before. An access whose setup phase is sampled at the third edge or later
+  // ends at the next edge.
   typedef struct {
     bit        write;
     bit [11:0] address;
     bit [31:0] data;
+    bit        check;
+    bit        slverr;
+    longint    drive_edge;
+    string     what;
   } apb_request_t;
 
-  typedef struct {
-    bit [31:0] data;
-    bit        slverr;
-    bit        aborted;
-  } apb_result_t;
-
   apb_request_t apb_requests [$];
-  apb_result_t  apb_results [$];
   int           apb_state = 0;
   int           apb_wait = 0;
   int           apb_release_edges = 0;
+  longint       pclk_edges = 0;
+  longint       apb_setup_edge;
+  bit           apb_disturbed;
+  int           apb_issued = 0;
+  int           apb_done = 0;
 
   always @(posedge pclk) begin
+    pclk_edges++;
     if (!presetn) begin
       apb_release_edges = 0;
       if (apb_ready !== 1'b0 && checks_on)
         fail("apb_ready high in APB reset");
-      if (apb_state != 0) begin
-        apb_results.push_back('{0, 0, 1});
-        void'(apb_requests.pop_front());
-      end
-      apb_state = 0;
-      apb_sel <= 0;
-      apb_enable <= 0;
     end else begin
       apb_release_edges++;
       if (checks_on && apb_release_edges > 3 && $isunknown({apb_ready, apb_slverr}))
         fail($sformatf("APB control output unknown: apb_ready %b apb_slverr %b", apb_ready, apb_slverr));
-      case (apb_state)
-        0: if (apb_requests.size() > 0) begin
-          apb_sel <= 1;
-          apb_enable <= 0;
-          apb_write <= apb_requests[0].write;
-          apb_addr <= apb_requests[0].address;
-          apb_wdata <= apb_requests[0].data;
-          apb_state = 1;
-        end
-        1: begin
-          apb_enable <= 1;
-          apb_state = 2;
-          apb_wait = 0;
-        end
-        default: begin
-          if (apb_ready === 1'b1) begin
-            if (apb_wait != 0)
-              fail($sformatf("apb_ready came %0d cycles late", apb_wait));
-            apb_results.push_back('{apb_rdata, apb_slverr, 0});
-            void'(apb_requests.pop_front());
-            apb_sel <= 0;
-            apb_enable <= 0;
-            apb_state = 0;
-          end else begin
-            apb_wait++;
-            if (apb_wait == 1)
-              fail("apb_ready low in the first cycle of the access phase");
-            if (apb_wait > 20) begin
-              fail("APB access never ended");
-              apb_results.push_back('{0, 0, 1});
-              void'(apb_requests.pop_front());
-              apb_sel <= 0;
-              apb_enable <= 0;
-              apb_state = 0;
-            end
+    end
+    case (apb_state)
+      0: if (apb_requests.size() > 0 && pclk_edges >= apb_requests[0].drive_edge) begin
+        apb_sel <= 1;
+        apb_enable <= 0;
+        apb_write <= apb_requests[0].write;
+        apb_addr <= apb_requests[0].address;
+        apb_wdata <= apb_requests[0].data;
+        apb_state = 1;
+      end
+      1: begin
+        apb_setup_edge = pclk_edges;
+        apb_disturbed = !presetn || apb_release_edges < 3;
+        apb_enable <= 1;
+        apb_state = 2;
+        apb_wait = 0;
+      end
+      default: begin
+        bit due;
+        apb_disturbed |= !presetn;
+        due = apb_disturbed ? presetn && apb_release_edges == 4 : pclk_edges == apb_setup_edge + 1;
+        if (apb_ready === 1'b1) begin
+          if (!due)
+            fail($sformatf("%s: apb_ready after %0d wait cycles, %0d edges after the APB release",
+                           apb_requests[0].what, apb_wait, apb_release_edges));
+          apb_end_access();
+        end else begin
+          apb_wait++;
+          if (due)
+            fail($sformatf("%s: apb_ready low %0d edges after the APB release (%0d wait cycles)",
+                           apb_requests[0].what, apb_release_edges, apb_wait));
+          if (apb_wait > 20) begin
+            fail("APB access never ended");
+            apb_end_access();
           end
         end
-      endcase
-    end
+      end
+    endcase
   end
+
+  // Close the access and check what it returned
+  task automatic apb_end_access();
+    apb_request_t request;
+    request = apb_requests.pop_front();
+    if (request.check && (apb_rdata !== request.data || apb_slverr !== request.slverr))
+      fail($sformatf("%s: read %h at %h with slverr %b, expected %h with slverr %b", request.what, apb_rdata,
+                     request.address, apb_slverr, request.data, request.slverr));
+    if (request.write && apb_slverr !== request.slverr)
+      fail($sformatf("%s: slverr %b on write to %h", request.what, apb_slverr, request.address));
+    apb_sel <= 0;
+    apb_enable <= 0;
+    apb_state = 0;
+    apb_done++;
+  endtask
 
   always @(negedge presetn) begin
     #0.5;
@@ -574,54 +631,31 @@ module splitseq_tb;
       fail("apb_ready still high just after presetn fell");
   end
 
-  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
-                            output apb_result_t result);
-    apb_requests.push_back('{write, address, data});
-    while (apb_results.size() == 0)
-      @(posedge pclk);
-    result = apb_results.pop_front();
+  // Queue an access without waiting for it
+  function automatic void apb_post(bit write, bit [11:0] address, bit [31:0] data, bit check, bit slverr,
+                                   string what, longint drive_edge = 0);
+    apb_requests.push_back('{write, address, data, check, slverr, drive_edge, what});
+    apb_issued++;
+  endfunction
+
+  task automatic apb_wait_all();
+    wait (apb_done == apb_issued);
   endtask
 
   task automatic apb_check(input bit [11:0] address, input bit [31:0] expected, input string what);
-    apb_result_t result;
-    apb_access(0, address, 0, result);
-    if (result.aborted || result.data !== expected || result.slverr !== 1'b0)
-      fail($sformatf("%s: read %h at %h, expected %h (slverr %b)", what, result.data, address,
-                     expected, result.slverr));
+    apb_post(0, address, expected, 1, 0, what);
+    apb_wait_all();
   endtask
 
   task automatic apb_write_word(input bit [11:0] address, input bit [31:0] data);
-    apb_result_t result;
-    apb_access(1, address, data, result);
-    if (result.slverr !== 1'b0)
-      fail($sformatf("slverr on write to %h", address));
+    apb_post(1, address, data, 0, 0, $sformatf("write %h", address));
+    apb_wait_all();
   endtask
-
-  // Instruction words
-  function automatic bit [31:0] region(int register, int sub, int h_code, int w_code, int v_code);
-    return {11'd0, v_code[3:0], w_code[2:0], h_code[1:0], sub[4:0], register[6:0]};
-  endfunction
-
-  function automatic bit [31:0] rows(int register, bit dword);
-    return dword ? region(register, 0, 1, 3, 4) : region(register, 0, 1, 4, 5);
-  endfunction
-
-  function automatic bit [127:0] alu(int opcode, int size, bit dword, int dst, bit [31:0] src0,
-                                     bit [31:0] src1, bit eot = 0, int dst_sub = 0, int dst_h_code = 1);
-    return {32'd0, src1, src0, 6'd0, dst_h_code[1:0], dst_sub[4:0], dst[6:0], eot, dword, size[1:0],
-            opcode[7:0]};
-  endfunction
-
-  function automatic bit [127:0] send(int payload, int mlen, int rreg, int rlen, bit [31:0] desc,
-                                      bit eot = 0);
-    return {desc, 29'd0, mlen[2:0], 25'd0, payload[6:0], 6'd0, 2'd1, 2'd0, rlen[2:0], rreg[6:0], eot,
-            3'd0, 8'h80};
-  endfunction
 
   // Queue a program for fill at an address
   task automatic load(int address, bit [127:0] words [$]);
     foreach (words[i])
-      fill_queue.push_back('{(address + i) % IMEM_WORDS, words[i]});
+      fill_queue.push_back('{(address + i) % IMEM_WORDS, words[i], 0, 0, 0});
     while (fill_queue.size() > 0)
       @(posedge clk);
   endtask
@@ -631,38 +665,54 @@ module splitseq_tb;
   endtask
 
   // Wait until every expected item has been seen and the ports are quiet
+  // The idle monitor below does the counting, so each caller is only a few lines long.
+  int idle_limit = 0;
+  bit idle_wanted = 0;
+
   task automatic wait_idle(int limit = 20000);
-    int quiet;
-    int waited;
-    quiet = 0;
-    waited = 0;
-    while (quiet < 40) begin
-      @(posedge clk);
-      waited++;
+    idle_limit = limit;
+    idle_wanted = 1;
+    wait (!idle_wanted);
+  endtask
+
+  int idle_quiet = 0;
+  int idle_waited = 0;
+
+  always @(posedge clk) begin
+    if (!idle_wanted) begin
+      idle_quiet = 0;
+      idle_waited = 0;
+    end else begin
+      idle_waited++;
       if (model.idle() && fill_queue.size() == 0 && dispatch_queue.size() == 0 && dp_outstanding == 0
           && alu_in_flight[0] + alu_in_flight[1] + alu_in_flight[2] + alu_in_flight[3] == 0)
-        quiet++;
+        idle_quiet++;
       else
-        quiet = 0;
-      if (waited > limit) begin
-        fail($sformatf("not idle after %0d cycles: passes due %0d %0d %0d %0d, dispatches %0d, returns %0d",
-                       limit, model.pending(0), model.pending(1), model.pending(2), model.pending(3),
-                       dispatch_queue.size(), dp_outstanding));
-        $display("  ports: dp_ret valid %b ready %b, dp_send valid %b ready %b, issue valid %b%b%b%b, fill_ready %b, dispatch_ready %b",
-                 dp_ret_valid, dp_ret_ready, dp_send_valid, dp_send_ready, alu_issue_valid[3], alu_issue_valid[2],
-                 alu_issue_valid[1], alu_issue_valid[0], fill_ready, dispatch_ready);
-        for (int eu = 0; eu < EUS; eu++)
-          for (int slot = 0; slot < SLOTS; slot++) begin
-            if (model.alu_queue[eu][slot].size() > 0)
-              $display("  EU%0d thread %0d: %0d passes due, next from @%0d", eu, slot,
-                       model.alu_queue[eu][slot].size(), model.alu_queue[eu][slot][0].address);
-            if (model.send_queue[eu][slot].size() > 0)
-              $display("  EU%0d thread %0d: %0d beats due, next from @%0d", eu, slot,
-                       model.send_queue[eu][slot].size(), model.send_queue[eu][slot][0].address);
-          end
-        finish();
-      end
+        idle_quiet = 0;
+      if (idle_quiet >= 40)
+        idle_wanted = 0;
+      if (idle_waited > idle_limit)
+        report_not_idle();
     end
+  end
+
+  task automatic report_not_idle();
+    fail($sformatf("not idle after %0d cycles: passes due %0d %0d %0d %0d, dispatches %0d, returns %0d",
+                   idle_limit, model.pending(0), model.pending(1), model.pending(2), model.pending(3),
+                   dispatch_queue.size(), dp_outstanding));
+    $display("  ports: dp_ret valid %b ready %b, dp_send valid %b ready %b, issue valid %b%b%b%b, fill_ready %b, dispatch_ready %b",
+             dp_ret_valid, dp_ret_ready, dp_send_valid, dp_send_ready, alu_issue_valid[3], alu_issue_valid[2],
+             alu_issue_valid[1], alu_issue_valid[0], fill_ready, dispatch_ready);
+    for (int eu = 0; eu < EUS; eu++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (model.alu_queue[eu][slot].size() > 0)
+          $display("  EU%0d thread %0d: %0d passes due, next from @%0d", eu, slot,
+                   model.alu_queue[eu][slot].size(), model.alu_queue[eu][slot][0].address);
+        if (model.send_queue[eu][slot].size() > 0)
+          $display("  EU%0d thread %0d: %0d beats due, next from @%0d", eu, slot,
+                   model.send_queue[eu][slot].size(), model.send_queue[eu][slot][0].address);
+      end
+    finish();
   endtask
 
   task automatic cycles(int count);
@@ -694,24 +744,12 @@ module splitseq_tb;
   localparam int LOAD_IP = 448;
   localparam int DUMP_IP = 464;
 
-  // Load r0 to r31 of a slot with full or partial returns
-  function automatic void add_load_program(ref bit [127:0] words [$], input bit partial);
-    for (int g = 0; g < 8; g++)
-      words.push_back(send(127, 1, 4 * g, 4, {partial, 1'b0, 30'($urandom)}));
-    words.push_back(send(127, 1, 0, 0, 32'h1, 1));
-  endfunction
-
-  function automatic void add_dump_program(ref bit [127:0] words [$], input int first, input int count);
-    for (int g = 0; g < count; g++)
-      words.push_back(send(first + 4 * g, 4, 0, 0, 32'h00d0_0000 + g, g == count - 1));
-  endfunction
-
   task automatic load_and_dump_programs(bit partial);
     bit [127:0] words [$];
-    add_load_program(words, partial);
+    isa::add_load_program(words, partial);
     load(LOAD_IP, words);
     words.delete();
-    add_dump_program(words, 0, 8);
+    isa::add_dump_program(words, 0, 8);
     load(DUMP_IP, words);
   endtask
 
@@ -722,59 +760,6 @@ module splitseq_tb;
     wait_idle();
   endtask
 
-  // Legal random instruction over r0 to r(span-1)
-  function automatic bit [127:0] random_instruction(int span, int send_pct, int illegal_pct);
-    bit [127:0] word;
-    if (($urandom % 100) < send_pct) begin
-      int mlen;
-      int rlen;
-      mlen = 1 + $urandom % 4;
-      rlen = $urandom % 5;
-      return send($urandom % (span - mlen + 1), mlen, $urandom % (span - 4), rlen,
-                  {1'($urandom), 1'b0, 30'($urandom)});
-    end
-    if (($urandom % 100) < illegal_pct)
-      return {$urandom, $urandom, $urandom, $urandom};
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      int size;
-      bit dword;
-      int esize;
-      bit [31:0] source [2];
-      size = $urandom % 3;
-      dword = $urandom % 2;
-      esize = dword ? 4 : 2;
-      for (int s = 0; s < 2; s++) begin
-        int style;
-        int register;
-        style = $urandom % 10;
-        register = $urandom % (span - 2);
-        if (style < 5)
-          source[s] = rows(register, dword);
-        else if (style < 7)
-          source[s] = region(register, esize * ($urandom % (32 / esize)), 0, 0, 0);
-        else
-          source[s] = region(register, esize * ($urandom % (32 / esize)), $urandom % 4, $urandom % 5,
-                             $urandom % 7);
-      end
-      word = alu(1 + $urandom % 127, size, dword, $urandom % (span - 2), source[0], source[1], 0,
-                 ($urandom % 3 == 0) ? esize * ($urandom % (32 / esize)) : 0,
-                 ($urandom % 3 == 0) ? 1 + $urandom % 3 : 1);
-      if (decode(word).legal)
-        return word;
-    end
-    return alu(1 + $urandom % 127, 0, 1, $urandom % span, rows(0, 1), rows(1, 1));
-  endfunction
-
-  function automatic void add_random_program(ref bit [127:0] words [$], input int length, input int span,
-                                             input int send_pct, input int illegal_pct);
-    for (int i = 0; i < length - 1; i++)
-      words.push_back(random_instruction(span, send_pct, illegal_pct));
-    if ($urandom % 2)
-      words.push_back(send($urandom % (span - 4), 1 + $urandom % 4, 0, 0, $urandom, 1));
-    else
-      words.push_back(alu(3, 2, 1, $urandom % (span - 4), rows(0, 1), rows(0, 1), 1));
-  endfunction
-
   // Random threads on free slots, then dumps
   task automatic random_traffic(int programs, int threads, int span, int send_pct, int illegal_pct,
                                 int slots = 4);
@@ -784,7 +769,7 @@ module splitseq_tb;
     address = 0;
     for (int p = 0; p < programs; p++) begin
       words.delete();
-      add_random_program(words, 8 + $urandom % 20, span, send_pct, illegal_pct);
+      isa::add_random_program(words, 8 + $urandom % 20, span, send_pct, illegal_pct);
       starts.push_back(address);
       load(address, words);
       address += words.size();
@@ -855,128 +840,112 @@ module splitseq_tb;
   endtask
 
   // Sustained conflict-free SIMD32 dword code with SENDs and returns
-  localparam int WORK_IP = 32;
-  bit feeding = 0;
+  //
+  // Each EU runs one long thread. Pass p of a work instruction reads src0 in bank p and src1 in
+  // bank p + 2 and writes bank p + 2, and the four payload passes of a SEND read banks 0 to 3, so
+  // the read banks turn by one every cycle. By the stage timing of the specification a pass reads
+  // three cycles before the ALU takes it and is written two cycles after the ALU returns it, so
+  // with a two-cycle ALU a write lands seven passes after its own read, in a cycle that reads banks
+  // p + 3 and p + 1. A return is written three cycles after the pins take it, and the data port
+  // offers a beat only when that cycle leaves its bank free of reads and of the ALU write. A
+  // register is read seven instructions after its write at the soonest, and every response is back
+  // before the thread's next SEND, so there is no hazard. The EUs start eight cycles apart, so their SENDs
+  // (one every 32 cycles) take turns at the send port and never wait for credits. The figure is
+  // the lowest partition's passes per cycle over one window inside the run.
+  localparam int WORK_IP = 16;
+  localparam int WORK_LENGTH = 448;
+  localparam int WORK_DUMP_IP = 496;
+  localparam int WORK_LATENCY = 2;
+  localparam int WORK_RETURN_PHASE = 0;
+  localparam int WORK_WINDOW = 1500;
 
   task automatic test_workload();
     bit [127:0] words [$];
     int source0 [4];
     int source1 [8];
-    int best_window;
-    real best_rate;
-    longint window_start [16];
-    longint window_end [16];
+    longint window_start;
+    longint window_end;
+    real lowest;
+    string line;
     source0 = '{0, 16, 32, 48};
     source1 = '{8, 24, 40, 56, 72, 88, 104, 120};
 
     // Load, work and dump programs
     foreach (source0[g])
-      words.push_back(send(127, 1, source0[g], 4, {2'b00, 30'($urandom)}));
+      words.push_back(isa::send(127, 1, source0[g], 4, {2'b00, 30'($urandom)}));
     foreach (source1[g])
-      words.push_back(send(127, 1, source1[g], 4, {2'b00, 30'($urandom)}));
-    words.push_back(send(127, 1, 0, 0, 32'h1, 1));
+      words.push_back(isa::send(127, 1, source1[g], 4, {2'b00, 30'($urandom)}));
+    words.push_back(isa::send(127, 1, 0, 0, 32'h1, 1));
     load(0, words);
     words.delete();
-    for (int i = 0; i < 64; i++) begin
-      if (i == 63)
-        words.push_back(send(source0[(i / 8) % 4], 4, 0, 0, 32'h00e0_0000 + i, 1));
+    for (int i = 0; i < WORK_LENGTH; i++) begin
+      if (i == WORK_LENGTH - 1)
+        words.push_back(isa::send(source0[(i / 8) % 4], 4, 0, 0, 32'h00e0_0000 + i, 1));
       else if (i % 8 == 7)
-        words.push_back(send(source0[(i / 8) % 4], 4, 64 + 4 * ((i / 8) % 2), 2, {2'b00, 30'($urandom)}));
+        words.push_back(isa::send(source0[(i / 8) % 4], 4, 64 + 4 * ((i / 8) % 2), 2, {2'b00, 30'($urandom)}));
       else
-        words.push_back(alu(1 + i % 4, 2, 1, source1[i % 8], rows(source0[i % 4], 1),
-                            rows(source1[(i + 1) % 8], 1)));
+        words.push_back(isa::alu(1 + i % 4, 2, 1, source1[i % 8], isa::rows(source0[i % 4], 1),
+                                 isa::rows(source1[(i + 1) % 8], 1)));
     end
     load(WORK_IP, words);
     words.delete();
     foreach (source0[g])
-      words.push_back(send(source0[g], 4, 0, 0, 32'h00d0_0000 + g, 0));
+      words.push_back(isa::send(source0[g], 4, 0, 0, 32'h00d0_0000 + g, 0));
     foreach (source1[g])
-      words.push_back(send(source1[g], 4, 0, 0, 32'h00d1_0000 + g, g == 7));
-    load(128, words);
+      words.push_back(isa::send(source1[g], 4, 0, 0, 32'h00d1_0000 + g, g == 7));
+    load(WORK_DUMP_IP, words);
     $display("load registers");
-    run_on_slots(0, 4);
+    run_on_slots(0, 1);
 
-    // Keep three threads running on every EU
+    // One thread on every EU, eight cycles apart
     $display("sustained run");
-    feeding = 1;
-    fork
-      while (feeding) begin
-        for (int eu = 0; eu < EUS; eu++) begin
-          int running;
-          int free_slot;
-          running = 0;
-          free_slot = -1;
-          for (int slot = 0; slot < 4; slot++)
-            if (!model.slot_idle(eu, slot) || queued_for(eu, slot))
-              running++;
-            else
-              free_slot = slot;
-          if (running < 3 && free_slot >= 0)
-            dispatch(eu, free_slot, WORK_IP);
-        end
-        @(posedge clk);
-      end
-    join_none
-
-    // The write-back bank of a pass follows the pipeline depth and the ALU latency, and a
-    // return's bank follows its arrival, so the windows step through four latencies and four
-    // return phases. The windows in which reads and writes never meet in a bank give the figure.
-    cycles(300);
-    log_issues = 1;
+    alu_latency_min = WORK_LATENCY;
+    alu_latency_max = WORK_LATENCY;
+    ret_delay_min = 4;
+    ret_delay_max = 8;
     ret_align = 1;
-    for (int w = 0; w < 16; w++) begin
-      alu_latency_min = 1 + w % 4;
-      alu_latency_max = 1 + w % 4;
-      ret_align_phase = w / 4;
-      cycles(40);
-      window_start[w] = cycle;
-      cycles(250);
-      window_end[w] = cycle;
+    ret_align_phase = WORK_RETURN_PHASE;
+    log_issues = 1;
+    for (int eu = 0; eu < EUS; eu++) begin
+      dispatch(eu, 0, WORK_IP);
+      cycles(8);
     end
-    feeding = 0;
+
+    // Measure inside the run
+    cycles(120);
+    window_start = cycle;
+    cycles(WORK_WINDOW);
+    window_end = cycle;
+    wait_idle();
     log_issues = 0;
     ret_align = 0;
-    wait_idle();
 
-    // Passes per cycle of each window
-    best_rate = 0;
-    best_window = 0;
-    for (int w = 0; w < 16; w++) begin
-      real lowest;
-      string line;
-      lowest = 10;
-      line = $sformatf("window %0d latency %0d phase %0d:", w, 1 + w % 4, w / 4);
-      for (int eu = 0; eu < EUS; eu++) begin
-        int passes;
-        real rate;
-        passes = 0;
-        for (int i = 0; i < issue_log[eu].size(); i++) begin
-          longint at;
-          at = issue_log[eu][i].cycle;
-          if (at >= window_start[w] && at < window_end[w])
+    // Passes per cycle of each EU, with payload passes in the cycles before the next ALU pass
+    lowest = 10;
+    line = "passes per cycle:";
+    for (int eu = 0; eu < EUS; eu++) begin
+      int passes;
+      real rate;
+      passes = 0;
+      for (int i = 0; i < issue_log[eu].size(); i++) begin
+        longint at;
+        at = issue_log[eu][i].cycle;
+        for (int j = 0; j <= issue_log[eu][i].sends_before; j++)
+          if (at - j >= window_start && at - j < window_end)
             passes++;
-          for (int j = 1; j <= issue_log[eu][i].sends_before; j++)
-            if (at - j >= window_start[w] && at - j < window_end[w])
-              passes++;
-        end
-        rate = real'(passes) / real'(window_end[w] - window_start[w]);
-        line = {line, $sformatf(" %0.3f", rate)};
-        if (rate < lowest)
-          lowest = rate;
       end
-      $display("%s", line);
-      if (lowest > best_rate) begin
-        best_rate = lowest;
-        best_window = w;
-      end
+      rate = real'(passes) / real'(window_end - window_start);
+      line = {line, $sformatf(" %0.3f", rate)};
+      if (rate < lowest)
+        lowest = rate;
     end
-    $display("best window %0d", best_window);
-    $display("FIGURE pass_rate_pct %0.1f", 100.0 * best_rate);
-    if (best_rate < 0.5)
+    $display("%s over %0d cycles", line, window_end - window_start);
+    $display("FIGURE pass_rate_pct %0.1f", 100.0 * lowest);
+    if (lowest < 0.5)
       fail("sustained pass rate below half a pass per cycle");
 
     $display("dump registers");
-    run_on_slots(128, 4);
+    run_on_slots(WORK_DUMP_IP, 1);
     check_error(0);
     check_status(0);
   endtask
@@ -989,7 +958,7 @@ module splitseq_tb;
     address = 0;
     for (int p = 0; p < 6; p++) begin
       words.delete();
-      add_random_program(words, 8 + $urandom % 20, span, 20, 0);
+      isa::add_random_program(words, 8 + $urandom % 20, span, 20, 0);
       starts.push_back(address);
       load(address, words);
       address += words.size();
@@ -1015,9 +984,9 @@ module splitseq_tb;
     if (dp_outstanding == 0 || alu_in_flight[0] + alu_in_flight[1] + alu_in_flight[2] + alu_in_flight[3] == 0)
       fail("reset run: nothing in flight at the reset");
 
-    // Hold a fill and a dispatch across the reset
-    words.push_back(alu(1, 2, 1, 40, rows(0, 1), rows(8, 1), 1));
-    fill_queue.push_back('{300, words[0]});
+    // Hold a fill and a dispatch across the reset, and start a thread at the filled word
+    words.push_back(isa::alu(1, 2, 1, 40, isa::rows(0, 1), isa::rows(8, 1), 1));
+    fill_queue.push_back('{300, words[0], 1, 0, 0});
     dispatch(2, 1, LOAD_IP);
     fork
       core_reset(80);
@@ -1036,7 +1005,6 @@ module splitseq_tb;
     ret_delay_max = 20;
     wait_idle();
     $display("threads after the reset");
-    dispatch(0, 0, 300);
     run_on_slots(LOAD_IP, 4);
     random_traffic(4, 16, 32, 15, 0);
     run_on_slots(DUMP_IP, 4);
@@ -1044,17 +1012,28 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Pull presetn low 3 ns after edge fall_edge of pclk, over low_edges edges
+  task automatic apb_reset(longint fall_edge, int low_edges);
+    wait (pclk_edges == fall_edge);
+    #3.0;
+    presetn = 0;
+    repeat (low_edges) @(posedge pclk);
+    #3.0;
+    presetn = 1;
+  endtask
+
   // presetn alone in mid-traffic
   task automatic test_reset_apb();
     bit [127:0] words [$];
+    longint base;
     load_and_dump_programs(0);
     run_on_slots(LOAD_IP, 4);
 
     // Disable EU3 and set an error bit
     apb_write_word(12'h004, 32'h7);
     apb_check(12'h004, 32'h7, "CTRL");
-    words.push_back(alu(1, 0, 1, 40, rows(0, 1), rows(1, 1)));
-    words.push_back(alu(0, 0, 1, 41, rows(0, 1), rows(1, 1), 1));
+    words.push_back(isa::alu(1, 0, 1, 40, isa::rows(0, 1), isa::rows(1, 1)));
+    words.push_back(isa::alu(0, 0, 1, 41, isa::rows(0, 1), isa::rows(1, 1), 1));
     load(400, words);
     dispatch(0, 4, 400);
     dispatch(3, 5, 400);
@@ -1063,26 +1042,48 @@ module splitseq_tb;
     start_random_threads(12, 32);
     cycles(40);
 
-    // Reset the APB side in the middle of an access
-    $display("APB reset during an access");
-    fork
-      begin
-        apb_result_t result;
-        apb_access(0, 12'h00c, 0, result);
-        if (!result.aborted && result.data !== 32'h1)
-          fail($sformatf("ERROR read %h before APB reset", result.data));
-      end
-      begin
-        @(posedge pclk);
-        #13.0;
-        presetn = 0;
-        #38.0;
-        presetn = 1;
-      end
-    join
+    apb_check(12'h00c, 32'h1, "ERROR before the APB reset");
 
-    // First access right after the release
-    apb_check(12'h004, 32'hf, "CTRL after APB reset");
+    // Write in its access phase as presetn falls
+    $display("APB reset during a write");
+    @(posedge pclk);
+    #1.0;
+    base = pclk_edges;
+    apb_post(1, 12'h004, 32'h5, 0, 0, "CTRL write across the APB reset", base + 1);
+    apb_reset(base + 2, 5);
+    apb_wait_all();
+    apb_check(12'h004, 32'h5, "CTRL after a write across the APB reset");
+
+    // Setup phase at the first edge after the release
+    $display("APB access at the first edge after the release");
+    @(posedge pclk);
+    #1.0;
+    base = pclk_edges;
+    apb_post(0, 12'h00c, 0, 1, 0, "ERROR read at the first edge after the APB release", base + 5);
+    apb_reset(base + 1, 4);
+    apb_wait_all();
+
+    // Setup phase at the second edge
+    $display("APB access at the second edge after the release");
+    apb_write_word(12'h004, 32'h3);
+    @(posedge pclk);
+    #1.0;
+    base = pclk_edges;
+    apb_post(0, 12'h004, 32'hf, 1, 0, "CTRL read at the second edge after the APB release", base + 6);
+    apb_reset(base + 1, 4);
+    apb_wait_all();
+
+    // Setup phase at the third edge takes two cycles, and so does the next access
+    $display("APB access at the third edge after the release");
+    @(posedge pclk);
+    #1.0;
+    base = pclk_edges;
+    apb_post(1, 12'h004, 32'h6, 0, 0, "CTRL write at the third edge after the APB release", base + 7);
+    apb_post(0, 12'h004, 32'h6, 1, 0, "CTRL read after a write at the third edge");
+    apb_post(0, 12'h000, 32'h5351_0001, 1, 0, "ID after the APB reset");
+    apb_post(1, 12'h004, 32'hf, 0, 0, "CTRL write after the APB reset");
+    apb_reset(base + 1, 4);
+    apb_wait_all();
     apb_check(12'h00c, 0, "ERROR after APB reset");
     wait_idle();
     run_on_slots(DUMP_IP, 4);
@@ -1090,10 +1091,19 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Raise one ERROR event, an illegal EOT for bits 3 to 0 and an unmatched beat for bits 7 to 4
+  localparam int ILLEGAL_IP = 170;
+
+  task automatic error_event(int bit_index, int register);
+    if (bit_index < 4)
+      dispatch(bit_index, 6, ILLEGAL_IP);
+    else
+      u_data_port.inject(bit_index - 4, 5, register, '1, '1);
+  endtask
+
   // Illegal instructions, unmatched returns and the APB map
   task automatic test_errors();
     bit [127:0] words [$];
-    apb_result_t result;
     load_and_dump_programs(0);
     run_on_slots(LOAD_IP, 4);
 
@@ -1104,58 +1114,55 @@ module splitseq_tb;
     apb_write_word(12'h004, 32'hffff_fff5);
     apb_check(12'h004, 32'h5, "CTRL written");
     apb_write_word(12'h004, 32'hf);
-    apb_access(0, 12'h010, 0, result);
-    if (result.slverr !== 1'b1 || result.data !== 0)
-      fail("unmapped read: no slverr or data not 0");
-    apb_access(1, 12'hffc, 32'hffff_ffff, result);
-    if (result.slverr !== 1'b1)
-      fail("unmapped write: no slverr");
+    apb_post(0, 12'h010, 0, 1, 1, "unmapped read");
+    apb_post(1, 12'hffc, 32'hffff_ffff, 0, 1, "unmapped write");
+    apb_wait_all();
     apb_write_word(12'h000, 32'h0);
     apb_check(12'h000, 32'h5351_0001, "ID after write");
 
     // EU0: codes, ending on an illegal EOT
-    words.push_back(alu(1, 0, 1, 20, rows(0, 1), rows(1, 1)));
-    words.push_back(alu(0, 0, 1, 21, rows(0, 1), rows(1, 1)));
-    words.push_back(alu(8'h81, 0, 1, 21, rows(0, 1), rows(1, 1)));
-    words.push_back(alu(1, 3, 1, 21, rows(0, 1), rows(1, 1)));
-    words.push_back(alu(1, 0, 1, 21, rows(0, 1), rows(1, 1), 0, 0, 0));
-    words.push_back(alu(2, 0, 1, 22, rows(2, 1), rows(3, 1)));
-    words.push_back(alu(8'hff, 0, 1, 23, rows(0, 1), rows(1, 1), 1));
-    words.push_back(alu(1, 0, 1, 24, rows(0, 1), rows(1, 1), 1));
+    words.push_back(isa::alu(1, 0, 1, 20, isa::rows(0, 1), isa::rows(1, 1)));
+    words.push_back(isa::alu(0, 0, 1, 21, isa::rows(0, 1), isa::rows(1, 1)));
+    words.push_back(isa::alu(8'h81, 0, 1, 21, isa::rows(0, 1), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 3, 1, 21, isa::rows(0, 1), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 0, 1, 21, isa::rows(0, 1), isa::rows(1, 1), 0, 0, 0));
+    words.push_back(isa::alu(2, 0, 1, 22, isa::rows(2, 1), isa::rows(3, 1)));
+    words.push_back(isa::alu(8'hff, 0, 1, 23, isa::rows(0, 1), isa::rows(1, 1), 1));
+    words.push_back(isa::alu(1, 0, 1, 24, isa::rows(0, 1), isa::rows(1, 1), 1));
     load(100, words);
 
     // EU1: width, stride and alignment, and a SEND with eot and rlen
     words.delete();
-    words.push_back(alu(1, 0, 1, 20, region(0, 0, 1, 5, 4), rows(1, 1)));
-    words.push_back(alu(1, 0, 1, 20, region(0, 0, 1, 3, 7), rows(1, 1)));
-    words.push_back(alu(1, 0, 1, 20, region(0, 2, 1, 3, 4), rows(1, 1)));
-    words.push_back(alu(1, 0, 1, 20, rows(0, 1), rows(1, 1), 0, 6));
-    words.push_back(alu(1, 0, 0, 20, region(0, 1, 1, 3, 4), rows(1, 0)));
-    words.push_back(alu(3, 1, 1, 22, rows(4, 1), rows(4, 1)));
-    words.push_back(send(0, 1, 24, 2, 32'h5, 1));
-    words.push_back(alu(1, 0, 1, 25, rows(0, 1), rows(1, 1), 1));
+    words.push_back(isa::alu(1, 0, 1, 20, isa::region(0, 0, 1, 5, 4), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 0, 1, 20, isa::region(0, 0, 1, 3, 7), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 0, 1, 20, isa::region(0, 2, 1, 3, 4), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 0, 1, 20, isa::rows(0, 1), isa::rows(1, 1), 0, 6));
+    words.push_back(isa::alu(1, 0, 0, 20, isa::region(0, 1, 1, 3, 4), isa::rows(1, 0)));
+    words.push_back(isa::alu(3, 1, 1, 22, isa::rows(4, 1), isa::rows(4, 1)));
+    words.push_back(isa::send(0, 1, 24, 2, 32'h5, 1));
+    words.push_back(isa::alu(1, 0, 1, 25, isa::rows(0, 1), isa::rows(1, 1), 1));
     load(110, words);
 
     // EU2: three registers, registers apart, past the end
     words.delete();
-    words.push_back(alu(1, 0, 1, 20, region(0, 16, 2, 3, 0), rows(1, 1)));
-    words.push_back(alu(1, 0, 1, 20, region(0, 0, 1, 2, 5), rows(1, 1)));
-    words.push_back(alu(1, 1, 1, 20, rows(127, 1), rows(1, 1)));
-    words.push_back(alu(1, 1, 1, 127, rows(0, 1), rows(1, 1)));
-    words.push_back(alu(1, 0, 1, 20, rows(0, 1), rows(1, 1), 0, 0, 3));
-    words.push_back(alu(1, 1, 0, 20, region(0, 0, 1, 4, 5), rows(1, 0), 0, 0, 3));
-    words.push_back(alu(2, 2, 0, 24, rows(6, 0), rows(8, 0), 1));
+    words.push_back(isa::alu(1, 0, 1, 20, isa::region(0, 16, 2, 3, 0), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 0, 1, 20, isa::region(0, 0, 1, 2, 5), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 1, 1, 20, isa::rows(127, 1), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 1, 1, 127, isa::rows(0, 1), isa::rows(1, 1)));
+    words.push_back(isa::alu(1, 0, 1, 20, isa::rows(0, 1), isa::rows(1, 1), 0, 0, 3));
+    words.push_back(isa::alu(1, 1, 0, 20, isa::region(0, 0, 1, 4, 5), isa::rows(1, 0), 0, 0, 3));
+    words.push_back(isa::alu(2, 2, 0, 24, isa::rows(6, 0), isa::rows(8, 0), 1));
     load(120, words);
 
     // EU3: SEND lengths and ranges
     words.delete();
-    words.push_back(send(0, 0, 20, 1, 32'h7));
-    words.push_back(send(0, 5, 20, 1, 32'h7));
-    words.push_back(send(0, 1, 20, 5, 32'h7));
-    words.push_back(send(126, 4, 20, 1, 32'h7));
-    words.push_back(send(0, 1, 126, 3, 32'h7));
-    words.push_back(send(0, 2, 20, 1, 32'h0000_0042));
-    words.push_back(alu(1, 2, 1, 24, rows(20, 1), rows(0, 1), 1));
+    words.push_back(isa::send(0, 0, 20, 1, 32'h7));
+    words.push_back(isa::send(0, 5, 20, 1, 32'h7));
+    words.push_back(isa::send(0, 1, 20, 5, 32'h7));
+    words.push_back(isa::send(126, 4, 20, 1, 32'h7));
+    words.push_back(isa::send(0, 1, 126, 3, 32'h7));
+    words.push_back(isa::send(0, 2, 20, 1, 32'h0000_0042));
+    words.push_back(isa::alu(1, 2, 1, 24, isa::rows(20, 1), isa::rows(0, 1), 1));
     load(130, words);
     $display("illegal instructions");
     dispatch(0, 0, 100);
@@ -1165,6 +1172,10 @@ module splitseq_tb;
     wait_idle();
     repeat (6) @(posedge pclk);
     apb_check(12'h00c, 32'h0f, "ERROR after illegal instructions");
+
+    // Ones written to clear bits and zeros to set bits change nothing, a one clears its bit
+    apb_write_word(12'h00c, 32'hffff_fff0);
+    apb_check(12'h00c, 32'h0f, "ERROR after ones to its clear bits");
     apb_write_word(12'h00c, 32'h1);
     repeat (6) @(posedge pclk);
     apb_check(12'h00c, 32'h0e, "ERROR after clearing bit 0");
@@ -1178,15 +1189,15 @@ module splitseq_tb;
     // Unmatched returns
     $display("unmatched returns");
     words.delete();
-    words.push_back(send(0, 1, 20, 2, 32'h4000_0011));
+    words.push_back(isa::send(0, 1, 20, 2, 32'h4000_0011));
     for (int i = 0; i < 6; i++)
-      words.push_back(alu(1, 2, 1, 40 + 4 * (i % 2), rows(0, 1), rows(4, 1)));
-    words.push_back(alu(1, 0, 1, 30, rows(8, 1), rows(9, 1), 1));
+      words.push_back(isa::alu(1, 2, 1, 40 + 4 * (i % 2), isa::rows(0, 1), isa::rows(4, 1)));
+    words.push_back(isa::alu(1, 0, 1, 30, isa::rows(8, 1), isa::rows(9, 1), 1));
     load(140, words);
     words.delete();
-    words.push_back(send(1, 1, 21, 1, 32'h0000_0022));
-    words.push_back(alu(2, 2, 1, 40, rows(0, 1), rows(8, 1)));
-    words.push_back(alu(2, 2, 1, 44, rows(22, 1), rows(8, 1), 1));
+    words.push_back(isa::send(1, 1, 21, 1, 32'h0000_0022));
+    words.push_back(isa::alu(2, 2, 1, 40, isa::rows(0, 1), isa::rows(8, 1)));
+    words.push_back(isa::alu(2, 2, 1, 44, isa::rows(22, 1), isa::rows(8, 1), 1));
     load(150, words);
     u_data_port.inject(2, 5, 3, '1, '0);
     u_data_port.inject(1, 3, 21, 32'h0000_00ff, '1);
@@ -1201,6 +1212,38 @@ module splitseq_tb;
     ret_delay_max = 12;
     repeat (6) @(posedge pclk);
     apb_check(12'h00c, 32'hf0, "ERROR after unmatched returns");
+
+    // Unmatched partial beats among partial returns that are being merged
+    $display("unmatched partial beats");
+    words.delete();
+    isa::add_load_program(words, 1);
+    load(160, words);
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 3, 160);
+    for (int k = 0; k < 60; k++)
+      u_data_port.inject(k % EUS, 5, 40 + k % 8, 32'h0000_0ff0 << (k % 4), '1, 2 * k + k % 3);
+    wait_idle();
+
+    // Two events of one bit with a clear between them
+    // The second event comes after the clear, so the bit must end set however late the first
+    // event arrives. Some clears meet the first event in the same pclk cycle.
+    $display("error events in quick succession");
+    words.delete();
+    words.push_back(isa::alu(0, 0, 1, 24, isa::rows(0, 1), isa::rows(1, 1), 1));
+    load(ILLEGAL_IP, words);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      bit [7:0] expected;
+      expected = 8'hf0 | (8'h1 << bit_index);
+      for (int trial = 0; trial < 3; trial++) begin
+        error_event(bit_index, 40);
+        cycles(1 + 9 * trial);
+        apb_write_word(12'h00c, 32'h1 << bit_index);
+        error_event(bit_index, 41);
+        repeat (10) @(posedge pclk);
+        apb_check(12'h00c, expected, $sformatf("ERROR after a bit %0d event that followed its clear", bit_index));
+      end
+      apb_write_word(12'h00c, expected & 8'h0f);
+    end
     for (int eu = 0; eu < EUS; eu++)
       for (int slot = 0; slot < 4; slot++)
         dispatch(eu, slot, DUMP_IP);
@@ -1236,28 +1279,45 @@ module splitseq_tb;
     run_on_slots(LOAD_IP, 1);
 
     // Same-bank sources and offsets 4, 8, 12, then crossing pairs
-    words.push_back(alu(1, 2, 1, 32, rows(0, 1), rows(16, 1)));
-    words.push_back(alu(2, 2, 1, 36, rows(0, 1), rows(4, 1)));
-    words.push_back(alu(1, 2, 1, 40, rows(0, 1), rows(8, 1)));
-    words.push_back(alu(4, 2, 1, 44, rows(0, 1), rows(12, 1)));
-    words.push_back(alu(1, 2, 1, 48, region(0, 0, 2, 3, 5), region(16, 0, 2, 3, 5)));
+    words.push_back(isa::alu(1, 2, 1, 32, isa::rows(0, 1), isa::rows(16, 1)));
+    words.push_back(isa::alu(2, 2, 1, 36, isa::rows(0, 1), isa::rows(4, 1)));
+    words.push_back(isa::alu(1, 2, 1, 40, isa::rows(0, 1), isa::rows(8, 1)));
+    words.push_back(isa::alu(4, 2, 1, 44, isa::rows(0, 1), isa::rows(12, 1)));
+    words.push_back(isa::alu(1, 2, 1, 48, isa::region(0, 0, 2, 3, 5), isa::region(16, 0, 2, 3, 5)));
 
     // Overlapping source and destination, both directions
-    words.push_back(alu(3, 2, 1, 21, rows(20, 1), rows(20, 1)));
-    words.push_back(alu(3, 2, 1, 26, rows(27, 1), rows(27, 1)));
+    words.push_back(isa::alu(3, 2, 1, 21, isa::rows(20, 1), isa::rows(20, 1)));
+    words.push_back(isa::alu(3, 2, 1, 26, isa::rows(27, 1), isa::rows(27, 1)));
 
     // Dependences at distances 1 to 8
     for (int distance = 1; distance <= 8; distance++) begin
-      words.push_back(alu(1 + distance % 3, distance % 2 ? 0 : 2, 1, 56, rows(distance, 1), rows(2, 1)));
+      words.push_back(isa::alu(1 + distance % 3, distance % 2 ? 0 : 2, 1, 56, isa::rows(distance, 1), isa::rows(2, 1)));
       for (int filler = 1; filler < distance; filler++)
-        words.push_back(alu(2, 0, 1, 60 + filler % 4, rows(filler, 1), rows(3, 1)));
-      words.push_back(alu(1, 0, 1, 52 + distance % 4, rows(56 + distance % 2, 1), rows(5, 1)));
+        words.push_back(isa::alu(2, 0, 1, 60 + filler % 4, isa::rows(filler, 1), isa::rows(3, 1)));
+      words.push_back(isa::alu(1, 0, 1, 52 + distance % 4, isa::rows(56 + distance % 2, 1), isa::rows(5, 1)));
     end
-    words.push_back(alu(2, 1, 0, 47, rows(56, 0), rows(52, 0), 1));
+
+    // Regions across a register boundary that meet a write in flight, from below and from above
+    // Each round is three passes, so over 17 rounds the write takes every entry of the in-flight
+    // table, and each write to a register differs from the one before it.
+    for (int round = 0; round < 17; round++) begin
+      words.push_back(isa::alu(1 + round % 3, 0, 1, 65 + 3 * (round % 8), isa::rows(8 + round, 1),
+                               isa::rows(2, 1)));
+      words.push_back(isa::alu(3, 0, 1, 52 + round % 4, isa::region(64 + 3 * (round % 8), 16, 1, 3, 4),
+                               isa::rows(5, 1)));
+      words.push_back(isa::alu(2, 0, 1, 60 + round % 4, isa::rows(round % 8, 1), isa::rows(3, 1)));
+    end
+    for (int round = 0; round < 17; round++) begin
+      words.push_back(isa::alu(1 + round % 3, 0, 1, 96 + 3 * (round % 8), isa::rows(12 + round % 16, 1),
+                               isa::rows(2, 1), 0, 16));
+      words.push_back(isa::alu(2, 0, 1, 52 + round % 4, isa::rows(97 + 3 * (round % 8), 1), isa::rows(5, 1)));
+      words.push_back(isa::alu(2, 0, 1, 60 + round % 4, isa::rows(round % 8, 1), isa::rows(3, 1)));
+    end
+    words.push_back(isa::alu(2, 1, 0, 47, isa::rows(56, 0), isa::rows(52, 0), 1));
     load(0, words);
     address = words.size();
     words.delete();
-    add_dump_program(words, 20, 11);
+    isa::add_dump_program(words, 20, 11);
     load(address, words);
     log_issues = 1;
     for (int eu = 0; eu < EUS; eu++)
@@ -1271,12 +1331,76 @@ module splitseq_tb;
       check_gaps(eu, 3, 1, "sources 12 apart");
       check_gaps(eu, 4, 2, "two same-bank pairs");
     end
+
+    // A SEND behind a write to its response range that a slow ALU holds back
+    // The SEND waits for the write, so its response lands last and the next pass reads it. Each
+    // round is three ALU passes, so the write takes every entry of the in-flight table.
+    $display("slow ALU results");
+    words.delete();
+    for (int round = 0; round < 16; round++) begin
+      words.push_back(isa::alu(1, 0, 1, 80, isa::rows(round % 8, 1), isa::rows(1, 1)));
+      words.push_back(isa::send(2, 2, 80, 1, 32'h0000_0031 + round));
+      words.push_back(isa::alu(3, 0, 1, 84, isa::rows(80, 1), isa::rows(1, 1)));
+      words.push_back(isa::alu(2, 0, 1, 88, isa::rows(3, 1), isa::rows(4, 1), round == 15));
+    end
+    load(address + 11, words);
+    alu_latency_min = 30;
+    alu_latency_max = 30;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, address + 11);
+    wait_idle();
+
+    // A SEND held for an earlier response next to a write elsewhere that a slow ALU holds back
+    // Its response range is free, so it goes once the earlier response is in, long before the
+    // write, and the pass after it issues before the ALU returns the write.
+    words.delete();
+    for (int round = 0; round < 16; round++) begin
+      words.push_back(isa::send(8, 1, 110, 1, 32'h0000_0051 + round));
+      words.push_back(isa::alu(2, 0, 1, 90, isa::rows(4, 1), isa::rows(5, 1), 0, 16));
+      words.push_back(isa::send(6, 1, 100, 1, 32'h0000_0071 + round));
+      words.push_back(isa::alu(1, 0, 1, 104, isa::rows(6, 1), isa::rows(7, 1)));
+      words.push_back(isa::alu(1, 0, 1, 108, isa::rows(110, 1), isa::rows(100, 1), round == 15));
+    end
+    load(address + 75, words);
+    alu_latency_min = 120;
+    alu_latency_max = 120;
+    ret_delay_min = 30;
+    ret_delay_max = 30;
+    log_issues = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, address + 75);
+    wait_idle();
+    log_issues = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    ret_delay_min = 4;
+    ret_delay_max = 12;
+    for (int eu = 0; eu < EUS; eu++)
+      check_not_held(eu, address + 75, 120);
+
     for (int eu = 0; eu < EUS; eu++)
       dispatch(eu, 0, address);
     wait_idle();
     check_error(0);
     check_status(0);
   endtask
+
+  // Check that the pass after each round's second SEND comes before the round's slow write returns
+  function automatic void check_not_held(int eu, int first, int latency);
+    longint write_cycle;
+    write_cycle = -1;
+    foreach (issue_log[eu][i]) begin
+      int offset;
+      offset = (issue_log[eu][i].address - first) % 5;
+      if (issue_log[eu][i].address < first)
+        continue;
+      if (offset == 1)
+        write_cycle = issue_log[eu][i].cycle;
+      if (offset == 3 && write_cycle >= 0 && issue_log[eu][i].cycle - write_cycle >= latency)
+        fail($sformatf("EU%0d @%0d: SEND with a free response range waited %0d cycles for a write elsewhere", eu,
+                       issue_log[eu][i].address - 1, issue_log[eu][i].cycle - write_cycle));
+    end
+  endfunction
 
   // Threads: code after EOT, busy slots, issue enable, wrap-around
   task automatic test_threads();
@@ -1286,20 +1410,20 @@ module splitseq_tb;
     run_on_slots(LOAD_IP, 8);
 
     // Program with code after its EOT
-    words.push_back(alu(1, 2, 1, 32, rows(0, 1), rows(4, 1)));
-    words.push_back(send(0, 2, 0, 0, 32'h100));
-    words.push_back(alu(2, 1, 1, 36, rows(32, 1), rows(8, 1), 1));
-    words.push_back(alu(1, 2, 1, 0, rows(4, 1), rows(8, 1)));
-    words.push_back(send(4, 4, 8, 4, 32'h200));
-    words.push_back(alu(1, 2, 1, 12, rows(4, 1), rows(8, 1), 1));
+    words.push_back(isa::alu(1, 2, 1, 32, isa::rows(0, 1), isa::rows(4, 1)));
+    words.push_back(isa::send(0, 2, 0, 0, 32'h100));
+    words.push_back(isa::alu(2, 1, 1, 36, isa::rows(32, 1), isa::rows(8, 1), 1));
+    words.push_back(isa::alu(1, 2, 1, 0, isa::rows(4, 1), isa::rows(8, 1)));
+    words.push_back(isa::send(4, 4, 8, 4, 32'h200));
+    words.push_back(isa::alu(1, 2, 1, 12, isa::rows(4, 1), isa::rows(8, 1), 1));
     load(200, words);
 
     // Program across the end of the buffer
     words.delete();
-    words.push_back(alu(1, 0, 1, 40, rows(1, 1), rows(2, 1)));
-    words.push_back(alu(2, 0, 0, 41, rows(3, 0), rows(40, 0)));
-    words.push_back(send(40, 2, 0, 0, 32'h300));
-    words.push_back(alu(3, 1, 1, 42, rows(40, 1), rows(40, 1), 1));
+    words.push_back(isa::alu(1, 0, 1, 40, isa::rows(1, 1), isa::rows(2, 1)));
+    words.push_back(isa::alu(2, 0, 0, 41, isa::rows(3, 0), isa::rows(40, 0)));
+    words.push_back(isa::send(40, 2, 0, 0, 32'h300));
+    words.push_back(isa::alu(3, 1, 1, 42, isa::rows(40, 1), isa::rows(40, 1), 1));
     load(510, words);
 
     // Hold EU1 and queue a dispatch behind its busy slot
@@ -1322,7 +1446,19 @@ module splitseq_tb;
     end
     if (dispatch_count != held || dispatch_queue.size() != 1)
       fail("dispatch taken while an earlier one waits");
+
+    // The held dispatch starts when the slot frees
+    // The EOT pass has left issue some cycles before the ALU takes it, and the slot is free from
+    // then on, so dispatch_ready must be up by the edge that takes the pass.
+    thread_end_cycle[1][2] = -1;
+    free_eu = 1;
+    free_slot = 2;
     apb_write_word(12'h004, 32'hf);
+    wait (free_eu < 0);
+    $display("dispatch_ready up %0d cycles after the EOT pass reached the ALU port", free_gap);
+    if (free_gap > 0)
+      fail($sformatf("held dispatch not started when its slot freed (dispatch_ready %0d cycles after the EOT pass)",
+                     free_gap));
     wait_idle();
     check_status(0);
 
@@ -1344,9 +1480,55 @@ module splitseq_tb;
     check_status(32'hff00_ff00);
     apb_write_word(12'h004, 32'hf);
     wait_idle();
+    fill_and_fetch();
     run_on_slots(DUMP_IP, 8);
     check_error(0);
     check_status(0);
+  endtask
+
+  // Fills that meet the fetch of their address
+  task automatic fill_and_fetch();
+    bit [127:0] words [$];
+    bit [127:0] late [2];
+    $display("fill and fetch of one address");
+
+    // A long thread whose second word and a word far ahead are filled as its first pass is taken.
+    // The second word was fetched with the first and runs old; the far word is fetched later and runs new.
+    words.push_back(isa::alu(1, 2, 1, 32, isa::rows(0, 1), isa::rows(4, 1)));
+    words.push_back(isa::alu(1, 1, 1, 36, isa::rows(8, 1), isa::rows(12, 1)));
+    for (int k = 0; k < 14; k++)
+      words.push_back(isa::alu(1 + k % 3, 2, 1, 40 + 4 * (k % 2), isa::rows(4 * (k % 4), 1), isa::rows(16, 1)));
+    words.push_back(isa::alu(1, 2, 1, 48, isa::rows(20, 1), isa::rows(24, 1)));
+    words.push_back(isa::alu(2, 0, 1, 52, isa::rows(48, 1), isa::rows(36, 1), 1));
+    load(220, words);
+    late[0] = isa::alu(2, 1, 1, 36, isa::rows(8, 1), isa::rows(28, 1));
+    late[1] = isa::alu(3, 2, 1, 48, isa::rows(28, 1), isa::rows(24, 1));
+    model.imem[236] = late[1];
+    watch_fills.push_back('{221, late[0], 0, 0, 0});
+    watch_fills.push_back('{236, late[1], 0, 0, 0});
+    watch_address = 220;
+    watch_eu = 2;
+    dispatch(2, 6, 220);
+    wait_idle();
+    if (watch_eu >= 0)
+      fail("fill and fetch: the watched pass never came");
+
+    // The filled second word runs new in a later thread
+    dispatch(0, 7, 221);
+    wait_idle();
+
+    // A thread dispatched in the cycle after the fill of its first word, at an even and an odd address
+    words.delete();
+    words.push_back(isa::alu(1, 2, 1, 56, isa::rows(0, 1), isa::rows(8, 1), 1));
+    words.push_back(isa::alu(1, 0, 1, 60, isa::rows(1, 1), isa::rows(2, 1), 1));
+    load(240, words);
+    load(251, words);
+    fill_queue.push_back('{241, isa::alu(1, 0, 1, 60, isa::rows(56, 1), isa::rows(1, 1), 1), 0, 0, 0});
+    fill_queue.push_back('{240, isa::alu(2, 2, 1, 56, isa::rows(4, 1), isa::rows(8, 1)), 2, 1, 6});
+    wait_idle();
+    fill_queue.push_back('{252, isa::alu(3, 0, 1, 61, isa::rows(57, 1), isa::rows(3, 1), 1), 0, 0, 0});
+    fill_queue.push_back('{251, isa::alu(1, 2, 1, 57, isa::rows(12, 1), isa::rows(8, 1)), 2, 3, 6});
+    wait_idle();
   endtask
 
   // Merge entries that wait for a bank that issue reads every cycle, then random merge traffic
@@ -1357,13 +1539,13 @@ module splitseq_tb;
     load_and_dump_programs(1);
     run_on_slots(LOAD_IP, 4);
     for (int i = 0; i < 40; i++)
-      words.push_back(alu(1 + i % 3, 2, 1, 40 + 4 * (i % 4), region(0, 4 * (i % 8), 0, 0, 0),
-                          region(5, 0, 0, 0, 0), i == 39));
+      words.push_back(isa::alu(1 + i % 3, 2, 1, 40 + 4 * (i % 4), isa::region(0, 4 * (i % 8), 0, 0, 0),
+                          isa::region(5, 0, 0, 0, 0), i == 39));
     load(0, words);
     words.delete();
-    words.push_back(alu(1, 0, 0, 7, rows(1, 0), rows(2, 0)));
-    words.push_back(send(3, 1, 13, 1, 32'h8000_0071));
-    words.push_back(alu(2, 0, 1, 9, rows(7, 1), rows(13, 1), 1));
+    words.push_back(isa::alu(1, 0, 0, 7, isa::rows(1, 0), isa::rows(2, 0)));
+    words.push_back(isa::send(3, 1, 13, 1, 32'h8000_0071));
+    words.push_back(isa::alu(2, 0, 1, 9, isa::rows(7, 1), isa::rows(13, 1), 1));
     load(60, words);
     $display("merge entries behind a busy bank");
     log_issues = 1;
@@ -1384,8 +1566,61 @@ module splitseq_tb;
       fail($sformatf("merge entry waited for the whole reader (writer done at %0d, reader at %0d)",
                      writer_last, reader_last));
     issue_log[0].delete();
+
+    // Merge entries whose bank the EU reads in every cycle take it after MERGE_PATIENCE cycles
+    // Every pass of a long thread reads banks 0 and 2. A short thread leaves one and then three
+    // partial writes to bank 0 in merge entries and ends, so the entries can only take the bank from
+    // issue. A thread in the same slot reads those registers forty cycles later and must find them
+    // written back. One EU runs at a time, so that fetch keeps up.
+    $display("patient merge entries");
+    words.delete();
+    for (int i = 0; i < 80; i++)
+      words.push_back(isa::alu(1 + i % 3, 1, 1, i % 2 ? 35 : 51, isa::region(0, 4 * (i % 8), 0, 0, 0),
+                               isa::region(5, 4 * (i % 8), 0, 0, 0), i == 79));
+    load(80, words);
+    words.delete();
+    words.push_back(isa::alu(1, 0, 0, 7, isa::rows(0, 0), isa::rows(5, 0)));
+    words.push_back(isa::alu(2, 0, 0, 10, isa::rows(0, 0), isa::rows(5, 0)));
+    words.push_back(isa::alu(3, 0, 0, 13, isa::rows(0, 0), isa::rows(5, 0), 1));
+    words.push_back(isa::alu(2, 0, 1, 36, isa::rows(7, 1), isa::rows(10, 1)));
+    words.push_back(isa::alu(1, 0, 1, 52, isa::rows(13, 1), isa::rows(0, 1), 1));
+    words.push_back(isa::alu(1, 0, 0, 7, isa::rows(0, 0), isa::rows(5, 0), 1));
+    words.push_back(isa::alu(2, 0, 1, 36, isa::rows(7, 1), isa::rows(0, 1), 1));
+    load(160, words);
+    for (int eu = 0; eu < EUS; eu++)
+      for (int entries = 1; entries <= 3; entries += 2) begin
+        issue_log[eu].delete();
+        log_issues = 1;
+        dispatch(eu, 2, 80);
+        cycles(30);
+        dispatch(eu, 3, entries == 1 ? 165 : 160);
+        cycles(40);
+        dispatch(eu, 3, entries == 1 ? 166 : 163);
+        wait_idle();
+        log_issues = 0;
+        check_patience(eu, entries == 1 ? 166 : 163, entries == 1 ? 1 : 2);
+      end
     test_random(1);
   endtask
+
+  // Check that each of count reads from an address on loses at most the cycle of a change of thread
+  function automatic void check_patience(int eu, int reads, int count);
+    longint last;
+    int seen;
+    last = -1;
+    seen = 0;
+    foreach (issue_log[eu][i]) begin
+      if (issue_log[eu][i].address >= reads && issue_log[eu][i].address < reads + count) begin
+        seen++;
+        if (issue_log[eu][i].cycle - last > 2)
+          fail($sformatf("EU%0d @%0d waited %0d cycles for a merge entry that had had its bank",
+                         eu, issue_log[eu][i].address, issue_log[eu][i].cycle - last - 1));
+      end
+      last = issue_log[eu][i].cycle;
+    end
+    if (seen != count)
+      fail($sformatf("EU%0d patient merge entries: %0d of %0d late reads seen", eu, seen, count));
+  endfunction
 
   // SEND back-pressure with many SENDs and no responses
   task automatic test_send_pressure();
@@ -1393,10 +1628,10 @@ module splitseq_tb;
     load_and_dump_programs(1);
     run_on_slots(LOAD_IP, 2);
     for (int i = 0; i < 12; i++) begin
-      words.push_back(send(4 * (i % 8), 4, 0, 0, 32'h0500_0000 + i));
-      words.push_back(alu(1 + i % 3, 2, 1, 40 + 4 * (i % 4), rows(4 * (i % 8), 1), rows(16, 1)));
+      words.push_back(isa::send(4 * (i % 8), 4, 0, 0, 32'h0500_0000 + i));
+      words.push_back(isa::alu(1 + i % 3, 2, 1, 40 + 4 * (i % 4), isa::rows(4 * (i % 8), 1), isa::rows(16, 1)));
     end
-    words.push_back(send(40, 4, 0, 0, 32'h0600_0000, 1));
+    words.push_back(isa::send(40, 4, 0, 0, 32'h0600_0000, 1));
     load(0, words);
     $display("send port held");
     send_hold = 1;
