@@ -51,7 +51,8 @@ check lock signoff lock
 # Run the bench on the RTL at both levels
 check function-eu_partition signoff run signoff/eu_partition.toml --only lock,design,bench \
     -j "$cores" --out build/signoff/ci-eu_partition
-check function-splitseq signoff run signoff/splitseq.toml --only lock,design,bench \
+# Mutants run at the top alone, whose RTL holds every partition's
+check function-splitseq signoff run signoff/splitseq.toml --only lock,design,bench,mutants \
     -j "$cores" --out build/signoff/ci-splitseq
 
 # Check for unknown control outputs in four states
