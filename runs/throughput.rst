@@ -32,8 +32,11 @@ The last 1.2% came from the workload, not the RTL. Return writes and
 patient merge entries take their bank ahead of the issuing pass's reads, and
 the first bench chose return registers whose banks the passes were reading
 in the cycle of the write, so its code was not conflict-free by the
-specification's definition. The bench now places returns in banks that the
-code does not read in the measured window, and measures one window.
+specification's definition. The bench now builds the code so that
+the read banks turn by one every cycle, writes land in banks that the pass
+of that cycle does not read, and the data port offers a return beat only
+when the cycle of its write leaves its bank free of reads and of the ALU
+write. It measures one window inside the run.
 
 Not checked: the figure on other code (SIMD32 word, one-pass code), whose
 fetch budget the specification states but no run measures.
