@@ -328,7 +328,8 @@ order between threads is free.
 
 An instruction with ``eot`` set waits until its thread has no SEND response
 outstanding. When its last pass has been issued (at once, for an illegal one),
-the slot is free, and a new dispatch can start there in the next cycle. Writes
+the slot frees, and a dispatch held for it is taken by the edge at which the
+ALU pipe takes that last pass (two cycles after the pass leaves issue). Writes
 of the old thread that are still in flight land before any access of the new
 thread to the same register.
 
