@@ -69,10 +69,10 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr { $core_margin + $core_width }] [expr { $core_margin + $core_height }]]
 source $platform/openRoad/make_tracks.tcl
 
-# Place the bank pairs along the south edge
+# Place the bank pairs along the south edge, above the port strip
 # The low half is mirrored so that both halves face the shared channel with their pins.
 set x [snap [expr { $core_margin + ($core_width - $bank_row) / 2 }] $site_width]
-set y $core_margin
+set y [expr { $core_margin + [snap $port_strip $row_height] }]
 foreach pair $pairs {
   lassign $pair low high
   place_macro -macro_name [$low getName] -location [list $x $y] -orientation MY

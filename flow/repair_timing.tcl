@@ -13,7 +13,9 @@ report_scenes "the clock tree"
 
 # Buffer the ports
 # Every port that switches needs a buffer of its own, and outputs come straight from registers.
-buffer_ports
+# Left to choose, the step takes the fastest flavour for every port, which spends the SLVT budget.
+set port_buffer BUFx4_ASAP7_75t_L
+buffer_ports -buffer_cell $port_buffer
 
 # Repair slew, capacitance and fanout
 repair_design

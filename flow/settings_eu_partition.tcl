@@ -15,6 +15,11 @@ set pair_gap      1.08
 set tap_master    TAPCELL_ASAP7_75t_R
 set tap_distance  25
 
+# Port strip
+# Rows between the south edge and the bank row hold the buffers and registers of the south
+# pins. Without them those nets run sideways under the SRAMs to reach the pair channels.
+set port_strip    8.1
+
 # Bank pairs
 # Each bank's two macros share their address nets. The macro whose name matches
 # low_half_pattern holds bits 127:0 and is mirrored to face its partner.
