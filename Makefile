@@ -1,7 +1,10 @@
 # Ibar-SplitSeq build
 
 SHELL   := /bin/bash
-THREADS ?= 8
+
+# Every layout stage runs on eight threads, whatever the command line asks, so that a
+# rebuild repeats the same result and a stage's hash does not change with the thread count.
+override THREADS := 8
 BUILD   := build
 PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
@@ -348,7 +351,7 @@ ci-flow: stitch-eu equiv-eu check-floorplan-eu
 
 # CI: sign-off's function and early checks, the flow and the project's own checks
 ci:
-	THREADS=$(THREADS) scripts/ci.sh
+	scripts/ci.sh
 
 # Floorplan and scan targets
 check-floorplan: check-floorplan-eu check-floorplan-top

@@ -13,10 +13,11 @@ foreach lef [glob -nocomplain $views/*/abstract/*.lef] {
 }
 read_def $::env(DEF)
 
-# Draw cells, macros and pins without the grid
+# Draw cells, macros, pins and clock wires without the grid or signal wires
 save_image -resolution [expr { [info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2 }] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
   -display_option {Misc/Instances/Names false} \
   $::env(IMAGE)
 puts "wrote $::env(IMAGE)"

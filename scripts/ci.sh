@@ -3,7 +3,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
 cores=${SIGNOFF_CORES:-$(nproc)}
 passed=0
 failed=0
@@ -59,12 +58,12 @@ check function-splitseq signoff run signoff/splitseq.toml --only lock,design,ben
 check x-check tests/x_check.sh
 
 # Lay out the partition through placement and prove it equal to the RTL
-check flow-eu_partition make ci-flow THREADS="$threads"
+check flow-eu_partition make ci-flow
 
 # Hold the constraints to the limits before routing
 check early-eu_partition signoff run signoff/eu_partition.toml --early build/eu_partition/7_place.def \
     -j "$cores" --out build/signoff/ci-eu_partition-early
-check synth-splitseq make synth-top THREADS="$threads"
+check synth-splitseq make synth-top
 check early-splitseq signoff run signoff/splitseq.toml --early build/splitseq/1_synth/synth.v \
     -j "$cores" --out build/signoff/ci-splitseq-early
 
