@@ -21,16 +21,15 @@ proc stamp { message } {
 
 # Shift conditions
 # Half the scan flops change on every shift edge, so each scan output makes half a
-# transition per shift cycle on average. The SRAMs are idle and only leak.
-set data_activity 0.5
-set power_scale   1.25
-set shift_period  20000
-
-# Count activity against a created clock
-# The timer gives the top's generated group clocks no usable period for activity, so the
-# top counts against test_clk, of which each group sees one edge pair in five.
-set base_clock    [dict get { eu_partition shift_clk splitseq test_clk } $level]
-set scan_masters  {SDF*}
+# transition per shift cycle on average. Every group clock gives one pulse per shift cycle.
+# The SRAMs are idle and only leak.
+set data_transitions  0.5
+set clock_transitions 2.0
+set clock_duty        0.1
+set power_scale       1.25
+set shift_period      20000
+set group_clocks      shift_clk*
+set scan_masters      {SDF*}
 
 # Inputs
 set def        [setting DEF $root/build/$level/7_place.def]
@@ -103,32 +102,90 @@ read_sdc $sdc
 stamp "read [llength [$block getInsts]] instances and the shift constraints"
 
 # Set the shift activity
-# The clock pins are set as well, since clock gates held open by scan_en pass no clock in
-# the timer and would leave their registers without one.
+# Rates are given as densities per time unit of the constraints. OpenROAD's timer did not hold
+# an activity per period of a named clock at the top, where clk is the fastest clock, and read
+# the scan outputs at some 5e10 transitions a second, which made the top's own cells 1.79 W.
+set data_density  [expr { $data_transitions / double($shift_period) }]
+set clock_density [expr { $clock_transitions / double($shift_period) }]
 set_power_activity -input -density 0
 set scan_cells [get_cells -filter "ref_name =~ $scan_masters" *]
 if { [llength $scan_cells] == 0 } { fail_now "no scan flops ($scan_masters) in $def" }
 set scan_outputs [get_pins -of_objects $scan_cells -filter "direction == output"]
 set scan_clocks  [get_pins -of_objects $scan_cells -filter "is_clock == 1"]
-set ratio [expr { [get_property [get_clocks $base_clock] period] / double($shift_period) }]
-set_power_activity -pins $scan_outputs -activity [expr { $data_activity * $ratio }] -duty 0.5 -clock $base_clock
-set_power_activity -pins $scan_clocks -activity [expr { 2 * $ratio }] -duty 0.1 -clock $base_clock
+set_power_activity -pins $scan_outputs -density $data_density -duty 0.5
+set_power_activity -pins $scan_clocks -density $clock_density -duty $clock_duty
+puts "scan flops: [llength $scan_cells], outputs at $data_transitions and clocks at $clock_transitions transitions per $shift_period ps shift cycle"
+
+# Hold every SRAM pin but the clock still, since no access is made
 set srams [get_cells -filter "ref_name == $sram_master" *]
 if { [llength $srams] > 0 } {
-  set_power_activity -pins [get_pins -of_objects $srams -filter "direction == input"] -density 0 -duty 0
+  set_power_activity -pins [get_pins -of_objects $srams -filter "is_clock == 0"] -density 0 -duty 0
 }
-puts "scan flops: [llength $scan_cells], outputs at $data_activity and clocks at 2 transitions per $shift_period ps shift cycle"
-puts "clock pins: [llength $scan_clocks], activity counted against $base_clock"
-puts "idle SRAMs: [llength $srams]"
+
+# Hold the group clock network at the shift rate
+# The timer propagates activity through the clock muxes and the group clock gates as if their
+# held selects and enables were random, which lets clk through the muxes and passes half the
+# test_clk edges through each gate. Every cell output that carries a group clock is therefore
+# set to one pulse per shift cycle.
+set group_clock_names [lmap clock [get_clocks $group_clocks] { get_name $clock }]
+if { [llength $group_clock_names] == 0 } { fail_now "no group clocks ($group_clocks) in $sdc" }
+set network_pins {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  foreach clock [get_property $pin clocks] {
+    if { [get_name $clock] in $group_clock_names } {
+      lappend network_pins $pin
+      break
+    }
+  }
+}
+if { [llength $network_pins] > 0 } {
+  set_power_activity -pins $network_pins -density $clock_density -duty $clock_duty
+}
+puts "group clock network: [llength $network_pins] cell outputs on [join $group_clock_names {, }]"
+
+# Check that the timer holds the densities
+# A rate that differs from the one set means the power report does not describe shift.
+set seconds_per_unit [sta::time_ui_sta 1.0]
+foreach { name pin density } [list "scan output" [lindex $scan_outputs 0] $data_density \
+                                   "scan clock" [lindex $scan_clocks 0] $clock_density] {
+  set rate [lindex [get_property $pin activity] 0]
+  set expected [expr { $density / $seconds_per_unit }]
+  puts [format "%s %s: %.4g transitions/s, set %.4g" $name [get_full_name $pin] $rate $expected]
+  if { abs($rate - $expected) > 0.01 * $expected } { fail_now "the timer does not hold the $name density" }
+}
 
 # Report the shift power of the level's own cells
-# The timer spends several minutes here on the kit's state-dependent power tables.
+# A partition's abstract has no power of its own, and its copies are added below.
 file mkdir $out_dir
 with_output_to_variable text { report_power }
 puts $text
 if { ![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage own_power] } {
   fail_now "no total in the power report"
 }
+
+# List the cells of highest power
+report_power -instances [get_cells *] > $out_dir/instances.rpt
+set channel [open $out_dir/instances.rpt]
+set lines [split [read $channel] \n]
+close $channel
+puts "highest cells ($out_dir/instances.rpt):"
+puts [join [lrange $lines 0 10] \n]
+
+# Charge idle SRAMs their leakage only
+# The macro's Liberty charges a full access on every clock edge, chip enable or not.
+set sram_clock_power 0.0
+foreach sram $srams {
+  with_output_to_variable text { report_power -instances $sram -digits 6 }
+  if { ![regexp -line {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+$} [lindex [split [string trim $text] \n] end] \
+         -> sram_internal sram_switching sram_leakage sram_total] } {
+    fail_now "no power of [get_full_name $sram] in the report"
+  }
+  set sram_clock_power [expr { $sram_clock_power + $sram_internal + $sram_switching }]
+  set_pdnsim_inst_power -inst [get_full_name $sram] -power $sram_leakage
+}
+set own_power [expr { $own_power - $sram_clock_power }]
+puts [format "idle SRAMs: %d, leakage only, %.3f mW of clock-edge power taken off" \
+  [llength $srams] [expr { $sram_clock_power * 1e3 }]]
 set total_power $own_power
 stamp [format "shift power of the level's own cells: %.3f mW" [expr { $own_power * 1e3 }]]
 
@@ -207,20 +264,6 @@ dict for { net points } $feeds {
     $net $nodes [expr { $drop * 1e3 }] $drop_pct $power_scale $scaled_pct $scaled_limit $verdict]
   dict set worst $net $scaled_pct
 }
-
-# Draw the IR map of VDD on M1
-# The heat map keeps the first net that it was built for, so only VDD is drawn.
-set image $out_dir/${level}_shift_ir.png
-gui::set_heatmap IRDrop Net VDD
-gui::set_heatmap IRDrop Layer M1
-gui::set_heatmap IRDrop rebuild
-save_image -resolution [setting RESOLUTION 0.2] \
-  -display_option {{Heat Maps/IR Drop} true} \
-  -display_option {{Nets/Power} false} \
-  -display_option {{Nets/Ground} false} \
-  $image
-if { ![file exists $image] } { fail_now "no IR map written: $image" }
-puts "IR map of VDD: $image"
 
 # Judge
 # The level's share of the 3% target is ir_drop_pct at shift power, or 1.25 times that at
