@@ -75,7 +75,8 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
-        cts-top repair-top grt-top route-top eco-top final-top gds-top signoff signoff-checks
+        cts-top repair-top grt-top route-top eco-top final-top gds-top signoff signoff-checks \
+        shift-ir-eu shift-ir-top ir-maps
 FORCE:
 
 all: place-eu abstract-eu place-top picture-eu picture-top check-floorplan
@@ -334,8 +335,43 @@ signoff: gds-eu views-eu gds-top
 	signoff run signoff/eu_partition.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eu_partition || failed="$$failed eu_partition"; \
 	signoff run signoff/splitseq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/splitseq || failed="$$failed splitseq"; \
 	$(final_checks); \
+	$(MAKE) --no-print-directory ir-maps || failed="$$failed ir_maps"; \
 	if [ -n "$$failed" ]; then echo "== signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "== signoff: every level and check passed"
+
+# Shift IR drop of each level on its placed layout, before final ones exist
+# SOURCES feeds the partition from another file, such as a bad case, and keeps the results
+# apart. The top adds the partition's measured shift power, so the partition runs first.
+shift-ir-eu: $(EU)/7_place.stamp
+	LEVEL=eu_partition DEF=$(EU)/7_place.def SOURCES=$(SOURCES) OUT_DIR=$(EU)/shift_ir$(if $(SOURCES),_case) \
+	  $(PNR_RUN) scripts/shift_ir.tcl
+
+shift-ir-top: shift-ir-eu $(TOP)/7_place.stamp
+	LEVEL=splitseq DEF=$(TOP)/7_place.def SOURCES= $(PNR_RUN) scripts/shift_ir.tcl
+
+# IR maps of both modes at each level
+# Shift maps are drawn from the shift IR script's files, functional ones from sign-off's ir
+# check. A missing file fails the goal once every map that can be drawn is drawn.
+IR_MAPS := $(BUILD)/ir_maps
+ir-maps:
+	@mkdir -p $(IR_MAPS); failed=""; \
+	for level in eu_partition splitseq; do \
+	  for mode in shift func; do \
+	    if [ $$mode = shift ]; then folder=$(BUILD)/$$level/shift_ir; else folder=$(BUILD)/signoff/$$level/ir; fi; \
+	    for net in VDD VSS; do \
+	      voltages=$$folder/$$net.voltage.csv; \
+	      if [ ! -f $$voltages ]; then \
+	        echo "== $$level $$mode $$net: missing $$voltages"; failed="$$failed $$level/$$mode/$$net"; continue; \
+	      fi; \
+	      $(PYTHON) scripts/ir_map.py $$voltages $(IR_MAPS)/$${level}_$${mode}_$$net.png \
+	        --liberty $(firstword $(TYP_LIBS)) --def $(BUILD)/$$level/2_floorplan.def \
+	        --limits signoff/$$level.limits.toml --title "$$level $$mode $$net" \
+	        || failed="$$failed $$level/$$mode/$$net"; \
+	    done; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== ir-maps: FAILED:$$failed"; exit 1; fi; \
+	echo "== ir-maps: every map drawn in $(IR_MAPS)"
 
 signoff-checks:
 	@failed=""; \
