@@ -164,7 +164,7 @@ if { ![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal s
 }
 
 # List the cells of highest power
-report_power -instances [get_cells *] > $out_dir/instances.rpt
+report_power -instances [get_cells *] -digits 4 > $out_dir/instances.rpt
 set channel [open $out_dir/instances.rpt]
 set lines [split [read $channel] \n]
 close $channel
@@ -173,15 +173,19 @@ puts [join [lrange $lines 0 10] \n]
 
 # Charge idle SRAMs their leakage only
 # The macro's Liberty charges a full access on every clock edge, chip enable or not.
+set cell_power {}
+foreach line $lines {
+  if { [llength $line] == 5 && [string is double -strict [lindex $line 0]] } {
+    dict set cell_power [lindex $line 4] [lrange $line 0 2]
+  }
+}
 set sram_clock_power 0.0
 foreach sram $srams {
-  with_output_to_variable text { report_power -instances $sram -digits 6 }
-  if { ![regexp -line {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+$} [lindex [split [string trim $text] \n] end] \
-         -> sram_internal sram_switching sram_leakage sram_total] } {
-    fail_now "no power of [get_full_name $sram] in the report"
-  }
+  set name [get_full_name $sram]
+  if { ![dict exists $cell_power $name] } { fail_now "no power of $name in $out_dir/instances.rpt" }
+  lassign [dict get $cell_power $name] sram_internal sram_switching sram_leakage
   set sram_clock_power [expr { $sram_clock_power + $sram_internal + $sram_switching }]
-  set_pdnsim_inst_power -inst [get_full_name $sram] -power $sram_leakage
+  set_pdnsim_inst_power -inst $name -power $sram_leakage
 }
 set own_power [expr { $own_power - $sram_clock_power }]
 puts [format "idle SRAMs: %d, leakage only, %.3f mW of clock-edge power taken off" \
