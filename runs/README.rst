@@ -100,3 +100,13 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - not run
      - not taken
      - not taken
+   * - shift_ir
+     - both
+     - detailed placement (shift IR drop)
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not taken
+     - not taken
