@@ -91,8 +91,10 @@ top VDD                     2.814%                  1.726%      2.25%
 top VSS                     2.537%                  1.528%      2.25%
 ==========================  ======================  ==========  =======
 
-Run in OpenROAD, the fixed script reads the same rates back and 2.201 mW for
-the top's own cells. The partition's drop rose although its power fell,
+Run in OpenROAD, the fixed script reads the same rates back, 2.201 mW for the
+top's own cells, and 1.571% (VDD) and 1.184% (VSS) at 1.25 times from its own
+grid analysis, which solves lower than the flow's tool here. The old script's
+OpenROAD run ended without a message inside the grid analysis. The partition's drop rose although its power fell,
 because its clock gates' outputs now run at the shift rate. Lines from the
 top's run::
 
