@@ -71,8 +71,8 @@ check early-splitseq signoff run signoff/splitseq.toml --early build/splitseq/1_
 check_fails floorplan-bad-input make check-floorplan-case CASE=tests/cases/floorplan_bad.def
 
 # Solve the placed partition's IR drop in shift, and show that one feed point per rail fails it
-check shift-ir-eu_partition make shift-ir-eu THREADS="$threads"
-check_fails shift-ir-bad-input make shift-ir-eu SOURCES=tests/cases/shift_ir_one_feed.toml THREADS="$threads"
+check shift-ir-eu_partition make shift-ir-eu
+check_fails shift-ir-bad-input make shift-ir-eu SOURCES=tests/cases/shift_ir_one_feed.toml
 
 echo "ci: failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
