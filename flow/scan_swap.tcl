@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
   } elseif { [regexp {^(DFF[HL]QNx[123])_ASAP7_75t_(R|L|SL)$} $master -> kind vt] } {
     set twin [[ord::get_db] findMaster "[dict get $twins $kind]_ASAP7_75t_$vt"]
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin { D CLK QN } {
       dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -42,6 +43,9 @@ foreach inst [$block getInsts] {
       if { $net ne "NULL" } { [$scan findITerm $pin] connect $net }
     }
     [$scan findITerm SE] connect $enable_net
+
+    # Keep the new flop in its placement region
+    if { $group ne "NULL" } { $group addInst $scan }
     incr swapped
   } else {
     lappend left "[$inst getName] ($master)"
