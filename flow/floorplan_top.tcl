@@ -267,6 +267,90 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 check_taps
 
+# Place a cluster of cells as fixed cells
+# The cells are laid west to east in rows of the given width, centred on x and starting in the first
+# row at or above y, around the taps and anything else already placed.
+proc place_cluster { insts x y width } {
+  set dbu $::dbu
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] >= round($y * $dbu) } { lappend rows [list [$box yMin] $row] }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set x0 [expr { round(($x - $width / 2.0) * $dbu) }]
+  set x1 [expr { round(($x + $width / 2.0) * $dbu) }]
+  set pending $insts
+  foreach entry $rows {
+    if { [llength $pending] == 0 } { break }
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set step [$row getSpacing]
+    set taken {}
+    foreach other [$::block getInsts] {
+      if { [$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED" } { continue }
+      set obox [$other getBBox]
+      if { [$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax] } { continue }
+      lappend taken [list [$obox xMin] [$obox xMax]]
+    }
+    set cursor [expr { [$box xMin] + max(0, ($x0 - [$box xMin] + $step - 1) / $step) * $step }]
+    while { [llength $pending] > 0 } {
+      set inst [lindex $pending 0]
+      set cell_width [[$inst getMaster] getWidth]
+      set moved 1
+      while { $moved } {
+        set moved 0
+        foreach span $taken {
+          lassign $span sx0 sx1
+          if { $cursor < $sx1 && $cursor + $cell_width > $sx0 } {
+            set cursor [expr { [$box xMin] + (($sx1 - [$box xMin] + $step - 1) / $step) * $step }]
+            set moved 1
+          }
+        }
+      }
+      if { $cursor + $cell_width > min($x1, [$box xMax]) } { break }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor [$box yMin]
+      $inst setPlacementStatus FIRM
+      lappend taken [list $cursor [expr { $cursor + $cell_width }]]
+      set cursor [expr { $cursor + $cell_width + $step }]
+      set pending [lrange $pending 1 end]
+    }
+  }
+  if { [llength $pending] > 0 } { error "[llength $pending] cells found no room near ($x $y)" }
+}
+
+proc find_cells { patterns } {
+  set found {}
+  foreach pattern $patterns {
+    set group {}
+    foreach inst [$::block getInsts] {
+      if { [string match $pattern [$inst getName]] && [lsearch -exact $found $inst] < 0 } { lappend group $inst }
+    }
+    if { [llength $group] == 0 } { error "no cell matches $pattern" }
+    lappend found {*}[lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $group]
+  }
+  return $found
+}
+
+# Fix the clock hub just north of the clk pin
+# The clock multiplexers of the top and the partitions, the group clock gates and the ring that
+# enables them sit together, so that clk and the test clock reach every partition and the top's
+# register tree through the same cells.
+set clock_box [[$block findBTerm clk] getBBox]
+set hub_x [um [expr { ([$clock_box xMin] + [$clock_box xMax]) / 2 }]]
+set hub_cells [find_cells $clock_hub_cells]
+place_cluster $hub_cells $hub_x [expr { $core_margin + $pin_strip_height }] $hub_width
+puts [format "clock hub: %d cells fixed at x %.1f um" [llength $hub_cells] $hub_x]
+
+# Fix the APB clock multiplexer beside the pclk pin
+# The APB registers sit at the west, so pclk stays there and only the top's test clock is carried
+# west from the hub.
+set apb_box [[$block findBTerm pclk] getBBox]
+set apb_cells [find_cells $apb_clock_cells]
+place_cluster $apb_cells [expr { $core_margin + $apb_mux_offset }] [um [$apb_box yMin]] $hub_width
+puts [format "APB clock multiplexer: %d cells fixed by pclk at y %.1f um" [llength $apb_cells] [um [$apb_box yMin]]]
+
 # Report the utilization
 set used 0.0
 foreach inst [$block getInsts] {

@@ -21,12 +21,12 @@ set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25
 
 # Spine regions
-# Logic is kept where its data flow lies: fetch, test control and the APB registers beside the
-# instruction buffer at the west end; each EU's queue and send buffer in the north half of the
-# spine under its partition; the data-port paths in the south half at the centre, where their
-# pins are. Regions must not overlap, or legalization fails.
+# Logic is kept where its data flow lies: fetch and the APB registers beside the instruction
+# buffer at the west end; each EU's queue and send buffer in the north half of the spine under its
+# partition; the data-port paths in the south half at the centre, where their pins are. Regions
+# must not overlap, or legalization fails.
 set spine_regions {
-  west      {u_fetch_sequencer.* u_instruction_buffer.* u_apb_registers.* u_test_control.*}  west
+  west      {u_fetch_sequencer.* u_instruction_buffer.* u_apb_registers.*}  west
   eu0       {u_queue0.* u_send_buffer0.*}  under0
   eu1       {u_queue1.* u_send_buffer1.*}  under1
   eu2       {u_queue2.* u_send_buffer2.*}  under2
@@ -42,6 +42,15 @@ set centre_region_half 120.0
 # strip right above them, since the port budgets leave them little time.
 set data_port_span 0.333
 
+# Clock hub
+# The clock multiplexers and the group clock gates are fixed by the clk pin. The test control ring
+# stays with the gates that it enables, so only test_clk crosses the spine. The APB multiplexer is
+# fixed by the pclk pin, beside the APB registers.
+set clock_hub_cells {u_core_clock_mux.* u_eu*_clock_mux.* u_test_control.u_*_gate.* u_test_control.*}
+set apb_clock_cells {u_apb_clock_mux.*}
+set hub_width       6.48
+set apb_mux_offset  10.8
+
 # Instruction buffer pair
 set low_half_pattern {*sram_even*}
 
@@ -52,7 +61,8 @@ set alu_pin_layer  M5
 set pin_layer      M5
 set west_pin_layer M4
 set pin_depth      0.5
-set west_pins  {dispatch_* apb_* pclk presetn rst_n test_clk test_mode scan_en scan_in* scan_out*}
+# test_clk takes the south end of the west edge, level with the hub, so that its trunk runs straight.
+set west_pins  {dispatch_* apb_* pclk presetn rst_n test_mode scan_en scan_in* scan_out* test_clk}
 set south_west {fill_*}
 set south_pins {dp_send_* clk dp_ret_*}
 
