@@ -69,7 +69,11 @@ set_output_delay {*}$apb -max $apb_budget $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Test ports
-set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+# A file that times test_mode as a static input sets test_mode_static first, and test_mode then gets no delay.
+set scan_inputs [get_ports {scan_en scan_in*}]
+if { ![info exists test_mode_static] } {
+  set scan_inputs [concat $scan_inputs [get_ports test_mode]]
+}
 set_input_delay {*}$scan -max $scan_budget $scan_inputs
 set_input_delay {*}$scan -min 0 $scan_inputs
 set_output_delay {*}$scan -max $scan_budget [get_ports scan_out*]
