@@ -74,6 +74,21 @@ for { set bit 8 } { $bit < 32 } { incr bit } {
   lappend unread_inputs "apb_wdata\[$bit\]"
 }
 
+# Clock tree
+# Trunks are laid by hand on M6 and M7, whose resistance is about 60% of that of M4 and M5, and
+# the tree builder builds only the register trees below them. Pads are buffers of about 17 ps.
+set trunk_buffer      BUFx12f_ASAP7_75t_L
+set trunk_layers      M6-M7
+set trunk_step        150.0
+set leaf_buffer       BUFx4f_ASAP7_75t_L
+set pad_buffer        BUFx4f_ASAP7_75t_L
+set pad_limit         48
+set balance_tolerance 8.0
+set clock_buffers     BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew    40
+set clock_max_slew    55
+
 # Routing and supply
 set min_layer        M2
 set max_layer        M7
