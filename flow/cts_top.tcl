@@ -450,6 +450,12 @@ pad_to [[$ring_leaf findITerm Y] getNet] { lindex [arrivals $ring_pins] 0 } $tes
 unset_case_analysis [get_ports test_mode]
 puts "pad buffers: $pads"
 
+# Buffer test_mode by its pin
+# Port buffering leaves it out, since the cells that it selects are kept as laid.
+set select_port [$block findBTerm test_mode]
+lappend trunk_cells [insert_buffer -net [[$select_port getNet] getName] -buffer_cell $leaf_buffer \
+  -location [pin_xy $select_port] -buffer_name test_mode_buffer -net_name test_mode_buffered]
+
 # Keep the trunks, the pads and the hub as laid
 # Later repair may resize or remove cells that were placed by hand.
 set kept 0
