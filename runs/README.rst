@@ -100,3 +100,13 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - not run
      - not taken
      - not taken
+   * - top_clock_tree_second
+     - splitseq
+     - global route (hold repair failed)
+     - -456.5
+     - -187,681
+     - -130.8
+     - 4,138 gcell edges
+     - not run
+     - 70,943
+     - 8,822
