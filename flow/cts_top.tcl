@@ -347,13 +347,14 @@ set insertion [string trim [lindex $values [expr { min(4, [llength $values] - 1)
 puts "partition insertion delay: $insertion ps"
 if { $insertion == 0 } { puts "the partition view has no clock tree: partitions are balanced at their pins" }
 
-# Return the mean, least and greatest arrival over a list of clock pins
+# Collect the registers of the core and APB trees
 set core_sinks [tree_sinks $core_net]
 set apb_sinks  [tree_sinks $apb_net]
 set core_pins [lmap iterm $core_sinks { iterm_pin $iterm }]
 set apb_pins  [lmap iterm $apb_sinks { iterm_pin $iterm }]
 puts "registers on the core tree: [llength $core_pins], on the APB tree: [llength $apb_pins]"
 
+# Return the mean, least and greatest arrival over a list of clock pins
 proc arrivals { pins } {
   set values [lmap pin $pins { get_property $pin arrival_max_rise }]
   set values [lsearch -all -inline -not -regexp $values {^(INF|-INF|)$}]
@@ -382,8 +383,8 @@ proc add_pads { net count } {
 }
 
 # Delay a net's loads until a measure reaches the target
-# The first pad gives its delay. Most of the rest are added in one go, since each pad takes a few
-# seconds of timing, and the last ones one at a time.
+# The first pad gives its delay. Most of the rest are added in one go, since each pad needs the
+# design timed again, and the last ones one at a time.
 proc pad_to { net measure target label } {
   estimate_parasitics -placement
   set before [uplevel #0 $measure]
