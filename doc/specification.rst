@@ -317,9 +317,21 @@ most. The spine below them holds the instruction buffer's two SRAMs (upright)
 at its west end with the fetch sequencer and the fill pins, so that no bus
 crosses them. The data-port pins, the return pin registers and the credit
 counters sit at the centre of the south edge. Each EU's queue and send buffer
-sits under its partition, the APB registers and test control sit toward the
-west, and the lockup latches sit in the spine below the channels. The top
-routes signals on M2 to M7.
+sits under its partition, the APB registers sit toward the west, and the
+lockup latches sit in the spine below the channels. The top routes signals on
+M2 to M7.
+
+The clock muxes and gates form a hub just north of the ``clk`` pin at the
+south centre: the core mux, the four partition muxes, the five group clock
+gates and the stagger ring that enables them. ``test_clk`` enters at the
+south end of the west edge and reaches the hub along one trunk. The APB clock
+mux sits by ``pclk`` at the west, beside the registers that it clocks. From
+the hub, a hand-laid trunk of repeaters runs to each partition's clock pin,
+and the tree builder builds only the register trees below the muxes, so that
+every partition and the top's own registers are clocked through trunks of
+the same kind in every mode. A first layout with the muxes at the west end,
+beside the rest of test control, gave a tree 34 cells deep with 614 to
+1,019 ps of latency.
 
 The busiest vertical cut of the spine, west of the centre, carries the
 300-bit return bus, the fetch bus to the queues beyond it (2 x 131 bits) and

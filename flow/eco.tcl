@@ -60,7 +60,8 @@ if { $misses > 0 } {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

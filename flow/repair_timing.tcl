@@ -25,8 +25,10 @@ repair_timing -setup
 report_scenes "setup repair"
 
 # Repair hold at both corners, shift paths included
-# SRAM inputs ask 50 ps of hold at every corner, which takes several buffers each.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# SRAM inputs ask 50 ps of hold at every corner, which takes several buffers each. A miss left
+# at the buffer cap stays in the database for sign-off to report.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -warn_on_max_buffer_count
 report_scenes "hold repair"
 
 # Legalize

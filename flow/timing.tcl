@@ -7,6 +7,12 @@ foreach lib $fast_libs {
   if { $lib ni $slow_libs } { read_liberty $lib }
 }
 
+# Delay cells for hold repair
+# The don't-use list bars every xp67 cell, the kit's hold buffers among them. Hold repair takes
+# them back in RVT and LVT, since a plain buffer gives a fraction of their delay for its area.
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+if { [llength $hold_cells] == 0 } { error "no hold buffer cells in the libraries" }
+
 # Read one constraint file for each mode
 # The flow's constraints stand for the functional mode. They leave scan_en free, so that
 # shift paths are timed and repaired there too.

@@ -11,3 +11,8 @@ set port_clock clk
 set scan_budget 400
 source [file join [file dirname [info script]] eu_partition_drivers.sdc]
 source [file join [file dirname [info script]] eu_partition_common.sdc]
+
+# Scan outputs
+# The short budget is for the scan_en tree. A chain's last flop drives scan_out in every mode, and
+# the functional and capture constraints give it 800 ps, so the flow does too.
+set_output_delay {*}$boundary -max 800 [get_ports scan_out*]
