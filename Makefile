@@ -48,12 +48,13 @@ EU  := $(BUILD)/eu_partition
 TOP := $(BUILD)/splitseq
 
 # Stage runner
-# A stage runs again only when the hash of its inputs or of its command changes.
+# A stage runs again only when the content of its inputs or its command changes. The build
+# folder's own path is left out of the hash, so that a build can be moved or made elsewhere.
 # $(1) stamp, $(2) input files, $(3) command
 define stage
 @mkdir -p $$(readlink -m $(dir $(1)))/logs; \
 name=$(notdir $(basename $(1))); \
-hash=$$( { sha256sum $(2) || echo missing; printf '%s' '$(subst ','\'',$(3))'; } | sha256sum | cut -c1-64 ); \
+hash=$$( { sha256sum $(2) | cut -c1-64 || echo missing; printf '%s' '$(subst $(BUILD)/,,$(subst ','\'',$(3)))'; } | sha256sum | cut -c1-64 ); \
 if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
   echo "== $$name: inputs unchanged"; \
 else \
