@@ -188,10 +188,12 @@ $(EU)/13_gds.stamp: $(EU)/12_final.stamp FORCE
 	  LEVEL=eu_partition DEF=$(EU)/12_final.def GDS=$(EU)/final.gds $(PYTHON) flow/gds.py)
 
 # Routed views, one session a corner
-# They replace the placed abstract, so that the top is built and signed off on them.
+# They replace the placed abstract, so that the top is built and signed off on them. The abstract
+# stage's stamp is among the inputs, so that the routed views are copied again whenever the placed
+# ones have been written over them.
 views-eu: $(EU)/14_views.stamp
 $(EU)/14_views.stamp: $(EU)/12_final.stamp $(EU)/8_abstract.stamp FORCE
-	$(call stage,$@,$(EU)/12_final.odb $(EU)/12_final.spef $(EU_VIEWS_SDC) $(FLOW_COMMON) $(EU_SETTINGS) flow/views.tcl, \
+	$(call stage,$@,$(EU)/12_final.odb $(EU)/12_final.spef $(EU)/8_abstract.stamp $(EU_VIEWS_SDC) $(FLOW_COMMON) $(EU_SETTINGS) flow/views.tcl, \
 	  for corner in slow fast typ; do \
 	    $(call layout_env,$(EU),eu_partition,$(EU)/12_final.odb,,$(EU_VIEWS_SDC)) CORNER=$$corner \
 	    $(PNR_RUN) flow/views.tcl || exit 1; \
