@@ -330,11 +330,12 @@ final_checks = \
 	  || failed="$$failed cells"; \
 	for level in eu_partition splitseq; do \
 	  echo "== shift IR drop of $$level"; \
-	  LEVEL=$$level DEF=$(BUILD)/$$level/final.def $(PNR_RUN) scripts/shift_ir.tcl || failed="$$failed shift_ir_$$level"; \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/final.def OUT_DIR=$(BUILD)/$$level/shift_ir SOURCES= \
+	    BLOCK_POWER=$(EU)/shift_ir/shift_power.txt $(PNR_RUN) scripts/shift_ir.tcl || failed="$$failed shift_ir_$$level"; \
 	done; \
 	echo "== flat timing across the hierarchy"; \
 	TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v TOP_SPEF=$(TOP)/12_final.spef \
-	  PARTITION_SPEF=$(EU)/12_final.spef $(PNR_RUN) scripts/flat_timing.tcl || failed="$$failed flat_timing"
+	  PARTITION_SPEF=$(EU)/12_final.spef REPORT_DIR=$(TOP)/flat_timing $(PNR_RUN) scripts/flat_timing.tcl || failed="$$failed flat_timing"
 
 signoff: gds-eu views-eu gds-top
 	@failed=""; \

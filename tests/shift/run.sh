@@ -32,10 +32,11 @@ build=$(cd "$build" && pwd)
 
 # Build the cell models for all three threshold flavours
 # The kit ships only the regular flavour, so the others are renamed copies,
-# and each primitive is kept once.
+# and each primitive is kept once. Fill and tap cells are empty modules, in
+# every flavour, since the final netlists hold them.
 cells="$build/cells.v"
 for flavour in R L SL; do
-  for file in "$kit"/asap7sc7p5t_*.v; do
+  for file in "$kit"/asap7sc7p5t_*.v "$kit/empty.v"; do
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file"
   done
 done | awk '
@@ -43,7 +44,6 @@ done | awk '
   !skip { print }
   /^endprimitive/ { skip = 0 }
 ' > "$cells"
-cat "$kit/empty.v" >> "$cells"
 echo "shift: cell models in $cells"
 
 # Write the chain table
