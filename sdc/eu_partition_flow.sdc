@@ -12,7 +12,9 @@ set scan_budget 400
 source [file join [file dirname [info script]] eu_partition_drivers.sdc]
 source [file join [file dirname [info script]] eu_partition_common.sdc]
 
-# Scan outputs
-# The short budget is for the scan_en tree. A chain's last flop drives scan_out in every mode, and
-# the functional and capture constraints give it 800 ps, so the flow does too.
+# Scan data ports
+# The short budget is for the scan_en tree alone. A chain's first flop takes scan_in and its last
+# drives scan_out in every mode, and the functional and capture constraints give both 800 ps, so
+# the flow does too.
+set_input_delay {*}$boundary -max 800 [get_ports scan_in*]
 set_output_delay {*}$boundary -max 800 [get_ports scan_out*]
