@@ -323,7 +323,8 @@ $(TOP)/13_gds.stamp: $(TOP)/12_final.stamp $(EU)/13_gds.stamp FORCE
 SIGNOFF_JOBS ?= 4
 final_checks = \
 	echo "== shift simulation of the final netlists"; \
-	TOP_NETLIST=$(TOP)/12_final.v EU_NETLIST=$(EU)/12_final.v BUILD_DIR=$(BUILD)/shift-final \
+	TOP_NETLIST=$(TOP)/12_final.v EU_NETLIST=$(EU)/12_final.v TOP_CHAINS=$(TOP)/chains.txt EU_CHAINS=$(EU)/chains.txt \
+	  BUILD_DIR=$(BUILD)/shift-final \
 	  tests/shift/run.sh || failed="$$failed shift"; \
 	echo "== threshold and hold-buffer shares"; \
 	$(PYTHON) scripts/check_cells.py $(EU)/12_final.v $(TOP)/12_final.v --lef $(EU_VIEWS)/eu_partition.lef \
