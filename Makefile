@@ -40,6 +40,7 @@ EU_RTL    ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/eu/*.sv))
 TOP_RTL   ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 EU_SDC    ?= sdc/eu_partition_flow.sdc
 EU_VIEWS_SDC ?= sdc/eu_partition_views.sdc
+TOP_VIEWS_SDC ?= sdc/splitseq_views.sdc
 TOP_SDC   ?= sdc/splitseq_flow.sdc
 EU_SDC_ALL  := $(sort $(EU_SDC) $(wildcard sdc/eu_partition_*.sdc))
 TOP_SDC_ALL := $(sort $(TOP_SDC) $(wildcard sdc/splitseq_*.sdc))
@@ -79,7 +80,7 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
-        cts-top repair-top grt-top route-top eco-top final-top gds-top signoff signoff-checks \
+        cts-top repair-top grt-top route-top eco-top final-top gds-top views-top handoff signoff signoff-checks \
         shift-ir-eu shift-ir-top ir-maps
 FORCE:
 
@@ -269,7 +270,7 @@ picture-top: $(TOP)/7_place.stamp
 # Top back end
 # The routed and signed-off top is built on the partition's routed views, so these goals
 # wait for them before the top is synthesized.
-TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top eco-top final-top gds-top signoff
+TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top eco-top final-top gds-top views-top handoff signoff
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
 $(TOP)/1_synth.stamp: $(EU)/14_views.stamp
 endif
@@ -317,6 +318,30 @@ $(TOP)/13_gds.stamp: $(TOP)/12_final.stamp $(EU)/13_gds.stamp FORCE
 	  LEVEL=splitseq DEF=$(TOP)/12_final.def GDS=$(TOP)/own.gds MACRO_LEF="$(MACRO_LEF) $(EU_VIEWS)/eu_partition.lef" \
 	    NO_LAYOUT="(fakeram|eu_partition)*" $(PYTHON) flow/gds.py && \
 	  $(PYTHON) flow/merge_blocks.py $(TOP)/own.gds $(TOP)/final.gds $(EU)/final.gds)
+
+# Top timing views, one session a corner
+views-top: $(TOP)/14_views.stamp
+$(TOP)/14_views.stamp: $(TOP)/12_final.stamp FORCE
+	$(call stage,$@,$(TOP)/12_final.odb $(TOP)/12_final.spef $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/views.tcl, \
+	  for corner in slow fast typ; do \
+	    $(call layout_env,$(TOP),splitseq,$(TOP)/12_final.odb,,$(TOP_VIEWS_SDC)) CORNER=$$corner \
+	    $(PNR_RUN) flow/views.tcl || exit 1; \
+	  done)
+
+# Hand-off to chip integration
+# Each level's GDS, abstract, timing views, netlist, parasitics, constraints by mode and pin order.
+HANDOFF := $(BUILD)/handoff
+handoff: gds-eu views-eu gds-top views-top
+	@rm -rf $(HANDOFF); \
+	for level in eu_partition splitseq; do \
+	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$out/ && \
+	  cp $(BUILD)/$$level/12_final.v $$out/$$level.v && cp $(BUILD)/$$level/12_final.spef $$out/$$level.spef && \
+	  cp sdc/$${level}_*.sdc $$out/ && rm -f $$out/$${level}_flow.sdc $$out/$${level}_views.sdc && \
+	  $(PYTHON) scripts/pin_order.py $(BUILD)/$$level/final.def $$out/$${level}_pins.csv || exit 1; \
+	  mv $$out/final.gds $$out/$$level.gds; \
+	done; \
+	echo "== handoff: views of both levels in $(HANDOFF)"
 
 # Sign-off of both levels and the project's own checks on the final layouts
 # Every check runs, and the goal fails if any of them failed.
