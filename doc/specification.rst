@@ -265,7 +265,12 @@ Fill writes take priority over fetch.
 
 The send path takes whole SENDs from the four EUs' send buffers round robin
 onto ``dp_send_*``, in two levels (one for each pair of partitions, then one
-at the pins), so one send bus runs along each half of the spine.
+at the pins), so one send bus runs along each half of the spine. Each pair
+arbiter registers the beat that it picks, and the pin arbiter's take loads
+only that register. No path then runs from one send buffer through both
+arbiters and back to another buffer, and a beat takes one cycle more from
+the send buffer to the pins. Both registers load on the cycle they are
+emptied, so the path still moves one beat a cycle.
 
 The return path registers ``dp_ret_*`` at the pins (cycle 1), drives the
 300-bit bus along the spine to all four partitions' input registers

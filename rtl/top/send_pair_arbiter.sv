@@ -3,6 +3,7 @@
 module send_pair_arbiter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         first_valid,
   input  logic [301:0] first_beat,
@@ -18,10 +19,15 @@ module send_pair_arbiter (
 
   localparam int LAST = 301;
 
-  logic locked_q;
-  logic locked_second_q;
-  logic last_second_q;
-  logic choose_second;
+  logic         locked_q;
+  logic         locked_second_q;
+  logic         last_second_q;
+  logic         out_valid_q;
+  logic         choose_second;
+  logic         chosen_valid;
+  logic [302:0] chosen_beat;
+  logic         out_load;
+  logic         accept;
 
   // Stay with one EU until its SEND has passed
   always_comb begin
@@ -34,21 +40,43 @@ module send_pair_arbiter (
     end
   end
 
-  assign out_valid  = choose_second ? second_valid : first_valid;
-  assign out_beat   = {choose_second, choose_second ? second_beat : first_beat};
-  assign first_pop  = out_take & ~choose_second;
-  assign second_pop = out_take & choose_second;
+  assign chosen_valid = choose_second ? second_valid : first_valid;
+  assign chosen_beat  = {choose_second, choose_second ? second_beat : first_beat};
+
+  // Register the chosen beat
+  // The pins' take reaches only this register, so no path runs from one send
+  // buffer through the pin arbiter and back to the other.
+  assign out_load   = ~out_valid_q | out_take;
+  assign accept     = out_load & chosen_valid;
+  assign first_pop  = accept & ~choose_second;
+  assign second_pop = accept & choose_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked_q        <= 1'b0;
       locked_second_q <= 1'b0;
       last_second_q   <= 1'b1;
-    end else if (out_take) begin
-      locked_q        <= ~out_beat[LAST];
-      locked_second_q <= choose_second;
-      last_second_q   <= choose_second;
+      out_valid_q     <= 1'b0;
+    end else begin
+      if (accept) begin
+        locked_q        <= ~chosen_beat[LAST];
+        locked_second_q <= choose_second;
+        last_second_q   <= choose_second;
+      end
+      if (out_load) begin
+        out_valid_q <= chosen_valid;
+      end
     end
   end
+
+  gated_register #(.WIDTH(303)) u_beat (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (accept),
+    .data_in  (chosen_beat),
+    .data_out (out_beat)
+  );
+
+  assign out_valid = out_valid_q;
 
 endmodule

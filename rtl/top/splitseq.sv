@@ -401,6 +401,7 @@ module splitseq (
   send_pair_arbiter u_send_pair_west (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .first_valid  (head_valid[0]),
     .first_beat   (head_beat[0]),
     .first_pop    (head_pop[0]),
@@ -415,6 +416,7 @@ module splitseq (
   send_pair_arbiter u_send_pair_east (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .first_valid  (head_valid[2]),
     .first_beat   (head_beat[2]),
     .first_pop    (head_pop[2]),
