@@ -165,9 +165,11 @@ lay_trunk [list $apb_input] [list $hub [list $hub_x $apb_y] [list $apb_x $apb_y]
 
 # Lay each partition's branch from its multiplexer to its clock pin
 # The branch runs north to the middle of the spine, along it, and north to the pin. The other cells on
-# the partition's clock (its reset synchronizer and the lockup latches it launches) hang on a leaf
-# buffer off the trunk net nearest them, and get a tree of their own.
+# the partition's clock hang on leaf buffers off the trunk net nearest them, and get trees of their own:
+# one leaf for the lockup latches that the partition launches, and one for its reset synchronizer,
+# which is delayed later to the partition's registers.
 set leaf_nets {}
+set sync_leaves {}
 foreach partition $partitions {
   set index [string range $partition end end]
   set mux_net [output_net u_eu${index}_clock_mux.u_mux]
@@ -176,35 +178,45 @@ foreach partition $partitions {
   set others [lsearch -all -inline -not -exact [net_loads $mux_net] $pin]
   lay_trunk [list $pin] [list $hub [list $hub_x $spine_middle] [list $pin_x $spine_middle] [list $pin_x $pin_y]] \
     branch_eu$index
-  if { [llength $others] == 0 } { continue }
-  set sx 0.0
-  set sy 0.0
+  set groups [dict create lockup {} sync {}]
   foreach load $others {
-    lassign [pin_xy $load] x y
-    set sx [expr { $sx + $x }]
-    set sy [expr { $sy + $y }]
+    set kind [expr { [string match $partition_sync_cells [[$load getInst] getName]] ? "sync" : "lockup" }]
+    dict lappend groups $kind $load
   }
-  set centre [list [expr { $sx / [llength $others] }] [expr { $sy / [llength $others] }]]
-  set best ""
-  set best_distance 0
-  foreach net [trunk_nets branch_eu$index] {
-    foreach load [net_loads $net] {
+  dict for { kind loads } $groups {
+    if { [llength $loads] == 0 } { continue }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
       lassign [pin_xy $load] x y
-      set distance [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
-      if { $best eq "" || $distance < $best_distance } {
-        set best $net
-        set best_distance $distance
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    set centre [list [expr { $sx / [llength $loads] }] [expr { $sy / [llength $loads] }]]
+    set best ""
+    set best_distance 0
+    foreach net [trunk_nets branch_eu$index] {
+      foreach load [net_loads $net] {
+        lassign [pin_xy $load] x y
+        set distance [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
+    set leaf [insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap load $loads { iterm_pin $load }] \
+      -location $centre -buffer_name ${kind}_leaf_eu$index -net_name ${kind}_leaf_eu${index}_net]
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $best
+    lappend trunk_cells $leaf
+    lappend leaf_nets [[$leaf findITerm Y] getNet]
+    if { $kind eq "sync" } {
+      dict set sync_leaves $partition [list [[$leaf findITerm Y] getNet] [lmap load $loads { iterm_pin $load }]]
+    }
+    puts [format "%s: %d %s cells on a leaf off %s" $partition [llength $loads] $kind [$best getName]]
   }
-  set leaf [insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap load $others { iterm_pin $load }] \
-    -location $centre -buffer_name leaf_eu$index -net_name leaf_eu${index}_net]
-  set input [$leaf findITerm A]
-  $input disconnect
-  $input connect $best
-  lappend trunk_cells $leaf
-  lappend leaf_nets [[$leaf findITerm Y] getNet]
-  puts [format "%s: %d other cells on a leaf off %s" $partition [llength $others] [$best getName]]
 }
 
 # Legalize the trunks before the tree is built around them
@@ -363,6 +375,10 @@ proc arrivals { pins } {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+proc mean_arrival { pins } {
+  return [lindex [arrivals $pins] 0]
+}
+
 proc partition_arrival { partition } {
   return [expr { [get_property [get_pins $partition/clk] arrival_max_rise] + $::insertion }]
 }
@@ -426,6 +442,15 @@ set target [lindex [arrivals $core_pins] 0]
 foreach partition $partitions {
   set index [string range $partition end end]
   pad_to [lindex [trunk_nets branch_eu$index] 0] [list partition_arrival $partition] $target $partition
+}
+
+# Clock each partition's reset synchronizer with the partition's registers
+# The partition's view asks about 300 ps of setup and 140 ps of hold at rst_n at the slow corner. Clocked
+# at the partition's pin, the synchronizer missed hold there and, through the partition's reset into its
+# ready outputs, at the queue. Clocked with the registers, both checks have room.
+dict for { partition leaf } $sync_leaves {
+  lassign $leaf net pins
+  pad_to $net [list mean_arrival $pins] [partition_arrival $partition] "$partition reset synchronizer"
 }
 
 # Balance the APB registers against the core registers in test mode

@@ -88,6 +88,7 @@ set clock_buffers     BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    40
 set clock_max_slew    55
+set partition_sync_cells *.u_partition_reset_sync.*
 
 # Routing and supply
 set min_layer        M2
