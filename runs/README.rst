@@ -120,3 +120,13 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - not run
      - 70,943
      - 8,822
+   * - top_timing
+     - splitseq
+     - global route
+     - 0.0
+     - 0
+     - -0.2
+     - 1,947 gcell edges
+     - not run
+     - 55,823
+     - 7,623
