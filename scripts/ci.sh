@@ -47,11 +47,11 @@ mkdir -p build/ci
 # Compare the locked limits
 check lock signoff lock
 
-# Run the bench on the RTL at both levels
-check function-eu_partition signoff run signoff/eu_partition.toml --only lock,design,bench \
+# Run the bench on the RTL at both levels, with coverage since the RTL freeze
+check function-eu_partition signoff run signoff/eu_partition.toml --only lock,design,bench,coverage \
     -j "$cores" --out build/signoff/ci-eu_partition
 # Mutants run at the top alone, whose RTL holds every partition's
-check function-splitseq signoff run signoff/splitseq.toml --only lock,design,bench,mutants \
+check function-splitseq signoff run signoff/splitseq.toml --only lock,design,bench,mutants,coverage \
     -j "$cores" --out build/signoff/ci-splitseq
 
 # Check for unknown control outputs in four states
