@@ -80,14 +80,14 @@ First review
      - Every top constraint file creates ``clk``, ``pclk`` and ``test_clk``;
        case analysis selects each mode; a ``clock_mux`` at the ``pclk`` root
        puts the APB registers in the top's shift group.
-     - ``signoff run --early`` at both levels in every mode and corner, in CI: the constrained check is clean.
+     - ``signoff run --early`` at both levels in every mode and corner, in CI: the constrained check is clean. The partition's whole sign-off runs time func, shift and capture at both corners with every register clocked (runs, Partition to GDS from make). The top's full timing in all three modes has not finished a run yet.
    * - DR-9
      - The stagger ring kept turning through capture, so the first shift after
        a capture started with the wrong group and lost one bit per channel.
      - serious
      - The ring is reset to its first phase and held there whenever
        ``scan_en`` or ``test_mode`` is low; shifts come in multiples of five.
-     - ``tests/shift/run.sh``: a load, a capture pulse and an unload, checking every bit and exactly one group on each test-clock edge, starting at ``eu3`` after functional mode and after the capture.
+     - ``tests/shift/run.sh``: a load, a capture pulse and an unload, checking every bit and exactly one group on each test-clock edge, starting at ``eu3`` after functional mode and after the capture. Run on the stitched netlists and on the routed netlists of both levels (``make signoff-checks``).
    * - DR-10
      - A ready flop with a synchronous reset stayed high for the cycle after
        ``rst_n`` fell, so a transfer was accepted and lost.
@@ -102,12 +102,12 @@ First review
      - The SRAMs sit at the west end of the spine, away from the buses, and the
        spine height follows from its track count. (The rotation that the first
        fix used was withdrawn by R2-3.)
-     - Top floorplan and the floorplan check (``make check-floorplan``). The top's global route is not yet run, so the track count is not yet confirmed by the router.
+     - Top floorplan and the floorplan check (``make check-floorplan``). The top's global route (runs, Top timing) left 0.3% of the die above capacity, at the channel mouth by the partition pins and none along the spine, and detailed routing finished with no violation.
    * - DR-12
      - SRAM power was counted twice, 4 mW on top of the Liberty view's 2.4 mW.
      - moderate
      - 1.6 mW is added per SRAM, so each totals about 4 mW.
-     - The limits add 1.6 mW to each SRAM (``macro_mw``). The sign-off power report that would quote each SRAM's total has not run yet.
+     - The limits add 1.6 mW to each SRAM (``macro_mw``). The partition's sign-off power report gives each SRAM 2.6 to 2.7 mW from its Liberty view (2.29 mW internal, 0.13 mW leakage, the rest its outputs' switching), so with the 1.6 mW each totals 4.2 to 4.3 mW (runs, Partition to GDS from make).
    * - DR-13
      - Byte-granular crossbars would put the partition near 40,000 cells.
      - moderate

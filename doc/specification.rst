@@ -364,3 +364,14 @@ each clock edge at 850 MHz, and leakage), so the sign-off adds 1.6 mW to each
 instance. The partition's own IR run feeds its M6 supply pins where the top's
 M7 straps land on them, so the drop along those pins is counted. Shift power
 has half the scan flip-flops toggling at 50 MHz with the SRAMs idle.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 331aea3, the last change that the layout runs
+called for (a register in each send pair arbiter, from the top's clock-tree
+timing). From that commit on, the bench runs with coverage in CI, and a change
+to ``rtl/`` needs a reason from a report, a review or a failing test, given in
+its commit message. The outlines join the sign-off goals at the same time:
+36,364 um2 for the partition (219.348 x 165.780 um) and 244,591 um2 for the
+top (918.756 x 266.220 um).

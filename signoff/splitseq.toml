@@ -150,3 +150,8 @@ names = [
   "apb_wdata[30]", "apb_wdata[31]",
 ]
 reason = "APB decodes word addresses only, and no register has bits above 7"
+
+# Outline, frozen with the RTL (Specification, RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 244591
