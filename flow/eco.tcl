@@ -61,7 +61,7 @@ if { $misses > 0 } {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -warn_on_max_buffer_count
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

@@ -20,7 +20,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -warn_on_max_buffer_count
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -warn_on_max_buffer_count
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -26,11 +26,11 @@ report_scenes "setup repair"
 
 # Repair hold at both corners, shift paths included
 # SRAM inputs ask 50 ps of hold at every corner, which takes several buffers each. The cap counts
-# cells, not area: at the top, 10% of the cells stopped the repair with inputs still 80 ps short,
-# where closing them took 9.9% of the cell area. A miss left at the cap stays in the database for
-# sign-off to report.
+# cells, not area. At the top a cap of 20% left hold buffers at 18% of the cell area after global
+# routing, where 10% had left them at 11% within 25 ps of the same hold slack, so it stays at 10%.
+# A miss left at the cap stays in the database for sign-off to report.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -warn_on_max_buffer_count
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -warn_on_max_buffer_count
 report_scenes "hold repair"
 
 # Legalize
