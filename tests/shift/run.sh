@@ -33,7 +33,10 @@ build=$(cd "$build" && pwd)
 # Build the cell models for all three threshold flavours
 # The kit ships only the regular flavour, so the others are renamed copies,
 # and each primitive is kept once. Fill and tap cells are empty modules, in
-# every flavour, since the final netlists hold them.
+# every flavour, since the final netlists hold them. Each register and latch
+# output gets 50 ps, its clock-to-output, because the clock tree's buffers
+# have no delay here, and without it a register behind more of them would
+# take its neighbour's new value in the same edge.
 cells="$build/cells.v"
 for flavour in R L SL; do
   for file in "$kit"/asap7sc7p5t_*.v "$kit/empty.v"; do
@@ -43,7 +46,7 @@ done | awk '
   /^primitive / { name = $2; sub(/[[:space:](].*/, "", name); skip = (name in seen); seen[name] = 1 }
   !skip { print }
   /^endprimitive/ { skip = 0 }
-' > "$cells"
+' | sed -E 's/^([[:space:]]*)buf \((QN?), (int_fwire_IQN?)\);/\1assign #0.05 \2 = \3;/' > "$cells"
 echo "shift: cell models in $cells"
 
 # Write the chain table
