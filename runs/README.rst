@@ -130,3 +130,33 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - not run
      - 55,823
      - 7,623
+   * - partition_route_make
+     - eu_partition
+     - GDS and views (commit 1813684)
+     - +30.8
+     - 0
+     - +12.3
+     - 7,379 tracks, 6,547 gcell edges
+     - 0
+     - 68,481
+     - 9,575
+   * - top_route_first
+     - splitseq
+     - GDS (commit a7d2323)
+     - -118.2
+     - not taken
+     - -33.9
+     - 2,351 tracks, 2,228 gcell edges
+     - 0
+     - 78,892
+     - 9,555
+   * - top_route_second
+     - splitseq
+     - GDS and views (commit 1813684)
+     - -26.3
+     - -969.6
+     - +1.7
+     - 2,043 tracks, 1,903 gcell edges
+     - 0
+     - 67,626
+     - 8,513
