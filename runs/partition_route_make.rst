@@ -55,23 +55,30 @@ where the repair step had taken the fastest flavour for each.
 Sign-off runs
 -------------
 
-Two whole ``signoff run`` passes on partition layouts from this flow were
-stopped before their end, each once its result had called for a change, and a
-third runs on the layout of commit 058444e. Every check that they finished
-passed, apart from the items below; the others failed only because
+Three whole ``signoff run`` passes on partition layouts from this flow were
+stopped before their end, the first two once their results had called for a
+change and the third when the power grid changed. Every check that they
+finished passed, apart from the items below; the others failed only because
 ``signoff/pending`` still listed them, and their rows were taken out.
 
-=============================  ==============================================  =============================================
-Run (layout)                   Missed                                          Fix
-=============================  ==============================================  =============================================
-first (commit f12a2a9)         output setup, func SS, ``scan_out[2]``,         the flow timed ``scan_out`` with the 400 ps
-                               -45.9 ps (1 of 845 endpoints)                    ``scan_en`` budget; it now has the functional
-                                                                               800 ps (commit 3390608)
-second (commit 3390608)        setup, func SS, ``scan_in[3]`` to the first     the same for ``scan_in`` (commit 058444e)
-                               flop of its chain, -23.7 ps (1 of 20,935)
-second (commit 3390608)        static IR, VDD: 5.98 mV, 0.854% against 0.6%,   see below
-                               at ``clkbuf_leaf_6_clk`` in bank 2's channel
-=============================  ==============================================  =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run (layout)
+     - Missed
+     - Fix
+   * - first (commit f12a2a9)
+     - output setup, func SS, ``scan_out[2]``, -45.9 ps (1 of 845 endpoints)
+     - the flow timed ``scan_out`` with the 400 ps ``scan_en`` budget; it now
+       has the functional 800 ps (commit 3390608)
+   * - second (commit 3390608)
+     - setup, func SS, ``scan_in[3]`` to the first flop of its chain,
+       -23.7 ps (1 of 20,935 endpoints)
+     - the same for ``scan_in`` (commit 058444e)
+   * - second (commit 3390608)
+     - static IR, VDD: 5.98 mV, 0.854% against 0.6%, at
+       ``clkbuf_leaf_6_clk`` in bank 2's channel
+     - see below
 
 Checks that passed in the second run: size, design, structure, placement,
 crossings, coverage, grid, LVS (metal traced to the cell pins; the kit has no
@@ -84,4 +91,30 @@ simulation and mutant checks had not finished when it was stopped.
 The second run's IR drop on VDD is a local peak: the mean drop is 0.55 mV, and
 the worst nodes are clock leaf buffers and flops in the pair channels, beside
 the SRAMs' pin edges, where the M1 and M2 rails reach an M5 strap only every
-5.4 um. A trial with M5 straps every 2.7 um is recorded with the third run.
+5.4 um. The M5 straps now stand 2.7 um apart (commit 2de7111), which brought VDD to
+0.325%.
+
+Fourth run
+----------
+
+The fourth whole run, with ``--record``, is on the layout of commit 1813684
+(M5 straps every 2.7 um, scan ports at their sign-off budgets): +30.8 ps of
+setup and +12.3 ps of hold in the flow's extracted timing, 68,481 cells, 5.5%
+SLVT, hold buffers 4.0% of the cell area. Every check that it had finished
+when this was written passed (size, design, structure, placement, grid,
+crossings, coverage, equivalence, LVS, RTL, macros, bench, parasitics,
+electrical, slack in all 54 items of three modes and two corners, corners,
+routing, power and gate-level simulation), apart from the IR drop on VSS:
+
+::
+
+    VDD  worst 2.27 mV  0.325%   (limit 0.6%)
+    VSS  worst 4.31 mV  0.616%   at u_register_file.g_bank[1].u_low.u_macro
+
+The VSS drop forms two columns over bank pairs 1 and 3, highest at the
+SRAMs' supply pins, while VDD, fed the same way, stays at half of it. The
+cause is not found yet. The maps are in ``runs/ir_maps/``. The DRC and clock
+checks and the record had not finished when this landed.
+
+.. image:: ir_maps/eu_partition_func_VSS.png
+   :alt: IR map of the partition's VSS in functional mode

@@ -151,6 +151,14 @@ names = [
 ]
 reason = "APB decodes word addresses only, and no register has bits above 7"
 
+# Scan outputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["u_apb_registers.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a top chain ends on an APB register, and its scan_out is read by the tester in shift alone; in functional mode nothing reads it"
+
 # Outline, frozen with the RTL (Specification, RTL freeze)
 [[goal]]
 figure = "die_area_um2"
