@@ -104,7 +104,9 @@ SLVT, hold buffers 4.0% of the cell area. Every check that it had finished
 when this was written passed: size, design, structure, placement, grid,
 crossings, coverage, equivalence, LVS, RTL, macros, bench, parasitics,
 electrical, slack in all 54 items of three modes and two corners, corners,
-routing, power, gate-level simulation and IR:
+routing, power, gate-level simulation, DRC (the deck on 75 of 374 windows,
+58,664 markers in the 12 rules that stock blocks also break, which the
+command does not judge) and IR:
 
 ::
 
@@ -116,8 +118,8 @@ is 4.31 mV, at the supply pin of ``u_register_file.g_bank[1].u_low.u_macro``,
 with 3.8 mV at cells in the port strip below it, where the solver's own
 summary gives 1.90 mV. The two agree on VDD. The difference is not explained
 yet, so the VSS map is shown as it reads, and sign-off's figure is the one
-that counts. The DRC and clock checks and the record had not finished when
-this landed.
+that counts. The clock check and the record had not finished when this
+landed.
 
 .. image:: ir_maps/eu_partition_func_VSS.png
    :alt: IR map of the partition's VSS in functional mode
