@@ -299,8 +299,13 @@ and read capture flip-flops sit. The row is 8 x 16.72 + 4 x 7.5 = 164 um plus
 the gaps between pairs, so the partition is about 200 um wide. The logic sits
 north of the row, with the gather crossbars and operand registers toward the
 north edge and the return and send logic toward the south. ALU pins are on the
-north edge, every other pin on the south edge facing the spine. The partition
-routes signals on M2 to M6 and carries its supply to M6.
+north edge, every other pin on the south edge facing the spine. The bank row
+stands on an 8.1 um strip of rows along the south edge, which holds the
+buffers and registers of the south pins, so that their nets go straight north
+over the SRAMs on M5 instead of running along the edge to a channel. The
+partition routes signals on M2 to M6 and carries its supply to M6, with M5
+straps every 2.7 um, so that the cells in the pair channels are never more than
+1.35 um from a strap.
 
 ASAP7 is a FinFET process, so no SRAM is rotated by 90 degrees: only R0, MX,
 MY and R180 are used.
