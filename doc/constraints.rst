@@ -199,14 +199,18 @@ two clocks. No path inside one clock is false or multicycle.
 Synthesis and placement
 -----------------------
 
-The flow files are the functional files with ``test_mode`` and ``scan_en``
-left free, so placement also repairs hold on the shift paths. At the top the
-muxed registers then see both ``test_clk`` and ``clk`` or ``pclk``, and the
-logically exclusive group keeps those apart. ``scan_en`` is timed at the
-top against ``test_clk`` with 1600 ps, as the tester drives it, and at the
-partition with a 400 ps budget on ``clk``, because its buffer tree reaches
-every scan flip-flop and no sign-off mode times it against the functional
-clock (it is constant in func and capture). The files source the sign-off
+The flow files are the functional files with ``scan_en`` left free, so
+placement also repairs hold on the shift paths. At the top ``test_mode`` is
+timed as a static input (a false path from it, since it is set before a test
+with the clocks stopped and every sign-off mode holds it), and the muxed
+registers see both ``test_clk`` and ``clk`` or ``pclk``, which the logically
+exclusive group keeps apart. ``scan_en`` is timed at the top against
+``test_clk`` with 1600 ps, as the tester drives it, and at the partition with
+a 400 ps budget on ``clk``, because its buffer tree reaches every scan
+flip-flop and no sign-off mode times it against the functional clock (it is
+constant in func and capture). The partition's ``scan_in`` and ``scan_out``
+keep their functional 800 ps in the flow, since the first and last flop of
+each chain are timed against them in func and capture. The files source the sign-off
 helper from ``/opt/signoff``, so synthesis must be allowed to read that folder.
 After the clock tree is built, read the file again with ``clock_tree_built``
 set to 1, so that the budgets count from the measured mean arrival.
