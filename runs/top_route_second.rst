@@ -56,6 +56,30 @@ Flat timing reads 42 ps more setup slack than the top's own timing on the
 partition's views. The difference between the two has not been traced yet,
 so the top's own figure stands as its miss.
 
-Sign-off groups run on this layout (``--only``; the whole run does not fit a
-session, since its clocks check traces each of the top's 4,143 ports in a
-session of its own) are listed with their results in ``signoff/pending``.
+Sign-off on this layout ran in part (``--only``), because the whole run's
+clock check traces each of the top's 4,143 ports in a session of its own.
+Of the groups asked for, these had finished when this was written:
+
+==============  ===============================================================
+Check           Result
+==============  ===============================================================
+structure       passes (18 lockup latches and 26 unread inputs, all listed)
+placement       passes
+grid            passes
+macros          passes
+equivalence     5 of 6 items; the partitions' ``scan_in`` pins of ``u_eu1`` to
+                ``u_eu3`` (18 inputs) are driven by lockup latches in the final
+                netlist and by the previous partition's ``scan_out`` in the
+                synthesized one. The configuration can list rewired ports of
+                the top only, so this stays open as a fault of the command, and
+                the shift simulation covers the chains.
+crossings       10 of 11 items; a top chain ends on an APB register
+                (``u_apb_registers.rdata_q[31]``, on ``pclk``) whose
+                ``scan_out[9]`` the functional constraints time on ``clk``. It
+                is now listed as a static crossing in functional mode, which no
+                run has confirmed yet.
+==============  ===============================================================
+
+Slack, electrical, corners, parasitics, routing and the constraint checks were
+still running, and power, IR, DRC, LVS, gate-level simulation and the clock
+check were not asked for.
