@@ -10,8 +10,8 @@ module splitseq_tb;
   logic clk = 0;
   logic pclk = 0;
   logic test_clk = 0;
-  logic rst_n = 0;
-  logic presetn = 0;
+  logic rst_n = 1;
+  logic presetn = 1;
   logic test_mode = 0;
   logic scan_en = 0;
   logic [9:0] scan_in = '0;
@@ -293,6 +293,15 @@ module splitseq_tb;
   initial forever #5.0 pclk = ~pclk;
 
   initial forever #2.0 test_clk = ~test_clk;
+
+  // Power-on reset
+  // Both resets fall just after time 0, so that the synchronizers' asynchronous resets see an edge
+  // before the first clock edge, as at power-up, from any start state.
+  initial begin
+    #0.1;
+    rst_n = 0;
+    presetn = 0;
+  end
 
   // Core port monitors and drivers
   bit     alu_waiting [EUS];

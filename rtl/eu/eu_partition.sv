@@ -1044,9 +1044,11 @@ module eu_partition #(
   );
 
   // Bank arbiter
+  // Its reset only gates its assertion. The port's reset holds that off on the first edge too,
+  // before reset_n is loaded, since reset_n has no reset of its own.
   eu_bank_arbiter u_arbiter (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (reset_n && rst_n),
     .return_write (return_bank_write),
     .return_bank  (return_bank),
     .return_row   (return_row),
