@@ -1,5 +1,7 @@
 include = ["signoff/splitseq.limits.toml", "signoff/splitseq.sources.toml"]
 design = "design.json"
+# Tool time-outs are four times the stock ones: the clock check traces each of the top's 4,143 ports.
+patience = 4
 
 [files]
 synth = "build/splitseq/1_synth/synth.v"
