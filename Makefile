@@ -80,7 +80,7 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
-        cts-top repair-top grt-top route-top eco-top final-top gds-top views-top handoff signoff signoff-checks \
+        cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff signoff-checks \
         shift-ir-eu shift-ir-top ir-maps
 FORCE:
 
@@ -270,7 +270,7 @@ picture-top: $(TOP)/7_place.stamp
 # Top back end
 # The routed and signed-off top is built on the partition's routed views, so these goals
 # wait for them before the top is synthesized.
-TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top eco-top final-top gds-top views-top handoff signoff
+TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
 $(TOP)/1_synth.stamp: $(EU)/14_views.stamp
 endif
@@ -301,10 +301,18 @@ $(TOP)/11_route.stamp: $(TOP)/10_grt.stamp FORCE
 	$(call stage,$@,$(TOP)/10_grt.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/detail_route.tcl, \
 	  $(call top_env,$(TOP)/10_grt.odb,$(TOP)/11_route.odb) $(PNR_RUN) flow/detail_route.tcl)
 
+# Hold buffers that the routed top does not need are removed, the hold misses get delay cells on
+# their own branches, and the changed nets are routed again. The ECO stage then repairs setup only
+# (flow/hold_recovery.tcl and flow/eco.tcl say why).
+recover-top: $(TOP)/11_recover.stamp
+$(TOP)/11_recover.stamp: $(TOP)/11_route.stamp FORCE
+	$(call stage,$@,$(TOP)/11_route.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/hold_recovery.tcl, \
+	  $(call top_env,$(TOP)/11_route.odb,$(TOP)/11_recover.odb) $(PNR_RUN) flow/hold_recovery.tcl)
+
 eco-top: $(TOP)/11_eco.stamp
-$(TOP)/11_eco.stamp: $(TOP)/11_route.stamp FORCE
-	$(call stage,$@,$(TOP)/11_route.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/eco.tcl, \
-	  $(call top_env,$(TOP)/11_route.odb,$(TOP)/11_eco.odb) $(PNR_RUN) flow/eco.tcl)
+$(TOP)/11_eco.stamp: $(TOP)/11_recover.stamp FORCE
+	$(call stage,$@,$(TOP)/11_recover.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/eco.tcl, \
+	  $(call top_env,$(TOP)/11_recover.odb,$(TOP)/11_eco.odb) ECO_HOLD_REPAIR=0 $(PNR_RUN) flow/eco.tcl)
 
 final-top: $(TOP)/12_final.stamp
 $(TOP)/12_final.stamp: $(TOP)/11_eco.stamp FORCE

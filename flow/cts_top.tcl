@@ -429,6 +429,9 @@ proc pad_to { net measure target label } {
 # Balance the partitions against the top's registers
 # The latest of the top's registers and the partitions' registers sets the target, and the others are
 # padded at their heads up to it, so that every partition register is clocked with the top's.
+# A branch's pads stand in the hub ahead of its first repeater, so that the repeaters drive the long
+# wires. Pads behind the first repeater left a 4x buffer driving up to 150 um of trunk, and the
+# partition's clock pin saw a 257 ps slew at the slow corner where its view is read at 40 ps.
 estimate_parasitics -placement
 set target [lindex [arrivals $core_pins] 0]
 foreach partition $partitions {
@@ -441,7 +444,7 @@ pad_to $core_net { lindex [arrivals $core_pins] 0 } $target "core tree"
 set target [lindex [arrivals $core_pins] 0]
 foreach partition $partitions {
   set index [string range $partition end end]
-  pad_to [lindex [trunk_nets branch_eu$index] 0] [list partition_arrival $partition] $target $partition
+  pad_to [output_net u_eu${index}_clock_mux.u_mux] [list partition_arrival $partition] $target $partition
 }
 
 # Clock each partition's reset synchronizer with the partition's registers

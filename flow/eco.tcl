@@ -60,8 +60,13 @@ if { $misses > 0 } {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
+  # Skip hold repair where an earlier stage mended hold on the routed layout
+  # At the top, on extracted parasitics, it put in its whole cap of buffers (6,024) for 4 endpoints
+  # that had no setup room, and left them as they were.
+  if { ![info exists ::env(ECO_HOLD_REPAIR)] || $::env(ECO_HOLD_REPAIR) } {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

@@ -1,0 +1,277 @@
+# Hold buffer recovery
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
+
+set reports $level_dir/reports
+file mkdir $reports
+
+# Hold slack kept after a removal, at every scene
+# Five picoseconds over the ECO stage's hold margin cover the slew change at the driver and a
+# merged net's wire.
+set recover_margin 10.0
+# Largest cone that is walked; a buffer with a larger one stays
+set cone_limit 400
+
+# Time the routed layout with extracted parasitics at every scene
+set spef [file rootname $::env(OUT_DB)]_in.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach scene $scenes {
+  read_spef -corner $scene $spef
+}
+report_scenes "detailed routing"
+
+proc number { value } {
+  return [expr { [string is double -strict $value] ? $value : 1e9 }]
+}
+
+# Hold room of each buffer: the least, over the scenes, of its hold slack less its delay
+# The delay is the larger of its rising and falling earliest arrivals' step, at each scene.
+proc hold_rooms { cells } {
+  set rooms {}
+  set delays {}
+  foreach scene $::scenes {
+    set_scene $scene
+    foreach inst $cells {
+      set name [$inst getName]
+      set output [get_pins $name/Y]
+      set input [get_pins $name/A]
+      set slack [number [get_property $output slack_min]]
+      set delay 0.0
+      foreach edge { rise fall } {
+        set out [number [get_property $output arrival_min_$edge]]
+        set in [number [get_property $input arrival_min_$edge]]
+        if { $out < 1e8 && $in < 1e8 } { set delay [expr { max($delay, $out - $in) }] }
+      }
+      set room [expr { $slack - $delay }]
+      if { ![dict exists $rooms $name] || $room < [dict get $rooms $name] } { dict set rooms $name $room }
+      if { ![dict exists $delays $name] || $delay > [dict get $delays $name] } { dict set delays $name $delay }
+    }
+  }
+  set_scene [lindex $::scenes 0]
+  return [list $rooms $delays]
+}
+
+# Names of the cells in an instance's combinational cones, itself included
+# The walk stops at registers, macros and ports, and gives up (an empty list) past cone_limit.
+proc logic_cone { inst } {
+  set seen [dict create [$inst getName] 1]
+  set queue [list [list $inst forward] [list $inst backward]]
+  while { [llength $queue] > 0 } {
+    lassign [lindex $queue 0] cell way
+    set queue [lrange $queue 1 end]
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in { POWER GROUND CLOCK } } { continue }
+      if { $way eq "forward" && ![$iterm isOutputSignal] } { continue }
+      if { $way eq "backward" && ![$iterm isInputSignal] } { continue }
+      foreach other [$net getITerms] {
+        if { $way eq "forward" && ![$other isInputSignal] } { continue }
+        if { $way eq "backward" && ![$other isOutputSignal] } { continue }
+        set next [$other getInst]
+        set name [$next getName]
+        if { [dict exists $seen $name] } { continue }
+        set master [$next getMaster]
+        if { [$master isBlock] || [$master isSequential] } { continue }
+        dict set seen $name 1
+        if { [dict size $seen] > $::cone_limit } { return {} }
+        lappend queue [list $next $way]
+      }
+    }
+  }
+  return [dict keys $seen]
+}
+
+# Note each cell's master, place and nets
+proc cell_states { } {
+  set states {}
+  foreach inst [$::block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } { lappend nets [$net getName] }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $states
+}
+
+# Choose the buffers, the largest first
+# Hold repair works on placement and global-route estimates, which read less hold slack than the
+# extracted layout: on the top's second routed layout, 16,510 of 18,486 hold buffers each kept at
+# least 10 ps of hold slack at every scene without their own delay, while that delay cost setup on
+# the input paths that missed. A buffer goes when its slack less its delay keeps recover_margin at
+# every scene. Its delay is then charged to every other hold buffer in its logic cones, so that
+# buffers in series are not all taken on one margin.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if { [string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } { lappend hold_buffers $inst }
+}
+lassign [hold_rooms $hold_buffers] rooms delays
+set order [lsort -integer -decreasing -index 1 [lmap inst $hold_buffers {
+  list $inst [expr { [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] }] }]]
+set chosen {}
+set too_wide 0
+foreach entry $order {
+  set inst [lindex $entry 0]
+  set name [$inst getName]
+  if { [dict get $rooms $name] < $recover_margin } { continue }
+  set cone [logic_cone $inst]
+  if { [llength $cone] == 0 } { incr too_wide; continue }
+  lappend chosen $name
+  set delay [dict get $delays $name]
+  foreach other $cone {
+    if { [dict exists $rooms $other] } {
+      dict set rooms $other [expr { [dict get $rooms $other] - $delay }]
+    }
+  }
+}
+puts "recovery: [llength $chosen] of [llength $hold_buffers] hold buffers go, $too_wide kept for cones over $cone_limit cells"
+
+set before [cell_states]
+global_route -start_incremental
+if { [llength $chosen] > 0 } {
+  # remove_buffers with no argument would strip every buffer, the clock trees too.
+  remove_buffers {*}$chosen
+  report_scenes "recovery, changed nets unextracted"
+}
+
+# Mend the hold misses on their own branches
+# The ECO stage's hold repair, on this layout's extracted parasitics, put in 6,017 buffers for 27
+# endpoints and left them worse: the misses were on dp_send_ready's enable tree, whose shared nets
+# feed setup-critical loads too. Each endpoint below fix_margin gets one delay cell, at the input pin
+# on its earliest path nearest the endpoint that has the setup room for it at every scene.
+set fix_margin 7.0
+set delay_cells {
+  HB1xp67_ASAP7_75t_R 12 30
+  HB2xp67_ASAP7_75t_R 18 45
+  HB3xp67_ASAP7_75t_R 30 80
+  HB4xp67_ASAP7_75t_R 40 120
+}
+
+proc setup_room { pin } {
+  set room 1e9
+  foreach scene $::scenes {
+    set_scene $scene
+    set room [expr { min($room, [number [get_property $pin slack_max]]) }]
+  }
+  set_scene [lindex $::scenes 0]
+  return $room
+}
+
+proc hold_misses { } {
+  set worst {}
+  foreach scene $::scenes {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $::fix_margin \
+                   -group_path_count 5000 -endpoint_path_count 1] {
+      set name [get_full_name [$end pin]]
+      set slack [$end slack]
+      if { ![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0] } {
+        dict set worst $name [list $slack $end]
+      }
+    }
+  }
+  return $worst
+}
+
+set mended 0
+set unmended {}
+for { set round 1 } { $round <= 3 } { incr round } {
+  set misses [hold_misses]
+  puts "hold fix round $round: [dict size $misses] endpoints under $fix_margin ps"
+  if { [dict size $misses] == 0 } { break }
+  set buffered {}
+  set unmended {}
+  dict for { name miss } $misses {
+    lassign $miss slack end
+    set need [expr { $fix_margin - $slack }]
+    set cell ""
+    foreach { master fast slow } $delay_cells {
+      if { $fast >= $need || $master eq [lindex $delay_cells end-2] } { set cell $master; set cost $slow; break }
+    }
+    set points [lreverse [lrange [$end points] 1 end]]
+    set done 0
+    foreach point $points {
+      set pin [$point pin]
+      if { [get_property $pin direction] ne "input" || [dict exists $buffered [get_full_name $pin]] } { continue }
+      # Only a gate's input or the endpoint itself, never a clock pin
+      if { $pin ne [$end pin] } {
+        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if { [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } { continue }
+      }
+      if { [setup_room $pin] < $cost + 5.0 } { continue }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_fix -net_name hold_fix_net
+      dict set buffered [get_full_name $pin] 1
+      incr mended
+      set done 1
+      break
+    }
+    if { !$done } { lappend unmended $name }
+  }
+  puts "hold fix round $round: [dict size $buffered] delay cells, [llength $unmended] endpoints without setup room"
+}
+puts "hold fix: $mended delay cells in all, endpoints left: [lrange $unmended 0 9]"
+
+# Legalize the new cells only
+if { $mended > 0 } {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [string match hold_fix* [$inst getName]] } { $inst setPlacementStatus PLACED }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+if { [llength $chosen] > 0 || $mended > 0 } {
+  # Strip the wires of every net that lost or gained a cell
+  set after [cell_states]
+  set touched {}
+  dict for { name state } $before {
+    if { ![dict exists $after $name] } {
+      foreach net [lindex $state 2] { dict set touched $net 1 }
+    }
+  }
+  dict for { name state } $after {
+    if { ![dict exists $before $name] } {
+      foreach net [lindex $state 2] { dict set touched $net 1 }
+    }
+  }
+  set stripped 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } { continue }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  puts "recovery: [expr { [dict size $before] - [dict size $after] + $mended }] cells removed,\
+    $mended added, wires of $stripped more nets stripped"
+
+  # Route the changes
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $reports/recovery_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $reports/antenna_recovery.rpt]
+  puts "antenna violations after the recovery: $antennas"
+} else {
+  global_route -end_incremental
+}
+
+report_design_area
+report_flavours
+report_hold_buffers
+check_placement -verbose
+check_supplies
+save_stage
