@@ -32,6 +32,7 @@ proc number { value } {
 proc hold_rooms { cells } {
   set rooms {}
   set delays {}
+  set fastest {}
   foreach scene $::scenes {
     set_scene $scene
     foreach inst $cells {
@@ -48,10 +49,11 @@ proc hold_rooms { cells } {
       set room [expr { $slack - $delay }]
       if { ![dict exists $rooms $name] || $room < [dict get $rooms $name] } { dict set rooms $name $room }
       if { ![dict exists $delays $name] || $delay > [dict get $delays $name] } { dict set delays $name $delay }
+      if { ![dict exists $fastest $name] || $delay < [dict get $fastest $name] } { dict set fastest $name $delay }
     }
   }
   set_scene [lindex $::scenes 0]
-  return [list $rooms $delays]
+  return [list $rooms $delays $fastest]
 }
 
 # Names of the cells in an instance's combinational cones, itself included
@@ -109,7 +111,7 @@ set hold_buffers {}
 foreach inst [$block getInsts] {
   if { [string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } { lappend hold_buffers $inst }
 }
-lassign [hold_rooms $hold_buffers] rooms delays
+lassign [hold_rooms $hold_buffers] rooms delays fastest
 set order [lsort -integer -decreasing -index 1 [lmap inst $hold_buffers {
   list $inst [expr { [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] }] }]]
 set chosen {}
@@ -130,11 +132,52 @@ foreach entry $order {
 }
 puts "recovery: [llength $chosen] of [llength $hold_buffers] hold buffers go, $too_wide kept for cones over $cone_limit cells"
 
+# Size the kept hold buffers down where their room allows
+# A smaller cell keeps its hold slack less the step in delay, and the step goes to setup. The step is
+# scaled by the cells' typical delays at the fast corner, and charged to the cones like a removal.
+set hold_sizes { HB1xp67 12.0 HB2xp67 19.0 HB3xp67 27.0 HB4xp67 35.0 }
+set gone [dict create {*}[concat {*}[lmap name $chosen { list $name 1 }]]]
+set resized {}
+foreach entry $order {
+  set inst [lindex $entry 0]
+  set name [$inst getName]
+  if { [dict exists $gone $name] } { continue }
+  if { ![regexp {^(HB[1-4]xp67)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> size flavour] } { continue }
+  set current [dict get $hold_sizes $size]
+  set smaller ""
+  dict for { other typical } $hold_sizes {
+    if { $typical >= $current } { break }
+    set ratio [expr { $typical / $current }]
+    if { [dict get $rooms $name] + $ratio * [dict get $fastest $name] >= $recover_margin } {
+      set smaller $other
+      break
+    }
+  }
+  if { $smaller eq "" } { continue }
+  set cone [logic_cone $inst]
+  if { [llength $cone] == 0 } { continue }
+  set step [expr { (1.0 - [dict get $hold_sizes $smaller] / $current) * [dict get $delays $name] }]
+  foreach other $cone {
+    if { $other ne $name && [dict exists $rooms $other] } {
+      dict set rooms $other [expr { [dict get $rooms $other] - $step }]
+    }
+  }
+  lappend resized [list $inst ${smaller}_ASAP7_75t_$flavour]
+}
+puts "recovery: [llength $resized] kept hold buffers sized down"
+
 set before [cell_states]
 global_route -start_incremental
 if { [llength $chosen] > 0 } {
   # remove_buffers with no argument would strip every buffer, the clock trees too.
   remove_buffers {*}$chosen
+}
+# A smaller hold buffer is narrower and keeps its origin, so it stays legal.
+foreach pair $resized {
+  lassign $pair inst master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+if { [llength $chosen] > 0 || [llength $resized] > 0 } {
   report_scenes "recovery, changed nets unextracted"
 }
 
@@ -232,8 +275,8 @@ if { $mended > 0 } {
   }
 }
 
-if { [llength $chosen] > 0 || $mended > 0 } {
-  # Strip the wires of every net that lost or gained a cell
+if { [llength $chosen] > 0 || [llength $resized] > 0 || $mended > 0 } {
+  # Strip the wires of every net that lost or gained a cell, or whose cell changed
   set after [cell_states]
   set touched {}
   dict for { name state } $before {
@@ -242,7 +285,7 @@ if { [llength $chosen] > 0 || $mended > 0 } {
     }
   }
   dict for { name state } $after {
-    if { ![dict exists $before $name] } {
+    if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0] } {
       foreach net [lindex $state 2] { dict set touched $net 1 }
     }
   }
