@@ -380,3 +380,16 @@ to ``rtl/`` needs a reason from a report, a review or a failing test, given in
 its commit message. The outlines join the sign-off goals at the same time:
 36,364 um2 for the partition (219.348 x 165.780 um) and 244,591 um2 for the
 top (918.756 x 266.220 um).
+
+Changes since the freeze:
+
+=========  ==================================================================
+Commit     Change and reason
+=========  ==================================================================
+a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
+           reset. The top's gate-level simulation, which models the
+           partitions by their RTL, failed every run from one random start:
+           the arbiter's assertion was live on the first clock edge, since
+           ``reset_n`` has no reset of its own. The arbiter has no register,
+           and the synthesized partition is unchanged.
+=========  ==================================================================

@@ -160,3 +160,13 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - 67,626
      - 8,513
+   * - top_route_third
+     - splitseq
+     - GDS and views (commit 4dd72da)
+     - -5.0
+     - -5.0
+     - -5.8
+     - 2,691 tracks, 2,495 gcell edges
+     - 0
+     - 52,738
+     - 7,616
