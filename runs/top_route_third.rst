@@ -104,6 +104,28 @@ takes the mean arrival over every register of the flat netlist, the
 partitions' included, where the top's own timing and sign-off take it over
 the top's own registers. The top's own figure stands as its miss.
 
+IR drop
+-------
+
+Sign-off's ir check, in the third pass's whole run, fed the top at the
+bumps of ``signoff/splitseq.sources.toml`` (405 points a net on M9):
+
+=====  ==========  =========================================================
+Net    Drop        Worst node
+=====  ==========  =========================================================
+VDD    4.09%       28.6 mV at a clock buffer of the instruction buffer's
+                   fill word (24.0, 7.3 um)
+VSS    1.99%       13.9 mV beside an instruction-buffer SRAM (44.3, 88.0 um)
+=====  ==========  =========================================================
+
+The limit is 1.8%. The maps (``runs/ir_maps/splitseq_func_*.png``, drawn by
+``make ir-maps`` from the check's node files, which they read the same worst
+nodes from) show the drop rising from the east end of the spine to the west,
+and the worst of it west of the two instruction-buffer SRAMs, where the
+nearest VDD strap on M9 stands east of them (x = 79 um) and the nearest VSS
+strap at x = 29 um. The grid needs more straps and bumps at the west end, or
+a finer bump pitch; this pass did not change it.
+
 What still fails
 ----------------
 
