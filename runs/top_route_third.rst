@@ -104,6 +104,49 @@ takes the mean arrival over every register of the flat netlist, the
 partitions' included, where the top's own timing and sign-off take it over
 the top's own registers. The top's own figure stands as its miss.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/splitseq.toml -j 4`` ran on this layout from 18:41
+(excerpt in ``runs/excerpts/splitseq_signoff_whole.txt``). These checks had
+reported when this was written:
+
+==============  ===============================================================
+Check           Result
+==============  ===============================================================
+lock, size,     pass
+design,
+structure,
+bench,
+coverage,
+mutants,
+macros, grid,
+placement,
+parasitics,
+electrical,
+corners
+gatesim         pass, 20 of 20 runs of the bench on both netlists (after the
+                bank arbiter's reset change; every run from one random start
+                failed before it)
+crossings       pass, with the APB register at the end of a chain listed as a
+                static crossing in func
+lvs             pass (metal and vias traced to the cells' and the partitions'
+                pins)
+power           pass
+equiv, rtl      open as tool rows: 18 partition scan inputs reach their
+                lockup latches, which [[inserted]] cannot list
+slack           69 of 72 items: setup -0.7 ps at func SS, hold -2.3 ps at
+                shift FF and -11.0 ps at capture FF, all on
+                ``u_return_port.valid_q``
+ir              VDD 4.09%, VSS 1.99% (limit 1.8%), below
+drc             26 markers of M4.S.2 at x 822.0, y 104.5 to 106.8 um, inside
+                ``u_eu3``'s outline, on 497 of 2,484 windows
+==============  ===============================================================
+
+The clock check's port audits at SS took 37 minutes in func and 50 in shift,
+and capture's was running when this landed, so the routing, clock,
+constraint, levels and record checks had not reported.
+
 IR drop
 -------
 
