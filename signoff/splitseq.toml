@@ -132,10 +132,10 @@ reason = "ERROR event acknowledge back into clk, the request as seen in pclk"
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_eu*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after the first global placement"
+reason = """scan flops, chains and lockup latches are added after the first global placement. The chains reach u_eu1 to u_eu3 through lockup latches, where the RTL ties their scan inputs low. With scan_en low a partition never reads scan_in, as its own equivalence check shows, so those pins are held low here too."""
 
 [[allow]]
 what = "latch"
