@@ -4,6 +4,42 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
 
+# Clear supply vias at SRAM pin edges
+# Where an M5 strap crosses the end of an SRAM's M4 supply bar, the via's M4 stands 34 nm
+# from the end of the signal wire that leaves the pin on the same track, against the
+# kit's 40 nm. Each bar keeps its vias under the other straps.
+set edge_band [expr { round(0.15 * [$block getDbUnitsPerMicron]) }]
+set cleared 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $sram_master } { continue }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } { break }
+  }
+  set pin_x [[$iterm getBBox] xCenter]
+  if { $pin_x - [$outline xMin] < [$outline xMax] - $pin_x } {
+    set edge [$outline xMin]
+  } else {
+    set edge [$outline xMax]
+  }
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } { continue }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] } { continue }
+        set via [$box getBlockVia]
+        if { $via eq "NULL" } { set via [$box getTechVia] }
+        if { [[$via getBottomLayer] getName] ne "M4" } { continue }
+        if { [$box yMax] < [$outline yMin] || [$box yMin] > [$outline yMax] } { continue }
+        if { [$box xMax] < $edge - $edge_band || [$box xMin] > $edge + $edge_band } { continue }
+        odb::dbSBox_destroy $box
+        incr cleared
+      }
+    }
+  }
+}
+puts "Cleared $cleared supply vias at SRAM pin edges"
+
 # Fill the rows
 # Decap cells carry metal that can break spacing to the wires around them, so the routed
 # rows get plain fillers only.
