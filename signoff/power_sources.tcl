@@ -56,16 +56,21 @@ lassign [read_stripes $top_def] top_dbu top_stripes
 lassign [read_stripes $partition_def] partition_dbu partition_stripes
 
 # Place bumps on the top's M9 straps
-# Each bump sits where its net's M9 strap crosses a row of the M8 mesh, and is a pad that
-# feeds the strap over its whole length.
-set rows {}
+# The bump rows lie every bump pitch from half a pitch inside the core, as the top's grid
+# has them. Each bump is a pad on its net's M9 strap that feeds the strap over its whole
+# length, and the grid must give it an M8 strap of its net under the pad.
+source [file join [file dirname [info script]] .. flow settings_splitseq.tcl]
+set die_top 0.0
 dict for {net list} $top_stripes {
   foreach stripe $list {
     lassign $stripe layer width x1 y1 x2 y2
-    if { $layer eq "M8" } { lappend rows $y1 }
+    if { $layer eq "M9" } { set die_top [expr { max($die_top, $y1, $y2) }] }
   }
 }
-set rows [lsort -real -unique $rows]
+set rows {}
+for { set row [expr { $core_margin + $bump_pitch / 2 }] } { $row < $die_top } { set row [expr { $row + $bump_pitch }] } {
+  lappend rows $row
+}
 set bumps {}
 dict for {net list} $top_stripes {
   foreach stripe $list {
@@ -73,6 +78,13 @@ dict for {net list} $top_stripes {
     if { $layer ne "M9" } { continue }
     foreach row $rows {
       if { $row < min($y1, $y2) || $row > max($y1, $y2) } { continue }
+      set landed 0
+      foreach strap $list {
+        lassign $strap strap_layer strap_width sx1 sy1 sx2 sy2
+        if { $strap_layer ne "M8" || abs($sy1 - $row) > $bump_pad / 2 } { continue }
+        if { $x1 >= min($sx1, $sx2) && $x1 <= max($sx1, $sx2) } { set landed 1 }
+      }
+      if { !$landed } { error "the $net bump at ($x1, $row) has no M8 strap of its net under it" }
       for { set y [expr { $row - $bump_pad / 2 }] } { $y <= $row + $bump_pad / 2 + 1e-6 } { set y [expr { $y + $pad_step }] } {
         if { $y >= min($y1, $y2) && $y <= max($y1, $y2) } { dict lappend bumps $net [list M9 $x1 $y] }
       }
