@@ -93,9 +93,13 @@ proc off_macros { x y from_x } {
 
 # Lay a trunk of repeaters along a path
 # The path is a list of points from the driver to the loads. Buffers stand every trunk_step along it,
-# the first at its start, and are inserted from the loads back, so that each drives the next. The
-# trunk's buffers are kept by name, head first.
+# the first at its start, and one more at its end where the last would leave over trunk_end_reach of
+# wire to the loads. They are inserted from the loads back, so that each drives the next. The trunk's
+# buffers are kept by name, head first.
+# Without the end buffer, the test clock's gates in the hub and three partitions' clock pins saw 110
+# to 146 ps of slew at the typical corner, against the 60 ps that sign-off allows at a clock pin.
 set trunk_cells {}
+set trunk_end_reach 20.0
 proc lay_trunk { loads path name } {
   global trunks
   set length 0.0
@@ -119,6 +123,10 @@ proc lay_trunk { loads path name } {
       }
     }
     lappend positions [off_macros $x $y [lindex $path 0 0]]
+    set last $run
+  }
+  if { $length - $last > $::trunk_end_reach } {
+    lappend positions [off_macros {*}[lindex $path end] [lindex $path 0 0]]
   }
   set pins [lmap load $loads { iterm_pin $load }]
   set trunks($name) {}
@@ -170,14 +178,15 @@ lay_trunk [list $apb_input] [list $hub [list $hub_x $apb_y] [list $apb_x $apb_y]
 # which is delayed later to the partition's registers.
 set leaf_nets {}
 set sync_leaves {}
+set branch_pin_gap 2.0
 foreach partition $partitions {
   set index [string range $partition end end]
   set mux_net [output_net u_eu${index}_clock_mux.u_mux]
   set pin [[$block findInst $partition] findITerm clk]
   lassign [pin_xy $pin] pin_x pin_y
   set others [lsearch -all -inline -not -exact [net_loads $mux_net] $pin]
-  lay_trunk [list $pin] [list $hub [list $hub_x $spine_middle] [list $pin_x $spine_middle] [list $pin_x $pin_y]] \
-    branch_eu$index
+  lay_trunk [list $pin] [list $hub [list $hub_x $spine_middle] [list $pin_x $spine_middle] \
+    [list $pin_x [expr { $pin_y - $branch_pin_gap }]]] branch_eu$index
   set groups [dict create lockup {} sync {}]
   foreach load $others {
     set kind [expr { [string match $partition_sync_cells [[$load getInst] getName]] ? "sync" : "lockup" }]
