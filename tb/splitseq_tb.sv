@@ -279,6 +279,7 @@ module splitseq_tb;
       $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
     if (errors == 200) begin
       $display("BENCH FAIL after 200 errors");
+      $error("run stopped after 200 errors");
       $finish;
     end
   endfunction
@@ -742,10 +743,12 @@ module splitseq_tb;
     $display("%0d passes, %0d send beats and %0d returns checked over %0d cycles, %0d threads",
              passes_checked, beats_checked, returns_taken, cycle, dispatch_count);
     $display("errors: %0d", errors);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL");
+      $error("%0d errors", errors);
+    end
     $finish;
   endtask
 
