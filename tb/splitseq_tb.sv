@@ -1274,8 +1274,8 @@ module splitseq_tb;
       if (issue_log[eu][i].address != address)
         continue;
       if (last >= 0 && issue_log[eu][i].cycle - last != gap)
-        fail($sformatf("EU%0d %s: pass %0d issued %0d cycles after the one before, expected %0d", eu, what,
-                       issue_log[eu][i].pass, issue_log[eu][i].cycle - last, gap));
+        fail($sformatf("EU%0d %s @%0d: pass %0d issued %0d cycles after the one before, expected %0d", eu, what,
+                       address, issue_log[eu][i].pass, issue_log[eu][i].cycle - last, gap));
       last = issue_log[eu][i].cycle;
       seen++;
     end
@@ -1284,6 +1284,8 @@ module splitseq_tb;
   endtask
 
   // Bank conflicts, dependences and overlapping regions
+  localparam int BOUNDARY_ROUNDS = 8;
+
   task automatic test_banks();
     bit [127:0] words [$];
     int address;
@@ -1296,6 +1298,17 @@ module splitseq_tb;
     words.push_back(isa::alu(1, 2, 1, 40, isa::rows(0, 1), isa::rows(8, 1)));
     words.push_back(isa::alu(4, 2, 1, 44, isa::rows(0, 1), isa::rows(12, 1)));
     words.push_back(isa::alu(1, 2, 1, 48, isa::region(0, 0, 2, 3, 5), isa::region(16, 0, 2, 3, 5)));
+
+    // Source 1 across a register boundary, with all three registers of each pass in different banks
+    words.push_back(isa::alu(2, 2, 1, 24, isa::rows(0, 1), isa::region(4, 16, 1, 3, 4)));
+
+    // Destinations across a register boundary, each drained by a read of its five registers
+    // Each pass leaves a two-register write in the in-flight table as the next pass of its instruction
+    // issues. A round is six passes, so over eight rounds such writes pass through every entry.
+    for (int round = 0; round < BOUNDARY_ROUNDS; round++) begin
+      words.push_back(isa::alu(1 + round % 3, 2, 1, 40, isa::rows(0, 1), isa::rows(8, 1), 0, 16));
+      words.push_back(isa::alu(2, 1, 1, 56, isa::region(40, 16, 1, 3, 4), isa::region(42, 16, 1, 3, 4)));
+    end
 
     // Overlapping source and destination, both directions
     words.push_back(isa::alu(3, 2, 1, 21, isa::rows(20, 1), isa::rows(20, 1)));
@@ -1342,6 +1355,9 @@ module splitseq_tb;
       check_gaps(eu, 2, 1, "sources 8 apart");
       check_gaps(eu, 3, 1, "sources 12 apart");
       check_gaps(eu, 4, 2, "two same-bank pairs");
+      check_gaps(eu, 5, 1, "source 1 across a register boundary");
+      for (int round = 0; round < BOUNDARY_ROUNDS; round++)
+        check_gaps(eu, 6 + 2 * round, 1, "destination across a register boundary");
     end
 
     // A SEND behind a write to its response range that a slow ALU holds back
