@@ -259,6 +259,7 @@ module splitseq_tb;
   int        fill_pct = 100;
   int        dispatch_pct = 100;
   issue_t    issue_log [EUS][$];
+  issue_t    send_log [EUS][$];
   bit        log_issues = 0;
   int        dispatch_count = 0;
   int        passes_checked = 0;
@@ -394,6 +395,8 @@ module splitseq_tb;
     end
     item = model.send_queue[eu][thread].pop_front();
     beats_checked++;
+    if (log_issues)
+      send_log[eu].push_back('{cycle, item.address, 0, thread, 0});
     if (dp_send_desc !== item.desc || dp_send_rreg !== item.rreg || dp_send_rlen !== item.rlen
         || dp_send_last !== item.last)
       fail($sformatf("EU%0d thread %0d @%0d: beat desc %h rreg %0d rlen %0d last %b, expected %h %0d %0d %b",
@@ -1406,6 +1409,43 @@ module splitseq_tb;
     for (int eu = 0; eu < EUS; eu++)
       check_not_held(eu, address + 75, 120);
 
+    // A SEND held for an earlier response while other slots' slow writes to its register numbers are in flight
+    // Registers belong to their slot, so the second SEND leaves as soon as the first response is in. Slots 1
+    // to 4 write r100 to r103 in sixteen passes, which fill the in-flight table, before slot 0 starts.
+    $display("slow writes of other slots in a response range");
+    words.delete();
+    words.push_back(isa::alu(1, 2, 1, 100, isa::rows(0, 1), isa::rows(8, 1), 1));
+    words.push_back(isa::send(8, 1, 110, 1, 32'h0000_0091));
+    words.push_back(isa::send(6, 1, 100, 4, 32'h0000_0092));
+    words.push_back(isa::send(4, 1, 0, 0, 32'h0000_0093, 1));
+    load(address + 155, words);
+    alu_latency_min = 160;
+    alu_latency_max = 160;
+    ret_delay_min = 30;
+    ret_delay_max = 30;
+    for (int eu = 0; eu < EUS; eu++) begin
+      issue_log[eu].delete();
+      send_log[eu].delete();
+    end
+    log_issues = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      for (int slot = 1; slot <= 4; slot++)
+        dispatch(eu, slot, address + 155);
+
+    // Start slot 0 once every write has issued
+    while (dispatch_queue.size() > 0 || model.pending(0) + model.pending(1) + model.pending(2) + model.pending(3) > 0)
+      @(posedge clk);
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, address + 156);
+    wait_idle();
+    log_issues = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    ret_delay_min = 4;
+    ret_delay_max = 12;
+    for (int eu = 0; eu < EUS; eu++)
+      check_other_slots(eu, address + 157, 160);
+
     for (int eu = 0; eu < EUS; eu++)
       dispatch(eu, 0, address);
     wait_idle();
@@ -1428,6 +1468,29 @@ module splitseq_tb;
         fail($sformatf("EU%0d @%0d: SEND with a free response range waited %0d cycles for a write elsewhere", eu,
                        issue_log[eu][i].address - 1, issue_log[eu][i].cycle - write_cycle));
     end
+  endfunction
+
+  // Check that a SEND of slot 0 reached the data port before the first write of another slot returned
+  function automatic void check_other_slots(int eu, int send_address, int latency);
+    longint write_cycle;
+    longint send_cycle;
+    write_cycle = -1;
+    send_cycle = -1;
+    for (int i = 0; i < issue_log[eu].size(); i++)
+      if (write_cycle < 0 && issue_log[eu][i].thread != 0)
+        write_cycle = issue_log[eu][i].cycle;
+    for (int i = 0; i < send_log[eu].size(); i++)
+      if (send_cycle < 0 && send_log[eu][i].address == send_address)
+        send_cycle = send_log[eu][i].cycle;
+    if (write_cycle < 0 || send_cycle < 0) begin
+      fail($sformatf("EU%0d: slow write or SEND @%0d not seen", eu, send_address));
+      return;
+    end
+    $display("EU%0d: SEND @%0d reached the data port %0d cycles after another slot's first slow write", eu,
+             send_address, send_cycle - write_cycle);
+    if (send_cycle - write_cycle >= latency)
+      fail($sformatf("EU%0d @%0d: SEND waited %0d cycles for other slots' writes to its response range", eu,
+                     send_address, send_cycle - write_cycle));
   endfunction
 
   // Threads: code after EOT, busy slots, issue enable, wrap-around
