@@ -1691,7 +1691,51 @@ module splitseq_tb;
         log_issues = 0;
         check_patience(eu, entries == 1 ? 166 : 163, entries == 1 ? 1 : 2);
       end
+    shared_register_numbers();
     test_random(1);
+  endtask
+
+  // Partial returns of one slot among other slots' writes to the same register number
+  // Slot 0 asks for a partial response to r20 and reads r20 once it is in, while slots 1 to 5 write the
+  // high half of r19 and the low half of r20. Returns then start merge entries in cycles in which another
+  // slot's write to r20 enters the write stage, and every byte must stay in its own slot's registers.
+  localparam int SHARED_ROUNDS = 40;
+  localparam int SHARED_SLOTS = 6;
+
+  task automatic shared_register_numbers();
+    bit [127:0] words [$];
+    $display("partial returns among other slots' writes to the same register");
+    isa::add_load_program(words, 0);
+    load(170, words);
+    run_on_slots(170, SHARED_SLOTS);
+    words.delete();
+    for (int round = 0; round < SHARED_ROUNDS; round++) begin
+      words.push_back(isa::send(2 + round % 4, 1, 20, 1, {2'b10, 30'($urandom)}));
+      words.push_back(isa::alu(1 + round % 3, 1, 1, 24, isa::rows(4, 1), isa::rows(8 + round % 4, 1)));
+      words.push_back(isa::alu(2, 0, 1, 28, isa::rows(20, 1), isa::rows(5, 1)));
+    end
+    words.push_back(isa::alu(2, 0, 1, 30, isa::rows(20, 1), isa::rows(5, 1), 1));
+    load(180, words);
+    words.delete();
+    for (int round = 0; round < SHARED_ROUNDS; round++)
+      words.push_back(isa::alu(1 + round % 3, 0, 1, 19, isa::rows(round % 8, 1), isa::rows(9, 1),
+                               round == SHARED_ROUNDS - 1, 16));
+    load(310, words);
+    alu_latency_min = 1;
+    alu_latency_max = 12;
+    ret_delay_min = 2;
+    ret_delay_max = 20;
+    for (int eu = 0; eu < EUS; eu++) begin
+      dispatch(eu, 0, 180);
+      for (int slot = 1; slot < SHARED_SLOTS; slot++)
+        dispatch(eu, slot, 310);
+    end
+    wait_idle();
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    ret_delay_min = 4;
+    ret_delay_max = 12;
+    run_on_slots(DUMP_IP, SHARED_SLOTS);
   endtask
 
   // Check that each of count reads from an address on loses at most the cycle of a change of thread
