@@ -1,0 +1,155 @@
+Mutant tests at the partition level
+===================================
+
+The sign-off's mutant check on the partition injects faults into the RTL of
+``dut.u_eu0`` and runs the top testbench with the plusargs of
+``designs/eu_partition.json``. It passed, but seven mutants survived every
+run. Each was traced to the behaviour it changes at the ports, using
+*Ibar-SplitSeq interface* and the specification. Four are now caught by new
+cases in ``test=banks`` and ``test=merge``. Two are equivalent to the design,
+and one moves merge-buffer traffic by a cycle in a way that the
+specification does not fix. No run was added, so the plusargs lists are
+unchanged, and the RTL is unchanged.
+
+Mutants inside a loop hit one unrolled copy. The copy was read from the
+sign-off's mutated netlist (``mutated.v`` of the earlier mutant run, which
+selects mutant N with ``+signoff_mutant=N``): the pass-2 term of
+``region_bad`` (mutant 4), in-flight table entry 5 in the A-side
+``send_wait`` (103), entry 9 in the D-side source compare (110), and the set
+of ``fill_pending`` for merge entry 1 (109). That netlist replaces the
+``eu_partition`` module, so a run carries the mutant in all four partitions,
+and the copies made by hand do the same.
+
+How the results were taken
+--------------------------
+
+For each mutant, rtl/ was copied to ``/tmp/mutwork/mutant_NN/rtl`` and only
+that line was changed (the edit is in the table). The bench was built and run
+on the copy and on the unmodified rtl/ with Verilator, as the sign-off runs
+it:
+
+::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+      --top-module splitseq_tb -Mdir /tmp/mutwork/mutant_NN/obj \
+      /tmp/mutwork/mutant_NN/rtl/lib/*.sv /tmp/mutwork/mutant_NN/rtl/eu/*.sv \
+      /tmp/mutwork/mutant_NN/rtl/top/*.sv tb/models/*.sv tb/reference_model.sv \
+      tb/alu_model.sv tb/data_port_model.sv tb/splitseq_tb.sv
+    /tmp/mutwork/mutant_NN/obj/Vsplitseq_tb +test=banks +period_ns=1.176
+
+and in the four-state simulator, with a file list made as
+``tests/x_check.sh`` makes it:
+
+::
+
+    tools/simulate.sh /tmp/mutwork/mutant_NN/files.f splitseq_tb +test=banks +period_ns=1.176
+
+On the unmodified RTL all ten runs pass in both simulators, and
+``signoff run signoff/eu_partition.toml --only bench`` passes 13 of 13 items
+with 3.0 s of simulation for the ten runs. Every mutant was also run through
+all ten runs of the bench built on the sign-off's mutated netlist, with the
+same verdicts as the copies. For mutants 103 and 110 the copy took the entry
+number from a plusarg, and the new case fails with the fault on each of the
+16 entries.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - Mutant and edit on the copy
+     - Behaviour it breaks
+     - Test that catches it
+     - Message on the mutated copy
+   * - 3, ``eu_region_shape.sv:23``, ``wide`` of ``g_shape[2]`` taken as
+       ``!dword``
+     - None: equivalent. It differs only for SIMD8 word, where it changes the
+       destination row shift. The shift multiplies the pass number, so pass 0
+       is unchanged, and a SIMD8 word instruction has only pass 0:
+       ``region_bad`` reads passes up to the last one, and the current-pass
+       register never loads pass 1 of a one-pass instruction.
+     - not caught (equivalent)
+     - all ten runs pass
+   * - 4, ``eu_decoder.sv:356``, pass-2 term of ``region_bad`` stuck at 0
+     - None: equivalent. Only SIMD32 dword has a pass 2, and
+       ``tests/region_range_check.sv`` shows that for every legal source
+       (143,360) and destination (3,072) region, pass 2 is never out of range
+       unless pass 0, 1 or 3 is too, so legality never changes.
+     - not caught (equivalent)
+     - all ten runs pass; the check prints ``alone in 0`` for both
+   * - 19, ``eu_merge_buffer.sv:313``, thread compare of
+       ``return_high_match`` inverted
+     - A partial return that starts a merge entry in the cycle in which
+       another slot's write to the same register number enters W2 lets that
+       write into the return's entry, so it lands in the wrong slot's
+       register, where every slot has its own registers (Conventions).
+     - ``test=merge``: slot 0 reads r20 after each of 40 partial responses
+       while slots 1 to 5 write r19 and r20 across the boundary
+     - ``EU2 thread 0 @182 pass 0: src0 byte 1 is b7, expected a1``
+       (four-state: ``EU0 thread 0 @182 pass 0: src0 byte 0 is eb,
+       expected a4``)
+   * - 103, ``eu_interlock.sv:256``, entry 5's thread compare in side 1's
+       ``send_wait`` stuck at 1
+     - A SEND waits for another slot's in-flight write to its response
+       register numbers, where only earlier passes of its own thread may
+       hold it (Issue rules, SEND).
+     - ``test=banks``: slots 1 to 4 fill the in-flight table with writes to
+       r100 to r103 (ALU latency 160), then slot 0's SEND for r100 to r103
+       waits for an earlier response and must leave before they return
+     - ``EU0 @328: SEND waited 176 cycles for other slots' writes to its
+       response range`` (81 to 98 cycles on the unmodified RTL)
+   * - 107, ``eu_decoder.sv:386``, bank compare of src0 and src1's upper
+       register stuck at 1
+     - A pass whose src1 crosses a register boundary is split and stalls a
+       cycle although all its registers are in different banks. Only two
+       sources in one bank cost a cycle, and conflict-free code issues one
+       pass per cycle.
+     - ``test=banks``: SIMD32 dword, src0 r0 to r3 and src1 from r4 sub 16,
+       every register of a pass in its own bank, one pass per cycle
+     - ``EU0 source 1 across a register boundary @5: pass 1 issued 2 cycles
+       after the one before, expected 1``
+   * - 109, ``eu_merge_buffer.sv:398``, ``rst_n`` stuck at 0 in the set of
+       ``fill_pending`` for entry 1
+     - Timing only. Entry 1 never marks its fill in flight, so its age also
+       counts that cycle and a write-back behind a busy bank takes it a cycle
+       sooner, and in the cycle after its fill read it may read the register
+       again. Fill bytes go only where the mask is clear, so the data is
+       unchanged. The specification gives no merge-buffer latency, and does
+       not say whether the fill cycle counts toward ``MERGE_PATIENCE``.
+     - not caught (no port rule fixes the cycle)
+     - all ten runs pass; cycle counts move, for example ``test=random
+       +seed=2`` 4,911 to 4,698 and ``test=merge`` 11,654 to 11,671
+   * - 110, ``eu_interlock.sv:87``, ``low == write_high`` of entry 9's src0
+       compare in side 0 stuck at 1
+     - A pass in D meets any two-register write of its thread in entry 9 as a
+       source hazard and loses a cycle on code with no hazard, below one
+       pass per cycle.
+     - ``test=banks``: eight rounds of SIMD32 dword writes whose destination
+       crosses a boundary (r40 sub 16), each followed by a read of the five
+       registers, one pass per cycle inside each instruction
+     - ``EU0 destination across a register boundary @6: pass 3 issued 2
+       cycles after the one before, expected 1``
+
+The bench changes
+-----------------
+
+``test=banks`` adds the src1 and destination boundary instructions to its
+pass-spacing checks and the SEND case with other slots' writes, for which it
+logs the cycle of each send beat; it grows from 4,443 to 4,868 cycles.
+``test=merge`` adds the shared-register case and grows from 8,134 to 11,654
+cycles. Each case runs on all four EUs. A failing run now also raises
+``$error`` after ``BENCH FAIL``, so it exits 1 in both simulators, which the
+four-state simulator did not do before.
+
+The merge case relies on timing, not on a constructed cycle: the ALU latency
+is drawn from 1 to 12 and the return delay from 2 to 20. A scratch monitor
+bound into the merge buffer on the unmodified RTL counted 13, 23 and 19
+meetings of a starting return entry with another slot's write to r20 over
+the four EUs, with seeds 1, 2 and 3, and the mutated copy fails with each
+seed. The monitor is not part of the bench, which may not reach inside the
+design.
+
+Not checked: the sign-off's mutant check itself was not rerun, so its count
+of caught mutants with these tests is left to the next sign-off run.
