@@ -259,6 +259,7 @@ module splitseq_tb;
   int        fill_pct = 100;
   int        dispatch_pct = 100;
   issue_t    issue_log [EUS][$];
+  issue_t    send_log [EUS][$];
   bit        log_issues = 0;
   int        dispatch_count = 0;
   int        passes_checked = 0;
@@ -279,6 +280,7 @@ module splitseq_tb;
       $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
     if (errors == 200) begin
       $display("BENCH FAIL after 200 errors");
+      $error("run stopped after 200 errors");
       $finish;
     end
   endfunction
@@ -393,6 +395,8 @@ module splitseq_tb;
     end
     item = model.send_queue[eu][thread].pop_front();
     beats_checked++;
+    if (log_issues)
+      send_log[eu].push_back('{cycle, item.address, 0, thread, 0});
     if (dp_send_desc !== item.desc || dp_send_rreg !== item.rreg || dp_send_rlen !== item.rlen
         || dp_send_last !== item.last)
       fail($sformatf("EU%0d thread %0d @%0d: beat desc %h rreg %0d rlen %0d last %b, expected %h %0d %0d %b",
@@ -742,10 +746,12 @@ module splitseq_tb;
     $display("%0d passes, %0d send beats and %0d returns checked over %0d cycles, %0d threads",
              passes_checked, beats_checked, returns_taken, cycle, dispatch_count);
     $display("errors: %0d", errors);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL");
+      $error("%0d errors", errors);
+    end
     $finish;
   endtask
 
@@ -1271,8 +1277,8 @@ module splitseq_tb;
       if (issue_log[eu][i].address != address)
         continue;
       if (last >= 0 && issue_log[eu][i].cycle - last != gap)
-        fail($sformatf("EU%0d %s: pass %0d issued %0d cycles after the one before, expected %0d", eu, what,
-                       issue_log[eu][i].pass, issue_log[eu][i].cycle - last, gap));
+        fail($sformatf("EU%0d %s @%0d: pass %0d issued %0d cycles after the one before, expected %0d", eu, what,
+                       address, issue_log[eu][i].pass, issue_log[eu][i].cycle - last, gap));
       last = issue_log[eu][i].cycle;
       seen++;
     end
@@ -1281,6 +1287,8 @@ module splitseq_tb;
   endtask
 
   // Bank conflicts, dependences and overlapping regions
+  localparam int BOUNDARY_ROUNDS = 8;
+
   task automatic test_banks();
     bit [127:0] words [$];
     int address;
@@ -1293,6 +1301,17 @@ module splitseq_tb;
     words.push_back(isa::alu(1, 2, 1, 40, isa::rows(0, 1), isa::rows(8, 1)));
     words.push_back(isa::alu(4, 2, 1, 44, isa::rows(0, 1), isa::rows(12, 1)));
     words.push_back(isa::alu(1, 2, 1, 48, isa::region(0, 0, 2, 3, 5), isa::region(16, 0, 2, 3, 5)));
+
+    // Source 1 across a register boundary, with all three registers of each pass in different banks
+    words.push_back(isa::alu(2, 2, 1, 24, isa::rows(0, 1), isa::region(4, 16, 1, 3, 4)));
+
+    // Destinations across a register boundary, each drained by a read of its five registers
+    // Each pass leaves a two-register write in the in-flight table as the next pass of its instruction
+    // issues. A round is six passes, so over eight rounds such writes pass through every entry.
+    for (int round = 0; round < BOUNDARY_ROUNDS; round++) begin
+      words.push_back(isa::alu(1 + round % 3, 2, 1, 40, isa::rows(0, 1), isa::rows(8, 1), 0, 16));
+      words.push_back(isa::alu(2, 1, 1, 56, isa::region(40, 16, 1, 3, 4), isa::region(42, 16, 1, 3, 4)));
+    end
 
     // Overlapping source and destination, both directions
     words.push_back(isa::alu(3, 2, 1, 21, isa::rows(20, 1), isa::rows(20, 1)));
@@ -1339,6 +1358,9 @@ module splitseq_tb;
       check_gaps(eu, 2, 1, "sources 8 apart");
       check_gaps(eu, 3, 1, "sources 12 apart");
       check_gaps(eu, 4, 2, "two same-bank pairs");
+      check_gaps(eu, 5, 1, "source 1 across a register boundary");
+      for (int round = 0; round < BOUNDARY_ROUNDS; round++)
+        check_gaps(eu, 6 + 2 * round, 1, "destination across a register boundary");
     end
 
     // A SEND behind a write to its response range that a slow ALU holds back
@@ -1387,6 +1409,43 @@ module splitseq_tb;
     for (int eu = 0; eu < EUS; eu++)
       check_not_held(eu, address + 75, 120);
 
+    // A SEND held for an earlier response while other slots' slow writes to its register numbers are in flight
+    // Registers belong to their slot, so the second SEND leaves as soon as the first response is in. Slots 1
+    // to 4 write r100 to r103 in sixteen passes, which fill the in-flight table, before slot 0 starts.
+    $display("slow writes of other slots in a response range");
+    words.delete();
+    words.push_back(isa::alu(1, 2, 1, 100, isa::rows(0, 1), isa::rows(8, 1), 1));
+    words.push_back(isa::send(8, 1, 110, 1, 32'h0000_0091));
+    words.push_back(isa::send(6, 1, 100, 4, 32'h0000_0092));
+    words.push_back(isa::send(4, 1, 0, 0, 32'h0000_0093, 1));
+    load(address + 155, words);
+    alu_latency_min = 160;
+    alu_latency_max = 160;
+    ret_delay_min = 30;
+    ret_delay_max = 30;
+    for (int eu = 0; eu < EUS; eu++) begin
+      issue_log[eu].delete();
+      send_log[eu].delete();
+    end
+    log_issues = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      for (int slot = 1; slot <= 4; slot++)
+        dispatch(eu, slot, address + 155);
+
+    // Start slot 0 once every write has issued
+    while (dispatch_queue.size() > 0 || model.pending(0) + model.pending(1) + model.pending(2) + model.pending(3) > 0)
+      @(posedge clk);
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, address + 156);
+    wait_idle();
+    log_issues = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    ret_delay_min = 4;
+    ret_delay_max = 12;
+    for (int eu = 0; eu < EUS; eu++)
+      check_other_slots(eu, address + 157, 160);
+
     for (int eu = 0; eu < EUS; eu++)
       dispatch(eu, 0, address);
     wait_idle();
@@ -1409,6 +1468,29 @@ module splitseq_tb;
         fail($sformatf("EU%0d @%0d: SEND with a free response range waited %0d cycles for a write elsewhere", eu,
                        issue_log[eu][i].address - 1, issue_log[eu][i].cycle - write_cycle));
     end
+  endfunction
+
+  // Check that a SEND of slot 0 reached the data port before the first write of another slot returned
+  function automatic void check_other_slots(int eu, int send_address, int latency);
+    longint write_cycle;
+    longint send_cycle;
+    write_cycle = -1;
+    send_cycle = -1;
+    for (int i = 0; i < issue_log[eu].size(); i++)
+      if (write_cycle < 0 && issue_log[eu][i].thread != 0)
+        write_cycle = issue_log[eu][i].cycle;
+    for (int i = 0; i < send_log[eu].size(); i++)
+      if (send_cycle < 0 && send_log[eu][i].address == send_address)
+        send_cycle = send_log[eu][i].cycle;
+    if (write_cycle < 0 || send_cycle < 0) begin
+      fail($sformatf("EU%0d: slow write or SEND @%0d not seen", eu, send_address));
+      return;
+    end
+    $display("EU%0d: SEND @%0d reached the data port %0d cycles after another slot's first slow write", eu,
+             send_address, send_cycle - write_cycle);
+    if (send_cycle - write_cycle >= latency)
+      fail($sformatf("EU%0d @%0d: SEND waited %0d cycles for other slots' writes to its response range", eu,
+                     send_address, send_cycle - write_cycle));
   endfunction
 
   // Threads: code after EOT, busy slots, issue enable, wrap-around
@@ -1609,7 +1691,51 @@ module splitseq_tb;
         log_issues = 0;
         check_patience(eu, entries == 1 ? 166 : 163, entries == 1 ? 1 : 2);
       end
+    shared_register_numbers();
     test_random(1);
+  endtask
+
+  // Partial returns of one slot among other slots' writes to the same register number
+  // Slot 0 asks for a partial response to r20 and reads r20 once it is in, while slots 1 to 5 write the
+  // high half of r19 and the low half of r20. Returns then start merge entries in cycles in which another
+  // slot's write to r20 enters the write stage, and every byte must stay in its own slot's registers.
+  localparam int SHARED_ROUNDS = 40;
+  localparam int SHARED_SLOTS = 6;
+
+  task automatic shared_register_numbers();
+    bit [127:0] words [$];
+    $display("partial returns among other slots' writes to the same register");
+    isa::add_load_program(words, 0);
+    load(170, words);
+    run_on_slots(170, SHARED_SLOTS);
+    words.delete();
+    for (int round = 0; round < SHARED_ROUNDS; round++) begin
+      words.push_back(isa::send(2 + round % 4, 1, 20, 1, {2'b10, 30'($urandom)}));
+      words.push_back(isa::alu(1 + round % 3, 1, 1, 24, isa::rows(4, 1), isa::rows(8 + round % 4, 1)));
+      words.push_back(isa::alu(2, 0, 1, 28, isa::rows(20, 1), isa::rows(5, 1)));
+    end
+    words.push_back(isa::alu(2, 0, 1, 30, isa::rows(20, 1), isa::rows(5, 1), 1));
+    load(180, words);
+    words.delete();
+    for (int round = 0; round < SHARED_ROUNDS; round++)
+      words.push_back(isa::alu(1 + round % 3, 0, 1, 19, isa::rows(round % 8, 1), isa::rows(9, 1),
+                               round == SHARED_ROUNDS - 1, 16));
+    load(310, words);
+    alu_latency_min = 1;
+    alu_latency_max = 12;
+    ret_delay_min = 2;
+    ret_delay_max = 20;
+    for (int eu = 0; eu < EUS; eu++) begin
+      dispatch(eu, 0, 180);
+      for (int slot = 1; slot < SHARED_SLOTS; slot++)
+        dispatch(eu, slot, 310);
+    end
+    wait_idle();
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    ret_delay_min = 4;
+    ret_delay_max = 12;
+    run_on_slots(DUMP_IP, SHARED_SLOTS);
   endtask
 
   // Check that each of count reads from an address on loses at most the cycle of a change of thread
