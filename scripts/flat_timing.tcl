@@ -84,9 +84,13 @@ foreach instance $partitions {
 stamp "linked splitseq with [llength $partitions] partitions: [llength [get_cells -hierarchical *]] instances"
 
 # Read the constraints of each mode
+# The netlists hold the built trees, so clocks are propagated and the port budgets count from
+# the mean clock arrival, as in the flow and at sign-off. Without this the clocks stay ideal.
+set ::clock_tree_built 1
 foreach mode $modes {
   set_mode $mode
   read_sdc $sdc_dir/splitseq_$mode.sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Pair every mode with every corner
