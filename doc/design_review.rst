@@ -80,7 +80,7 @@ First review
      - Every top constraint file creates ``clk``, ``pclk`` and ``test_clk``;
        case analysis selects each mode; a ``clock_mux`` at the ``pclk`` root
        puts the APB registers in the top's shift group.
-     - ``signoff run --early`` at both levels in every mode and corner, in CI: the constrained check is clean. The partition's whole sign-off runs time func, shift and capture at both corners with every register clocked (runs, Partition to GDS from make). The top's whole run (runs, Top to GDS, third pass) times all three modes at SS, TT and FF, and its slack check misses only on three return-port registers.
+     - ``signoff run --early`` at both levels in every mode and corner, in CI: the constrained check is clean. The partition's whole sign-off runs time func, shift and capture at both corners with every register clocked (runs, Partition to GDS from make). The top's whole run (runs, Top to GDS, fourth pass) times all three modes at SS, TT and FF with every register clocked; its slack check meets setup everywhere and misses hold on the return port's valid and credit registers and, by under 1.4 ps, on ALU result feedthroughs.
    * - DR-9
      - The stagger ring kept turning through capture, so the first shift after
        a capture started with the wrong group and lost one bit per channel.

@@ -170,3 +170,13 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - 52,738
      - 7,616
+   * - top_route_fourth
+     - splitseq
+     - GDS and views (commit 56e6201)
+     - 0.0
+     - 0.0
+     - -8.3
+     - 1,832 tracks, 1,709 gcell edges
+     - 0
+     - 54,561
+     - 7,750

@@ -161,13 +161,15 @@ VDD    4.09%       28.6 mV at a clock buffer of the instruction buffer's
 VSS    1.99%       13.9 mV beside an instruction-buffer SRAM (44.3, 88.0 um)
 =====  ==========  =========================================================
 
-The limit is 1.8%. The maps (``runs/ir_maps/splitseq_func_*.png``, drawn by
-``make ir-maps`` from the check's node files, which they read the same worst
-nodes from) show the drop rising from the east end of the spine to the west,
+The limit is 1.8%. The maps (``runs/ir_maps/splitseq_func_*.png`` as drawn
+then by ``make ir-maps`` from the check's node files, which they read the
+same worst nodes from; the files there now show the fourth pass) showed the drop rising from the east end of the spine to the west,
 and the worst of it west of the two instruction-buffer SRAMs, where the
 nearest VDD strap on M9 stands east of them (x = 79 um) and the nearest VSS
 strap at x = 29 um. The grid needs more straps and bumps at the west end, or
-a finer bump pitch; this pass did not change it.
+a finer bump pitch; this pass did not change it. This run took the
+partitions at their Liberty power, which leaves out their current (runs, Top
+to GDS, fourth pass).
 
 What still fails
 ----------------
