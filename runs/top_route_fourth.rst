@@ -203,3 +203,28 @@ so its passing figures on earlier passes were ideal-clock figures. It now
 propagates the clocks (commit c7d6844). Its budgets count from the mean
 arrival over every register of the flat netlist, the partitions' included,
 which moves the output budgets by about 20 ps against the top's own timing.
+
+What still fails
+----------------
+
+The return port's valid and credit registers (``valid_q``, ``charge_q``)
+decode ``dp_ret_valid``, ``dp_ret_eu`` and the AND of ``dp_ret_be`` ahead of
+their pin register, so their input paths hold logic that sets setup at func
+SS, while the 5% derates on the test-mode clock path set their hold at
+capture FF. Registering the three inputs as they arrive and decoding behind
+the register should keep the credit count's timing at the ports, since the
+count already takes ``charge_q`` a cycle later, and leaves those paths a
+buffer long, with room at SS for the hold cells that capture FF needs. This
+is an RTL change, not yet made, and this run is its reason.
+
+The 116 ALU result feedthroughs miss hold at capture FF by under 1.4 ps.
+The flow's constraints take one reference register for both corners, the one
+nearest the mean at each, which at FF stands about 30 ps ahead of the mean
+that sign-off measures with one corner loaded, so the flow's hold repair
+reads these paths differently. A hold margin on feedthroughs, or a reference
+register chosen at each corner, would close them.
+
+The IR drop at the partitions needs more M8 conductance: a pair of straps
+every 6.25 um instead of 12.5, within M8's spacing rule, and a bump map that
+alternates by row as well as by column would halve the distance that the
+partitions' current crosses on M8. Neither has been run through sign-off.
