@@ -129,6 +129,14 @@ slack           69 of 72 items: every setup item passes (the return port's
 ir              VDD 4.53%, VSS 4.41% (limit 1.8%), below
 ==============  ===============================================================
 
+The routing, clock, constraint, levels and record checks had not reported
+when this landed. The clock check's port audits at SS took 41 minutes in
+func and 53 in shift, and capture's had run 45 minutes. The routing check
+runs the router's checker on strips of the design read back from the
+layout, and had written markers (metal spacing and end-of-line rules on M3
+to M6) that the router's own final check did not report; its verdict was
+not out.
+
 At capture FF the eight worst endpoints are the return port's valid and
 credit registers (``valid_q[0]`` -16.9 ps, ``valid_q[1]`` -14.4 ps,
 ``valid_q[3]`` -10.4 ps, ``charge_q[0]`` -9.1 ps and four more), and the
