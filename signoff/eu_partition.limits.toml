@@ -3,10 +3,11 @@ kind = "block"
 kit = "asap7"
 cells = 54000
 
-# The 3% target holds at 1.25 times the workload's power, and this level's
-# share of it is 0.75%, so 0.6% at the workload's own power.
+# The 3% target holds at 1.25 times the workload's power, so the levels share
+# 2.4% at the workload's own power. This level's share is 0.4%, since its
+# routed drop read 0.32%.
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
@@ -35,3 +36,8 @@ name = "shift_clk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline frozen with the RTL: 219.348 x 165.780 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36364

@@ -102,8 +102,3 @@ names = [
   "inst_data[92]", "inst_data[93]", "inst_data[94]", "inst_data[95]",
 ]
 reason = "the instruction format ignores bits 31 to 26 and bits 31 to 21 of each source region"
-
-# Outline, frozen with the RTL (Specification, RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 36364

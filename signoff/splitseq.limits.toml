@@ -3,10 +3,11 @@ kind = "block"
 kit = "asap7"
 cells = 32000
 
-# The 3% target holds at 1.25 times the workload's power, and this level's
-# share of it is 2.25%, so 1.8% at the workload's own power.
+# The 3% target holds at 1.25 times the workload's power, so the levels share
+# 2.4% at the workload's own power. This level's share, from the bumps to the
+# partitions' pins and the top's own cells, is 2.0%.
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -90,3 +91,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_rate_pct"
 min = 100
+
+# Outline frozen with the RTL: 918.756 x 266.220 um, about 3.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 244592

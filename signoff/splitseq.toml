@@ -160,9 +160,3 @@ from = ["u_apb_registers.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a top chain ends on an APB register, and its scan_out is read by the tester in shift alone; in functional mode nothing reads it"
-
-# Outline, frozen with the RTL (Specification, RTL freeze)
-# The die is 918.756 x 266.22 um, 244,591.22 um2.
-[[goal]]
-figure = "die_area_um2"
-max = 244591.23
