@@ -31,9 +31,9 @@ proc cell_states { } {
 }
 
 # Find the scenes that miss their margins
-# Hold keeps a few picoseconds in hand, since the level above times the block flat.
+# Hold keeps the level's margin in hand (settings, timing ECO).
 set setup_margin 0
-set hold_margin 5
+set hold_margin $eco_hold_margin
 set misses 0
 foreach scene $scenes {
   set setup [scene_slack $scene max]

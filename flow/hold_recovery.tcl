@@ -204,13 +204,19 @@ proc setup_room { pin } {
   return $room
 }
 
+# Paths from input ports keep port_hold_margin more (settings, timing ECO). A miss is returned with
+# the slack that it lacks against fix_margin, so that a port path counts that much worse.
 proc hold_misses { } {
   set worst {}
   foreach scene $::scenes {
-    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $::fix_margin \
+    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max [expr { $::fix_margin + $::port_hold_margin }] \
                    -group_path_count 5000 -endpoint_path_count 1] {
       set name [get_full_name [$end pin]]
       set slack [$end slack]
+      if { [[[lindex [$end points] 0] pin] is_top_level_port] } {
+        set slack [expr { $slack - $::port_hold_margin }]
+      }
+      if { $slack >= $::fix_margin } { continue }
       if { ![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0] } {
         dict set worst $name [list $slack $end]
       }

@@ -52,3 +52,8 @@ set scan_enable_port  scan_en
 set scan_band_height  5.4
 set sync_first_stage  {*.first_stage*}
 set unscanned_flops   {}
+
+# Timing ECO
+# The top times the partition flat, where its hold reads 4 to 6 ps worse than alone, and sign-off
+# read 1.6 ps less hold than the ECO stage on the same layout. The margin keeps both in hand.
+set eco_hold_margin 12
