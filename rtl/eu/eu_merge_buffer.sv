@@ -201,6 +201,8 @@ module eu_merge_buffer #(
   end
 
   // Claim a bank for a patient entry one cycle ahead
+  // The entry that holds the claim still looks patient in the cycle it takes its bank, so it is left out. Otherwise
+  // it claims a second cycle that it never uses, and the pass that reads the bank waits for it.
   logic [ENTRIES-1:0] claim;
   logic [ENTRIES-1:0] claim_next;
 
@@ -208,7 +210,7 @@ module eu_merge_buffer #(
     claim_next = '0;
     patience_claim_next = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (patient[entry] && (return_claim & entry_bank[entry]) == '0) begin
+      if (patient[entry] && !claim[entry] && (return_claim & entry_bank[entry]) == '0) begin
         claim_next = '0;
         claim_next[entry] = 1'b1;
         patience_claim_next = entry_bank[entry];
