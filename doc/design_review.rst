@@ -64,7 +64,7 @@ First review
      - ``RETURN_ENTRIES`` (2) apart from ``MERGE_DEPTH``; full returns take no
        credit; credits counted at the pin register; ``MERGE_PATIENCE``
        escalation.
-     - Bench ``test=merge`` (one bank read every cycle while a partial write and a partial return wait); ``tests/merge_depth.sh`` at ``MERGE_DEPTH`` 2 and 6.
+     - Bench ``test=merge`` (one bank read every cycle while a partial write and a partial return wait); the bench at the default ``MERGE_DEPTH`` of 2, and ``tests/merge_depth.sh`` at 4 and 6.
    * - DR-7
      - Returns were not checked against an outstanding SEND, so after ``rst_n``
        alone old responses landed in a new thread's registers.

@@ -35,7 +35,7 @@ Parameters
 =====================  =======  ================================================
 Parameter              Value    Meaning
 =====================  =======  ================================================
-``MERGE_DEPTH``        4        merge-buffer entries for ALU writes, per EU
+``MERGE_DEPTH``        2        merge-buffer entries for ALU writes, per EU
 ``RETURN_ENTRIES``     2        merge-buffer entries for partial returns, per EU
 ``ALU_INFLIGHT``       16       passes between decode and write-back, per EU
 ``OPERAND_DEPTH``      6        operand FIFO entries, per EU

@@ -20,7 +20,7 @@ Levels
 Level      Module            Instances                   Cells           SRAMs
 =========  ================  ==========================  ==============  ======
 top        ``splitseq``      1                           21,000          2
-partition  ``eu_partition``  ``u_eu0`` to ``u_eu3``,     49,700 each     8
+partition  ``eu_partition``  ``u_eu0`` to ``u_eu3``,     45,800 each     8
                              west to east
 =========  ================  ==========================  ==============  ======
 
@@ -28,13 +28,16 @@ The cell counts are those of the first synthesis (Runs, first synthesis).
 The requirements estimated 27,000 cells for a partition and 16,000 for the
 top. Both were low, and the estimate is corrected here rather than the
 function padded or cut. Most of the difference is storage that the function
-needs: each partition holds about 9,800 flip-flops (the six-entry operand
+needs: each partition holds about 9,200 flip-flops (the six-entry operand
 FIFO alone is 3,200), the top about 8,900 (send buffers, queues and pin
 registers), and an ASAP7 flip-flop has only an inverted output, so a
-same-polarity netlist adds an inverter to many of them. ``MERGE_DEPTH`` moves
+same-polarity netlist adds an inverter to many of them.
+
+``MERGE_DEPTH`` is the parameter that sets the partition's size. It moves
 the partition by about 1,500 cells an entry (45,800 at 2, 49,400 at 4 and
-52,400 at 6), so no depth in the accepted range comes near 27,000, and the
-planned four entries are kept.
+52,400 at 6). No depth in the accepted range of 2 to 6 comes near 27,000,
+so the depth is set to the nearest, 2, and the planned size of a partition
+is 45,800 cells.
 
 Every SRAM is the kit's ``fakeram_256x128`` (256 words of 128 bits, one
 read/write port, no write mask, 16.72 x 84 um, pins on the west edge on M4),
@@ -240,8 +243,17 @@ ALU_INFLIGHT      16     A (1) + R, M, G (3) + FIFO (1 in steady state) + ALU la
 RETURN_ENTRIES    2      ``dp_ret_ready`` is a flip-flop, so when it is high one beat can sit
                          in the pin register and one more can be accepted at the next edge
                          before a release is seen. Both may be partial beats of one EU.
-MERGE_DEPTH       4      The planned depth. At 2 to 6 the partition stays between 45,800 and
-                         52,400 cells, far from the 27,000 first estimated (Levels).
+MERGE_DEPTH       2      The accepted depth nearest the 27,000 cells first estimated (Levels).
+                         A partial write to a register takes two merge operations, the read of
+                         the old register and the write-back, and the merge unit starts one
+                         operation a cycle, so a partition sustains one partial register write
+                         every two cycles (0.5 a cycle). An entry is busy for three cycles
+                         of each write (read, fill, write-back) and takes its next write in
+                         the write-back cycle, so two entries could carry 2 / 3 = 0.67 writes
+                         a cycle and do not set the limit. One entry would give 1 / 3. The
+                         0.5 holds while no partial return uses the merge unit and the
+                         entries' banks are free of pass reads, return writes and
+                         whole-register writes.
 SEND_DEPTH        4      The credit loop from A to the send buffer and back is four cycles.
 ================  =====  =====================================================================
 

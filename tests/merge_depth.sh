@@ -1,5 +1,5 @@
 #!/bin/sh
-# Random and merge runs at merge-buffer depths 2 and 6
+# Random and merge runs at merge-buffer depths 4 and 6
 #
 # The bench may not override parameters, so each depth gets a copy of rtl/
 # with the default of MERGE_DEPTH changed.
@@ -9,7 +9,7 @@ cd "$root"
 build=${BUILD_DIR:-build/merge_depth}
 failed=0
 
-for depth in 2 6; do
+for depth in 4 6; do
   dir="$build/depth$depth"
   echo "merge_depth: MERGE_DEPTH $depth in $dir"
   rm -rf "$dir"

@@ -1,7 +1,7 @@
 // Read-modify-write merge buffer
 
 module eu_merge_buffer #(
-  parameter int MERGE_DEPTH = 4,
+  parameter int MERGE_DEPTH = 2,
   parameter int RETURN_ENTRIES = 2,
   parameter int MERGE_PATIENCE = 8,
   localparam int ENTRIES = MERGE_DEPTH + RETURN_ENTRIES,

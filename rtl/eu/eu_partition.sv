@@ -1,7 +1,7 @@
 // Execution unit partition
 
 module eu_partition #(
-  parameter int MERGE_DEPTH = 4,
+  parameter int MERGE_DEPTH = 2,
   parameter int RETURN_ENTRIES = 2,
   parameter int ALU_INFLIGHT = 16,
   parameter int OPERAND_DEPTH = 6,
