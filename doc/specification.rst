@@ -200,6 +200,16 @@ from flip-flops one cycle ahead, so a pass whose banks they claim waits one
 cycle in A. When the merge buffer is full, issue stalls so that write-backs
 get their banks.
 
+A claim takes its bank for one cycle, and costs a pass at most that cycle:
+the pass loses one cycle in A for each claim on a bank that it would read in
+the claimed cycle, and none for a claim on another bank. This holds for a
+one-cycle read and for either cycle of a two-cycle read, whose first
+cycle's data waits in the holding registers at M. Claims in consecutive
+cycles on the banks that a pass reads cost one cycle each. A patient entry
+claims its bank at most twice, once to read the old register if its mask is
+not full, and once for the write-back, at least ``MERGE_PATIENCE`` cycles
+after the read.
+
 Merge unit
 ~~~~~~~~~~
 
@@ -404,4 +414,12 @@ a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
            the arbiter's assertion was live on the first clock edge, since
            ``reset_n`` has no reset of its own. The arbiter has no register,
            and the synthesized partition is unchanged.
+d58921c    A patient merge entry claims its bank for one cycle only. It
+           still looked patient in the cycle in which it took its bank, so
+           it claimed the bank again for a cycle that it did not use, and a
+           pass reading that bank waited two cycles for each claim (design
+           review of the first full pass, item R-4).
+ead04c8    ``MERGE_DEPTH`` is 2, the accepted depth nearest the estimated
+           27,000 cells, where it had stayed at 4 after the first synthesis
+           (design review of the first full pass, item R-1).
 =========  ==================================================================
