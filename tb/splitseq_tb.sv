@@ -273,6 +273,7 @@ module splitseq_tb;
   int        free_eu = -1;
   int        free_slot = 0;
   longint    free_gap = 0;
+  int        partial_results [EUS] = '{0, 0, 0, 0};
 
   function automatic void fail(string message);
     errors++;
@@ -493,6 +494,8 @@ module splitseq_tb;
           fail($sformatf("EU%0d: issue valid or payload changed before the transfer", n));
         if (alu_issue_valid[n] === 1'b1 && alu_issue_ready[n])
           check_issue(n);
+        if (alu_result_valid[n] && alu_result_ready[n] === 1'b1 && alu_result_be[n] !== '1)
+          partial_results[n]++;
         alu_waiting[n] = alu_issue_valid[n] === 1'b1 && !alu_issue_ready[n];
         alu_held_src0[n] = alu_src0[n];
         alu_held_src1[n] = alu_src1[n];
@@ -856,19 +859,25 @@ module splitseq_tb;
 
   // Sustained conflict-free SIMD32 dword code with SENDs and returns
   //
-  // Each EU runs one long thread. Pass p of a work instruction reads src0 in bank p and src1 in
-  // bank p + 2 and writes bank p + 2, and the four payload passes of a SEND read banks 0 to 3, so
-  // the read banks turn by one every cycle. By the stage timing of the specification a pass reads
-  // three cycles before the ALU takes it and is written two cycles after the ALU returns it, so
-  // with a two-cycle ALU a write lands seven passes after its own read, in a cycle that reads banks
-  // p + 3 and p + 1. A return is written three cycles after the pins take it, and the data port
-  // offers a beat only when that cycle leaves its bank free of reads and of the ALU write. A
-  // register is read seven instructions after its write at the soonest, and every response is back
-  // before the thread's next SEND, so there is no hazard. The EUs start eight cycles apart, so their SENDs
-  // (one every 32 cycles) take turns at the send port and never wait for credits. The figure is
-  // the lowest partition's passes per cycle over one window inside the run.
+  // Each EU runs four threads of one program, which fetch and the queue interleave two instructions
+  // at a time. Pass p of a work instruction reads src0 in bank p and src1 in bank p + 2 and writes
+  // bank p + 2, and the four payload passes of a SEND read banks 0 to 3, so the read banks turn by
+  // one every cycle whichever thread issues. By the stage timing of the specification a pass reads
+  // three cycles before the ALU takes it and is written two cycles after the ALU returns it, so with
+  // a two-cycle ALU a write lands seven passes after its own read, in a cycle that reads banks p + 3
+  // and p + 1. A register is read seven instructions of its thread after its write at the soonest,
+  // and every response is back before the thread's next SEND, so there is no hazard. Thread t starts
+  // 2t instructions into the program, so the EU meets one SEND in every eight instructions, and the
+  // EUs start eight cycles apart, so their SENDs take turns at the send port. The figure is the
+  // lowest partition's passes per cycle over one window inside the run.
+  //
+  // The run is made twice. In the first the data port offers a return beat only when the cycle of
+  // its write leaves its bank free of reads and of the ALU write (pass_rate_pct). In the second it
+  // returns beats at its own timing (pass_rate_returns_pct), so a due return write can take a bank
+  // from the issuing pass, which then waits a cycle.
   localparam int WORK_IP = 16;
-  localparam int WORK_LENGTH = 448;
+  localparam int WORK_LENGTH = 160;
+  localparam int WORK_THREADS = 4;
   localparam int WORK_DUMP_IP = 496;
   localparam int WORK_LATENCY = 2;
   localparam int WORK_RETURN_PHASE = 0;
@@ -878,10 +887,6 @@ module splitseq_tb;
     bit [127:0] words [$];
     int source0 [4];
     int source1 [8];
-    longint window_start;
-    longint window_end;
-    real lowest;
-    string line;
     source0 = '{0, 16, 32, 48};
     source1 = '{8, 24, 40, 56, 72, 88, 104, 120};
 
@@ -910,19 +915,37 @@ module splitseq_tb;
       words.push_back(isa::send(source1[g], 4, 0, 0, 32'h00d1_0000 + g, g == 7));
     load(WORK_DUMP_IP, words);
     $display("load registers");
-    run_on_slots(0, 1);
+    run_on_slots(0, WORK_THREADS);
 
-    // One thread on every EU, eight cycles apart
-    $display("sustained run");
     alu_latency_min = WORK_LATENCY;
     alu_latency_max = WORK_LATENCY;
     ret_delay_min = 4;
     ret_delay_max = 8;
-    ret_align = 1;
     ret_align_phase = WORK_RETURN_PHASE;
+    $display("sustained run, returns in free banks");
+    sustained_run("pass_rate_pct", 1);
+    $display("sustained run, returns at the data port's timing");
+    sustained_run("pass_rate_returns_pct", 0);
+
+    $display("dump registers");
+    run_on_slots(WORK_DUMP_IP, WORK_THREADS);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Run the work threads on every EU and print the lowest EU's passes per cycle
+  task automatic sustained_run(string figure, bit aligned);
+    longint window_start;
+    longint window_end;
+    real lowest;
+    string line;
+    foreach (issue_log[eu])
+      issue_log[eu].delete();
+    ret_align = aligned;
     log_issues = 1;
     for (int eu = 0; eu < EUS; eu++) begin
-      dispatch(eu, 0, WORK_IP);
+      for (int slot = 0; slot < WORK_THREADS; slot++)
+        dispatch(eu, slot, WORK_IP + 2 * slot);
       cycles(8);
     end
 
@@ -935,19 +958,31 @@ module splitseq_tb;
     log_issues = 0;
     ret_align = 0;
 
-    // Passes per cycle of each EU, with payload passes in the cycles before the next ALU pass
+    // Count payload passes in the cycles after their thread's previous ALU pass
+    // A SEND is the second instruction of its fetch pair, so it issues right behind that pass.
     lowest = 10;
     line = "passes per cycle:";
     for (int eu = 0; eu < EUS; eu++) begin
       int passes;
       real rate;
+      longint previous [SLOTS];
       passes = 0;
+      foreach (previous[t])
+        previous[t] = -1;
       for (int i = 0; i < issue_log[eu].size(); i++) begin
         longint at;
+        int thread;
         at = issue_log[eu][i].cycle;
-        for (int j = 0; j <= issue_log[eu][i].sends_before; j++)
-          if (at - j >= window_start && at - j < window_end)
+        thread = issue_log[eu][i].thread;
+        if (at >= window_start && at < window_end)
+          passes++;
+        for (int j = 1; j <= issue_log[eu][i].sends_before; j++) begin
+          longint payload;
+          payload = previous[thread] >= 0 ? previous[thread] + j : at - j;
+          if (payload >= window_start && payload < window_end)
             passes++;
+        end
+        previous[thread] = at;
       end
       rate = real'(passes) / real'(window_end - window_start);
       line = {line, $sformatf(" %0.3f", rate)};
@@ -955,14 +990,9 @@ module splitseq_tb;
         lowest = rate;
     end
     $display("%s over %0d cycles", line, window_end - window_start);
-    $display("FIGURE pass_rate_pct %0.1f", 100.0 * lowest);
+    $display("FIGURE %s %0.1f", figure, 100.0 * lowest);
     if (lowest < 0.5)
-      fail("sustained pass rate below half a pass per cycle");
-
-    $display("dump registers");
-    run_on_slots(WORK_DUMP_IP, 1);
-    check_error(0);
-    check_status(0);
+      fail($sformatf("%s: sustained pass rate below half a pass per cycle", figure));
   endtask
 
   // Random threads on some slots, without waiting for them
@@ -1786,6 +1816,84 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Sustained partial ALU writes
+  //
+  // Every result has a partial byte mask, so each one takes a merge entry that must read its register
+  // and write it back. Pass p reads src0 in bank p and src1 in bank p + 2, which leaves two banks free
+  // in every cycle for that traffic. The destinations turn through r64 to r127, so each bank takes a
+  // quarter of the writes and a register is written again only after 64 passes, long after its entry
+  // has drained. The figure is the lowest EU's partial results taken per cycle.
+  localparam int PARTIAL_LOAD_IP = 0;
+  localparam int PARTIAL_IP = 32;
+  localparam int PARTIAL_LENGTH = 240;
+  localparam int PARTIAL_DUMP_IP = 400;
+  localparam int PARTIAL_WINDOW = 600;
+
+  task automatic test_partial_writes();
+    bit [127:0] words [$];
+    int taken [EUS];
+    longint window_start;
+    longint window_end;
+    real lowest;
+    string line;
+
+    // Every ALU result partial
+    alu_partial_pct = 100;
+    model.partial_pct = 100;
+
+    // Load r0 to r31 and r64 to r127, the stream and its dump
+    load_and_dump_programs(0);
+    for (int g = 0; g < 16; g++)
+      words.push_back(isa::send(127, 1, 64 + 4 * g, 4, {2'b00, 30'($urandom)}));
+    words.push_back(isa::send(127, 1, 0, 0, 32'h1, 1));
+    load(PARTIAL_LOAD_IP, words);
+    words.delete();
+    for (int i = 0; i < PARTIAL_LENGTH; i++)
+      words.push_back(isa::alu(1 + i % 3, 2, 1, 64 + 4 * (i % 16), isa::rows(4 * (i % 8), 1),
+                               isa::rows(4 * ((i + 2) % 8), 1), i == PARTIAL_LENGTH - 1));
+    load(PARTIAL_IP, words);
+    words.delete();
+    isa::add_dump_program(words, 64, 16);
+    load(PARTIAL_DUMP_IP, words);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 1);
+    run_on_slots(PARTIAL_LOAD_IP, 1);
+
+    // One stream on every EU
+    $display("partial writes");
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, PARTIAL_IP);
+    cycles(100);
+    window_start = cycle;
+    foreach (taken[n])
+      taken[n] = partial_results[n];
+    cycles(PARTIAL_WINDOW);
+    window_end = cycle;
+    foreach (taken[n])
+      taken[n] = partial_results[n] - taken[n];
+    wait_idle();
+
+    // Partial results taken per cycle of each EU
+    lowest = 10;
+    line = "partial writes per cycle:";
+    foreach (taken[n]) begin
+      real rate;
+      rate = real'(taken[n]) / real'(window_end - window_start);
+      line = {line, $sformatf(" %0.3f", rate)};
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("%s over %0d cycles", line, window_end - window_start);
+    $display("FIGURE partial_write_rate_pct %0.1f", 100.0 * lowest);
+
+    $display("dump registers");
+    run_on_slots(PARTIAL_DUMP_IP, 1);
+    check_error(0);
+    check_status(0);
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
@@ -1813,6 +1921,7 @@ module splitseq_tb;
       "banks": test_banks();
       "threads": test_threads();
       "send_pressure": test_send_pressure();
+      "partial_writes": test_partial_writes();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();
