@@ -1,5 +1,5 @@
 #!/bin/sh
-# Random and merge runs at merge-buffer depths 2 and 6
+# Random, merge and partial-write runs at merge-buffer depths 2, 4 and 6
 #
 # The bench may not override parameters, so each depth gets a copy of rtl/
 # with the default of MERGE_DEPTH changed.
@@ -9,7 +9,7 @@ cd "$root"
 build=${BUILD_DIR:-build/merge_depth}
 failed=0
 
-for depth in 2 6; do
+for depth in 2 4 6; do
   dir="$build/depth$depth"
   echo "merge_depth: MERGE_DEPTH $depth in $dir"
   rm -rf "$dir"
@@ -39,13 +39,14 @@ for depth in 2 6; do
   fi
 
   # Run
-  for run in "+test=random +seed=1" "+test=random +seed=2" "+test=merge +seed=3"; do
+  for run in "+test=random +seed=1" "+test=random +seed=2" "+test=merge +seed=3" "+test=partial_writes"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
     "$dir/obj/Vsplitseq_tb" $run +period_ns=1.176 > "$dir/$name.log" 2>&1 || true
     # Skip the simulator's own closing lines
     last=$(grep -v '^- ' "$dir/$name.log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$dir/$name.log"; then
       echo "merge_depth:   $run PASS"
+      grep '^FIGURE' "$dir/$name.log" | sed "s/^/merge_depth:     depth $depth /" || true
     else
       echo "merge_depth:   $run FAIL (see $dir/$name.log)"
       grep -m 5 ERROR "$dir/$name.log" || true
