@@ -94,7 +94,11 @@ set partition_sync_cells *.u_partition_reset_sync.*
 set min_layer        M2
 set max_layer        M7
 set supply_pin_layer M9
+
+# Bumps
+# A 50 um grid of 16 um pads over the outline, VDD and VSS alternating by row and by column
 set bump_pitch       50.0
+set bump_pad         16.0
 
 # Placement
 set place_density 0.45

@@ -3,7 +3,6 @@
 # Run from the project's root after both power grids are built:
 #   tclsh signoff/power_sources.tcl build/splitseq/3_pdn.def build/eu_partition/3_pdn.def
 lassign $argv top_def partition_def
-set bump_pad 16.0
 set pad_step 2.0
 set partition u_eu0
 
@@ -56,42 +55,52 @@ lassign [read_stripes $top_def] top_dbu top_stripes
 lassign [read_stripes $partition_def] partition_dbu partition_stripes
 
 # Place bumps on the top's M9 straps
-# The bump rows lie every bump pitch from half a pitch inside the core, as the top's grid
-# has them. Each bump is a pad on its net's M9 strap that feeds the strap over its whole
-# length, and the grid must give it an M8 strap of its net under the pad.
+# The bumps form a grid every bump pitch from half a pitch inside the core, as the top's grid has
+# them, with VDD where the column and row numbers add up to an odd number and VSS elsewhere. Each
+# bump is a pad that feeds every M9 strap of its net under it over the pad's length, and the grid
+# must give it an M8 strap of its net under the pad.
 source [file join [file dirname [info script]] .. flow settings_splitseq.tcl]
 set die_top 0.0
+set die_right 0.0
 dict for {net list} $top_stripes {
   foreach stripe $list {
     lassign $stripe layer width x1 y1 x2 y2
     if { $layer eq "M9" } { set die_top [expr { max($die_top, $y1, $y2) }] }
+    if { $layer eq "M8" } { set die_right [expr { max($die_right, $x1, $x2) }] }
   }
 }
 set rows {}
 for { set row [expr { $core_margin + $bump_pitch / 2 }] } { $row < $die_top } { set row [expr { $row + $bump_pitch }] } {
   lappend rows $row
 }
+set columns {}
+for { set column [expr { $core_margin + $bump_pitch / 2 }] } { $column < $die_right } { set column [expr { $column + $bump_pitch }] } {
+  lappend columns $column
+}
 set bumps {}
-dict for {net list} $top_stripes {
-  foreach stripe $list {
+set count 0
+foreach column $columns { foreach row $rows {
+  set net [expr { ([lsearch $columns $column] + [lsearch $rows $row]) % 2 ? "VDD" : "VSS" }]
+  set straps 0
+  set landed 0
+  foreach stripe [dict get $top_stripes $net] {
     lassign $stripe layer width x1 y1 x2 y2
-    if { $layer ne "M9" } { continue }
-    foreach row $rows {
-      if { $row < min($y1, $y2) || $row > max($y1, $y2) } { continue }
-      set landed 0
-      foreach strap $list {
-        lassign $strap strap_layer strap_width sx1 sy1 sx2 sy2
-        if { $strap_layer ne "M8" || abs($sy1 - $row) > $bump_pad / 2 } { continue }
-        if { $x1 >= min($sx1, $sx2) && $x1 <= max($sx1, $sx2) } { set landed 1 }
-      }
-      if { !$landed } { error "the $net bump at ($x1, $row) has no M8 strap of its net under it" }
-      for { set y [expr { $row - $bump_pad / 2 }] } { $y <= $row + $bump_pad / 2 + 1e-6 } { set y [expr { $y + $pad_step }] } {
-        if { $y >= min($y1, $y2) && $y <= max($y1, $y2) } { dict lappend bumps $net [list M9 $x1 $y] }
-      }
+    if { $layer eq "M8" && abs($y1 - $row) <= $bump_pad / 2 && $column >= min($x1, $x2) && $column <= max($x1, $x2) } {
+      set landed 1
+    }
+    if { $layer ne "M9" || abs($x1 - $column) > $bump_pad / 2 } { continue }
+    if { $row < min($y1, $y2) || $row > max($y1, $y2) } { continue }
+    incr straps
+    for { set y [expr { $row - $bump_pad / 2 }] } { $y <= $row + $bump_pad / 2 + 1e-6 } { set y [expr { $y + $pad_step }] } {
+      if { $y >= min($y1, $y2) && $y <= max($y1, $y2) } { dict lappend bumps $net [list M9 $x1 $y] }
     }
   }
-}
-puts "bump rows: [llength $rows]"
+  if { $straps == 0 } { error "the $net bump at ($column, $row) has no M9 strap of its net under it" }
+  if { !$landed } { error "the $net bump at ($column, $row) has no M8 strap of its net under it" }
+  incr count
+} }
+puts "bumps: $count in [llength $columns] columns and [llength $rows] rows"
+
 
 # Find the partition's origin in the top
 set text [read [set channel [open $top_def]]]
