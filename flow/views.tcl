@@ -20,3 +20,9 @@ if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   puts "wrote $views/$level.lef"
 }
+
+# Parasitics of this corner
+# The kit has one set of extraction rules, so the files of the three corners hold one extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${level}_$corner.spef
+puts "wrote $views/${level}_$corner.spef"
