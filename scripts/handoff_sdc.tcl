@@ -65,6 +65,22 @@ foreach clock [all_clocks] {
   dict set latencies $name [mean_clock_arrival $name]
 }
 
+# Measure the clock arrival at the clock pins of hardened blocks
+set block_pins {}
+foreach pattern $::env(BLOCK_CLOCK_PINS) {
+  foreach pin [get_pins $pattern] {
+    dict for { clock mean } $latencies {
+      with_output_to_variable text { report_arrival -digits 4 $pin }
+      set head "($clock ^) r "
+      set at [string first $head $text]
+      if { $at >= 0 && [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] == 2 } {
+        set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+        dict set block_pins [get_full_name $pin] $clock [list [expr { $early - $edge }] [expr { $late - $edge }]]
+      }
+    }
+  }
+}
+
 # Write the file with its source and the clock arrivals
 # The reference pins stay as they are. A number in their place would lose the reconvergence
 # credit of output paths and the -ignore_clock_latency of the crossing bounds.
@@ -80,11 +96,26 @@ puts $handle "#"
 puts $handle [format "# %-15s %9s %9s %9s  %s" clock early late mean "reference register"]
 dict for { clock mean } $latencies {
   if { ![dict exists $references $clock] } {
-    puts $handle [format "# %-15s %9s %9s %9.2f  %s" $clock - - $mean "none"]
+    if { $mean == 0.0 } {
+      puts $handle [format "# %-15s %9s %9s %9s  %s" $clock - - - "none, it reaches no register in this mode"]
+    } else {
+      puts $handle [format "# %-15s %9s %9s %9.2f  %s" $clock - - $mean "none, no port counts from it"]
+    }
     continue
   }
   dict for { pin arrival } [dict get $references $clock] {
     puts $handle [format "# %-15s %9.2f %9.2f %9.2f  %s" $clock {*}$arrival $mean $pin]
+  }
+}
+if { [dict size $block_pins] > 0 } {
+  puts $handle "#"
+  puts $handle "# Clock arrival at the clock pins of the hardened blocks, in ps:"
+  puts $handle "#"
+  puts $handle [format "# %-15s %9s %9s  %s" clock early late pin]
+  dict for { pin clocks } $block_pins {
+    dict for { clock arrival } $clocks {
+      puts $handle [format "# %-15s %9.2f %9.2f  %s" $clock {*}$arrival $pin]
+    }
   }
 }
 puts $handle [join $body \n]
@@ -103,6 +134,11 @@ foreach side { max min } {
 }
 dict for { clock mean } $latencies {
   puts $handle "latency $clock [format %.2f $mean]"
+}
+dict for { pin clocks } $block_pins {
+  dict for { clock arrival } $clocks {
+    puts $handle "block_pin $pin $clock [format "%.2f %.2f" {*}$arrival]"
+  }
 }
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
