@@ -80,7 +80,7 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
-        cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff signoff-checks \
+        cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff handoff-views signoff signoff-checks \
         shift-ir-eu shift-ir-top ir-maps
 FORCE:
 
@@ -337,19 +337,19 @@ $(TOP)/14_views.stamp: $(TOP)/12_final.stamp FORCE
 	  done)
 
 # Hand-off to chip integration
-# Each level's GDS, abstract, timing views, netlist, parasitics, constraints by mode and pin order.
-HANDOFF := $(BUILD)/handoff
+# Each level's GDS, abstract, netlist, timing views and parasitics of each corner, constraints of
+# each mode and corner, pin order and IR maps, with a manifest. handoff-views takes the databases
+# as they stand, so that it can also run on a finished build that make should not touch.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_RUN     ?=
+# The hand-off sessions only read and time the layouts, so they take fewer threads than a stage.
+HANDOFF_THREADS ?= 4
 handoff: gds-eu views-eu gds-top views-top
-	@rm -rf $(HANDOFF); \
-	for level in eu_partition splitseq; do \
-	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$out/ && \
-	  cp $(BUILD)/$$level/12_final.v $$out/$$level.v && cp $(BUILD)/$$level/12_final.spef $$out/$$level.spef && \
-	  cp sdc/$${level}_*.sdc $$out/ && rm -f $$out/$${level}_flow.sdc $$out/$${level}_views.sdc && \
-	  $(PYTHON) scripts/pin_order.py $(BUILD)/$$level/final.def $$out/$${level}_pins.csv || exit 1; \
-	  mv $$out/final.gds $$out/$$level.gds; \
-	done; \
-	echo "== handoff: views of both levels in $(HANDOFF)"
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views: ir-maps
+	@BUILD=$(BUILD) HANDOFF=$(HANDOFF) IR_MAPS=$(IR_MAPS) HANDOFF_RUN="$(HANDOFF_RUN)" PYTHON=$(PYTHON) \
+	  THREADS=$(HANDOFF_THREADS) PNR="$(PNR_RUN)" scripts/handoff.sh
 
 # Sign-off of both levels and the project's own checks on the final layouts
 # Every check runs, and the goal fails if any of them failed.
