@@ -1,0 +1,348 @@
+Ibar-SplitSeq integration notes
+===============================
+
+Ibar-SplitSeq is delivered as one hard block, ``splitseq``, which holds four
+copies of the hardened partition ``eu_partition`` (``u_eu0`` to ``u_eu3``,
+west to east). You place ``splitseq`` as a macro, feed it from the bumps over
+its outline and connect its pins by abutment or short routes. This guide gives
+what you need for that: the outline and pins, the supply, the clocks and
+their budgets, the resets, the scan test and the limits of the current
+layout. The behaviour at the ports is specified in *Ibar-SplitSeq interface*,
+and the design behind it in *Ibar-SplitSeq specification*.
+
+The design is not signed off. The partition passes sign-off, and the top
+still misses the items listed under Open items. Every measured figure below
+stands in a table that names the run it came from, so that the tables can be
+refreshed from the release run.
+
+Hand-off files
+--------------
+
+``make handoff`` builds every level to GDS and writes the views into
+``build/handoff/<level>/``. ``make handoff-views`` writes them from the
+databases that are already built, without running any stage.
+``build/handoff/MANIFEST.txt`` lists every file with its checksum, the
+database and stage that it came from, and the commit of the scripts, and says
+whether the tree was clean. Name the run with ``HANDOFF_RUN="..."`` so that
+the manifest carries it.
+
+=================================  ==========================================================
+File                               Contents
+=================================  ==========================================================
+``<level>.gds``                    layout; the top's GDS contains the partitions' layout
+``<level>.lef``                    abstract with pins, supply pins and obstructions
+``<level>.v``                      routed netlist, without supply pins
+``<level>_<corner>.lib``           timing view at ``slow``, ``typ`` and ``fast``
+``<level>_<corner>.spef``          parasitics of the routed layout, one file a corner
+``<level>_<mode>_<corner>.sdc``    constraints of ``func``, ``shift`` and ``capture`` at each
+                                   corner
+``<level>_pins.csv``               pin order
+``<level>_ir_<mode>_<net>.png``    static IR drop maps of ``func`` and ``shift``, ``VDD`` and
+                                   ``VSS``
+=================================  ==========================================================
+
+Each timing view was written in a session with only its own corner loaded,
+from constraints without input drivers, so the arcs hold the block alone. The
+kit has one set of extraction rules, so the three SPEF files hold the same
+extraction. They give the same total capacitance and differ only in how
+internal nodes are numbered. Apply your own corner scaling if your flow needs
+one.
+
+Each SDC file stands alone and sources nothing. The project's constraints
+count the port budgets from the clock arrival at a reference register, the
+register nearest the mean clock arrival at that corner. The hand-off files
+name that register with ``-reference_pin``, and a header table gives its early
+and late arrival and the clock's mean arrival in ps, with the database they
+came from. A plain number in place of the reference pin would lose the
+reconvergence credit of the output paths (up to 62 ps at the top) and the
+``-ignore_clock_latency`` of the crossing bounds, so the pin is kept. Every
+file is read back alone in a fresh session and must give the same slack at
+every port, the same worst slack and the same number of unconstrained
+endpoints as the project's own files.
+
+Outline and pins
+----------------
+
+=================  =====================  ===========  ==================================
+Level              Outline (um)           Area (um2)   Run
+=================  =====================  ===========  ==================================
+``splitseq``       918.756 x 266.220      244,591      top to GDS, fourth pass
+``eu_partition``   219.348 x 165.780      36,364       top to GDS, fourth pass
+=================  =====================  ===========  ==================================
+
+Both outlines will shrink slightly in the next layout, so take them from the
+LEF of the release.
+
+The top's pins sit on three edges. Positions are measured along the edge from
+the south-west corner.
+
+========  ======  =========================================  ==============  =====
+Edge      Layer   Pins                                       Span (um)       Count
+========  ======  =========================================  ==============  =====
+north     M5      ``alu0_*``                                 4.6 to 223.4    818
+north     M5      ``alu1_*``                                 234.8 to 453.7  818
+north     M5      ``alu2_*``                                 465.1 to 683.9  818
+north     M5      ``alu3_*``                                 695.3 to 914.2  818
+south     M5      ``fill_*``                                 4.8 to 66.5     139
+south     M5      ``dp_send_*``                              306.9 to 459.9  306
+south     M5      ``clk``                                    460.4           1
+south     M5      ``dp_ret_*``                               460.9 to 611.9  302
+west      M4      ``test_clk``, ``scan_*``, ``test_mode``    5.0 to 20.4     23
+west      M4      ``rst_n``, ``presetn``, ``pclk``           21.0 to 22.4    3
+west      M4      ``apb_*``                                  23.1 to 78.9    81
+west      M4      ``dispatch_*``                             79.5 to 90.0    16
+========  ======  =========================================  ==============  =====
+
+The east edge has no pins. Each ALU group sits directly above its partition,
+so the ALU pipe of EU n should be placed north of the block at the same x.
+
+The block uses M1 to M7 for signals and M8 and M9 for its supply mesh. The
+LEF obstructs M1 to M9 over the whole outline, so you must not route over the
+block. Route to the pins from outside the outline on the pin's own layer.
+
+Supply and bumps
+----------------
+
+``VDD`` and ``VSS`` are the only supplies. The block's supply pins are its M9
+straps, 1.6 um wide, running north to south over the whole height. The bumps
+are on a 50 um pitch over the outline, with columns that alternate between
+the nets.
+
+========  ====================================  ================================  =====
+Net       Bump columns, x (um)                  Bump rows, y (um)                 Bumps
+========  ====================================  ================================  =====
+``VSS``   29.32 to 829.32, every 100            29.32 to 229.32, every 50         45
+``VDD``   79.32 to 879.32, every 100            29.32 to 229.32, every 50         45
+========  ====================================  ================================  =====
+
+Each bump lands on the M9 strap of its net. The IR sign-off feeds the block
+only at these points, taking each as a 16 um pad, so your bump map must
+place a bump of the right net at each of them. The top steps the supply down
+through M7 to each partition's M6 supply pins and to its own rails.
+
+The static IR target is 3% of the supply per rail at 1.25 times the sustained
+workload's power and at 1.25 times shift power. Because the drops of the two
+levels add, the target is shared between them.
+
+=============  =======================  ==================================
+Level          Functional share         Shift share
+               (workload's power)       (1.25 times shift power)
+=============  =======================  ==================================
+partition      0.4%                     0.5%
+top            2.0%                     2.5%
+=============  =======================  ==================================
+
+The functional shares are sign-off's limits, and the shift shares are those of
+the project's shift IR script. Drop outside the block, from your bumps to the
+M9 straps, is not included.
+
+Measured drop (percent of 0.7 V):
+
+=============  ===================  =================  ==================  ==================================
+Level          Functional VDD       Functional VSS     Shift VDD, 1.25x    Run
+=============  ===================  =================  ==================  ==================================
+partition      0.321                0.271              0.027               partition's seventh whole run
+top            4.530                4.414              0.192               top to GDS, fourth pass
+=============  ===================  =================  ==================  ==================================
+
+The IR maps in the hand-off are drawn from the same runs, with the colour
+scale and the worst point written on each. The shift maps show the drop at
+shift power itself. The top's functional drop is far over its share, see Open
+items.
+
+Clocks
+------
+
+================  ========  ========================  ================================
+Clock             Period    Port                      Reaches
+================  ========  ========================  ================================
+``clk``           1.176 ns  ``clk``                   core logic, partitions, SRAMs
+``pclk``          10 ns     ``pclk``                  APB registers
+``test_clk``      4 ns      ``test_clk``              shift ring in func; every
+                                                      register in capture and shift
+================  ========  ========================  ================================
+
+The three clocks are asynchronous to each other. ``test_mode`` selects ``test_clk`` for every register
+at the block's own clock multiplexers, so you need no multiplexer outside.
+Switch ``test_mode`` only while all three clocks are stopped.
+
+The insertion delay of a clock is its mean arrival at the block's registers,
+midway between the early and the late arrival with 5% derates. The table
+gives it from the clock pin at each corner, as written into the hand-off SDC
+headers. It was measured on the routed top and partition, each with its own
+parasitics, in a session with one corner loaded.
+
+Insertion delay in ps (top to GDS, fourth pass):
+
+================  ==============================================  ===============  ===============  ===============
+Clock             Registers                                       slow             typ              fast
+================  ==============================================  ===============  ===============  ===============
+``clk``           the top's own                                   552.6            416.8            340.2
+``clk``           clock pins of ``u_eu0`` to ``u_eu3``            272.0 to 292.5   210.7 to 221.9   174.9 to 186.2
+``clk``           the partition's, from its own clock pin         296.3            224.3            184.7
+``pclk``          APB registers                                   259.8            198.3            163.7
+``test_clk``      the top's, in capture                           754.2            573.6            471.6
+``test_clk``      shift ring                                      820.1            610.7            487.1
+``shift_clk_*``   the top's registers of each group, in shift     754.1 to 800.2   573.6 to 604.5   471.5 to 490.0
+================  ==============================================  ===============  ===============  ===============
+
+A partition register sees the arrival at its partition's clock pin plus the
+partition's own insertion delay, so at the slow corner about 570 to 590 ps
+from the ``clk`` pin. The partition figures are the same in capture and shift,
+on the clock that its pin carries.
+
+Port budgets are input and output delays counted from that insertion delay,
+with 35 ps of setup and 10 ps of hold uncertainty. Every input is taken as
+driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF. The
+minimum of every budget is 0.
+
+==================  ==============================  ===========  ================
+Interface           Ports                           func         capture, shift
+==================  ==============================  ===========  ================
+instruction fill    ``fill_*``                      530, clk     530, test_clk
+thread dispatch     ``dispatch_*``                  590, clk     590, test_clk
+ALU pipes           ``alu<n>_*``                    470, clk     470, test_clk
+data port           ``dp_send_*``, ``dp_ret_*``     765, clk     765, test_clk
+APB                 ``apb_*``                       4000, pclk   1600, test_clk
+test                ``test_mode``, ``scan_*``       200, clk     1600, test_clk
+==================  ==============================  ===========  ================
+
+A budget of 765 ps, for example, means that ``dp_ret_data`` must be valid at
+the pin 765 ps after ``clk`` rises at the block's registers, so at the
+slow corner at most 765 ps plus the insertion delay after the edge at the
+``clk`` pin. The data port's budget leaves the block 376 ps of the cycle to
+reach its pin register. ``rst_n`` and ``presetn`` are bounded to one period
+of their clock, and the crossings between ``clk`` and ``pclk`` to one period
+of ``clk``.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB registers. Both are active
+low, asserted without a clock and released through a two-stage synchronizer
+in their own domain. You can assert either alone, in the middle of traffic.
+
+``rst_n`` alone
+  Hold it low for at least 4 cycles of ``clk``. Every ready output of the
+  core falls as ``rst_n`` falls, without a clock edge, and every valid output
+  falls at the first rising edge of ``clk`` in reset. Every thread, queued
+  instruction, pass, merge entry, send beat and outstanding response is
+  dropped, so your ALU pipes and data port must discard what they have taken
+  while ``rst_n`` is low. The register file and the instruction buffer keep
+  their contents. The APB side keeps running.
+
+``presetn`` alone
+  Hold it low for at least 4 cycles of ``pclk``. ``apb_ready`` is low from the
+  falling edge, and ``CTRL`` and ``ERROR`` return to their reset values. The
+  core keeps running.
+
+The first access after a reset needs no wait beyond the ready: offer the
+transfer when you like, and it is taken at the first edge at which the ready
+is high.
+
+=====================  ===============================================  ==================
+Reset                  First access                                     Source
+=====================  ===============================================  ==================
+``rst_n`` rises        the readies rise within 4 cycles of ``clk``      RTL of this commit
+``presetn`` rises      an APB access under way completes in the cycle   RTL of this commit
+                       after the second rising edge of ``pclk``
+=====================  ===============================================  ==================
+
+The partitions' reset synchronizers will be released from the core reset
+synchronizer, which moves the partitions' release, and with it their
+readies, two cycles later. Take the figure from this table of the release.
+
+Scan test
+---------
+
+The block has ten scan channels. Channels 0 to 5 run from ``scan_in[c]``
+through chain c of ``u_eu0``, ``u_eu1``, ``u_eu2`` and ``u_eu3`` in turn to
+``scan_out[c]``. Channels 6 to 9 are the top's own chains. A lockup latch
+(``DLLx1``, transparent low) sits at each of the 18 crossings between
+partitions and adds no shift stage.
+
+========  ===============================  ======  ==================================
+Channel   Chains                           Flops   Run
+========  ===============================  ======  ==================================
+0, 2, 4   four partition chains of 1,645   6,580   top to GDS, fourth pass
+1, 3, 5   four partition chains of 1,646   6,584   top to GDS, fourth pass
+6, 7, 8   top chain                        2,360   top to GDS, fourth pass
+9         top chain                        2,361   top to GDS, fourth pass
+========  ===============================  ======  ==================================
+
+In shift the block forms five groups, the four partitions and the top. Each
+group shifts on its own rising edge of ``test_clk``, so one shift cycle is
+five cycles of ``test_clk`` (20 ns at 250 MHz), and a downstream group always
+captures before its upstream group launches. The sequence restarts with
+``eu3`` whenever ``scan_en`` or ``test_mode`` has been low.
+
+=======  ===============  ===================  ====================
+Group    Edge in the      Takes ``scan_in``    Drives ``scan_out``
+         shift cycle      of channels          of channels
+=======  ===============  ===================  ====================
+eu3      0                                     0 to 5
+eu2      1
+eu1      2
+eu0      3                0 to 5
+top      4                6 to 9               6 to 9
+=======  ===============  ===================  ====================
+
+The tester drives every test input, ``scan_en`` included, within 1,600 ps
+after a ``test_clk`` edge. A channel's ``scan_out`` changes only at the edge
+of its last group, and it is valid 1,600 ps before the next ``test_clk`` edge
+and stays until that group's next edge. Strobe it once in each shift cycle.
+
+Run each pattern as follows:
+
+1. With every clock stopped, set ``test_mode`` to 1, and keep it there for
+   the whole test.
+2. Set ``scan_en`` to 1 and give 5 x 6,584 cycles of ``test_clk`` to load
+   every channel. Channels 6 to 9 are shorter, so pad their patterns at the
+   head.
+3. Set ``scan_en`` to 0 and give one ``test_clk`` pulse. Every group captures
+   on it.
+4. Set ``scan_en`` to 1 and give another 5 x 6,584 cycles to unload, while
+   the next pattern loads.
+
+Give each load or unload a multiple of five ``test_clk`` cycles, so that it
+ends with the ``top`` group and the next one starts with ``eu3``.
+
+Pin order
+---------
+
+``<level>_pins.csv`` lists every signal pin of a level, with the columns
+``edge``, ``index`` (counted from the south-west corner along the edge),
+``pin``, ``direction``, ``layer``, ``along_um`` and the pin's ``x_um`` and
+``y_um``. It is written from the final DEF of the level, so it matches the
+LEF. Use the top's file to order your routes to the block, and the
+partition's file if you need to follow a path into a partition.
+
+Open items
+----------
+
+================================  ==============================================  ==========================
+Item                              Figure                                          Run
+================================  ==============================================  ==========================
+top IR drop, functional           VDD 4.53%, VSS 4.41% against 2.0%; worst at     top to GDS, fourth pass
+                                  the partitions' supply nodes
+top hold                          -5.8 ps at shift FF (2 endpoints), -4.5 ps at    top to GDS, fourth pass
+                                  capture TT (2), -16.9 ps at capture FF (124)
+top port skew                     each partition's reset synchronizer 79.3 ps     top to GDS, fourth pass
+                                  from the mean, against 58.8 ps
+flat timing across the levels     func SS setup -20.3 ps at ``dp_send_data[39]``,  top to GDS, fourth pass
+                                  capture FF hold -3.4 ps at
+                                  ``u_return_port.valid_q[0]``
+issue on a thread change          one cycle lost when the issue stream changes    bench run merge
+                                  thread
+================================  ==============================================  ==========================
+
+The hold misses at capture FF are mostly the return port's valid and credit
+registers, which decode ``dp_ret_valid``, ``dp_ret_eu`` and the AND of
+``dp_ret_be`` ahead of their pin register. The next RTL registers these
+inputs at the pins and decodes behind the register, which changes nothing
+that you see at the ports. The merge buffer will hold two entries for ALU
+writes (``MERGE_DEPTH`` 2) instead of four, which lowers partial-write
+throughput and the cell count of each partition but leaves the ports as they
+are. The IR drop at the partitions needs more M8 conductance and a bump map
+that alternates by row as well as by column, which would change the bump
+table above.
