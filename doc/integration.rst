@@ -54,7 +54,7 @@ register nearest the mean clock arrival at that corner. The hand-off files
 name that register with ``-reference_pin``, and a header table gives its early
 and late arrival and the clock's mean arrival in ps, with the database they
 came from. A plain number in place of the reference pin would lose the
-reconvergence credit of the output paths (up to 62 ps at the top) and the
+reconvergence credit of the output paths and the
 ``-ignore_clock_latency`` of the crossing bounds, so the pin is kept. Every
 file is read back alone in a fresh session and must give the same slack at
 every port, the same worst slack and the same number of unconstrained
@@ -138,12 +138,13 @@ M9 straps, is not included.
 
 Measured drop (percent of 0.7 V):
 
-=============  ===================  =================  ==================  ==================================
-Level          Functional VDD       Functional VSS     Shift VDD, 1.25x    Run
-=============  ===================  =================  ==================  ==================================
-partition      0.321                0.271              0.027               partition's seventh whole run
-top            4.530                4.414              0.192               top to GDS, fourth pass
-=============  ===================  =================  ==================  ==================================
+=============  ==============  ==============  =================  ===============================
+Level          Functional VDD  Functional VSS  Shift VDD, 1.25x   Run
+=============  ==============  ==============  =================  ===============================
+partition      0.321           0.271                              partition's seventh whole run
+partition                                      0.027              top to GDS, fourth pass
+top            4.530           4.414           0.192              top to GDS, fourth pass
+=============  ==============  ==============  =================  ===============================
 
 The IR maps in the hand-off are drawn from the same runs, with the colour
 scale and the worst point written on each. The shift maps show the drop at
@@ -162,9 +163,10 @@ Clock             Period    Port                      Reaches
                                                       register in capture and shift
 ================  ========  ========================  ================================
 
-The three clocks are asynchronous to each other. ``test_mode`` selects ``test_clk`` for every register
-at the block's own clock multiplexers, so you need no multiplexer outside.
-Switch ``test_mode`` only while all three clocks are stopped.
+The three clocks are asynchronous to each other. ``test_mode`` selects
+``test_clk`` for every register at the block's own clock multiplexers, so you
+need no multiplexer outside. Switch ``test_mode`` only while all three clocks
+are stopped.
 
 The insertion delay of a clock is its mean arrival at the block's registers,
 midway between the early and the late arrival with 5% derates. The table
@@ -320,21 +322,21 @@ partition's file if you need to follow a path into a partition.
 Open items
 ----------
 
-================================  ==============================================  ==========================
-Item                              Figure                                          Run
-================================  ==============================================  ==========================
-top IR drop, functional           VDD 4.53%, VSS 4.41% against 2.0%; worst at     top to GDS, fourth pass
-                                  the partitions' supply nodes
-top hold                          -5.8 ps at shift FF (2 endpoints), -4.5 ps at    top to GDS, fourth pass
-                                  capture TT (2), -16.9 ps at capture FF (124)
-top port skew                     each partition's reset synchronizer 79.3 ps     top to GDS, fourth pass
-                                  from the mean, against 58.8 ps
-flat timing across the levels     func SS setup -20.3 ps at ``dp_send_data[39]``,  top to GDS, fourth pass
-                                  capture FF hold -3.4 ps at
-                                  ``u_return_port.valid_q[0]``
-issue on a thread change          one cycle lost when the issue stream changes    bench run merge
-                                  thread
-================================  ==============================================  ==========================
+=======================  ======================================================  =========================
+Item                     Figure                                                  Run
+=======================  ======================================================  =========================
+top IR drop,             VDD 4.53% and VSS 4.41% against 2.0%, worst at the      top to GDS, fourth pass
+functional               partitions' supply nodes
+top hold                 -5.8 ps at shift FF (2 endpoints), -4.5 ps at capture   top to GDS, fourth pass
+                         TT (2), -16.9 ps at capture FF (124)
+top port skew            each partition's reset synchronizer 79.3 ps from the    top to GDS, fourth pass
+                         mean, against 58.8 ps
+flat timing across       func SS setup -20.3 ps at ``dp_send_data[39]``,         top to GDS, fourth pass
+the levels               capture FF hold -3.4 ps at
+                         ``u_return_port.valid_q[0]``
+issue on a thread        one cycle lost when the issue stream changes thread     bench run merge
+change
+=======================  ======================================================  =========================
 
 The hold misses at capture FF are mostly the return port's valid and credit
 registers, which decode ``dp_ret_valid``, ``dp_ret_eu`` and the AND of
