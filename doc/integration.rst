@@ -210,9 +210,8 @@ test                ``test_mode``, ``scan_*``       200, clk     1600, test_clk
 ==================  ==============================  ===========  ================
 
 A budget of 765 ps, for example, means that ``dp_ret_data`` must be valid at
-the pin 765 ps after ``clk`` rises at the block's registers, so at the
-slow corner at most 765 ps plus the insertion delay after the edge at the
-``clk`` pin. The data port's budget leaves the block 376 ps of the cycle to
+the pin no later than 765 ps after ``clk`` rises at the block's registers,
+which is 765 ps plus the insertion delay after the edge at the ``clk`` pin. The data port's budget leaves the block 376 ps of the cycle to
 reach its pin register. ``rst_n`` and ``presetn`` are bounded to one period
 of their clock, and the crossings between ``clk`` and ``pclk`` to one period
 of ``clk``.
@@ -252,7 +251,7 @@ Reset                  First access                                     Source
 
 The partitions' reset synchronizers will be released from the core reset
 synchronizer, which moves the partitions' release, and with it their
-readies, two cycles later. Take the figure from this table of the release.
+readies, two cycles later. The table will then be refreshed from the release.
 
 Scan test
 ---------
@@ -313,7 +312,8 @@ Pin order
 ---------
 
 ``<level>_pins.csv`` lists every signal pin of a level, with the columns
-``edge``, ``index`` (counted from the south-west corner along the edge),
+``edge``, ``index`` (counted from the west end of the north and south edges
+and from the south end of the west and east edges),
 ``pin``, ``direction``, ``layer``, ``along_um`` and the pin's ``x_um`` and
 ``y_um``. It is written from the final DEF of the level, so it matches the
 LEF. Use the top's file to order your routes to the block, and the
