@@ -353,7 +353,9 @@ handoff-views: ir-maps
 
 # Sign-off of both levels and the project's own checks on the final layouts
 # Every check runs, and the goal fails if any of them failed.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_EU_JOBS ?= 4
+SIGNOFF_FLAGS   ?= --record
 final_checks = \
 	echo "== shift simulation of the final netlists"; \
 	TOP_NETLIST=$(TOP)/12_final.v EU_NETLIST=$(EU)/12_final.v TOP_CHAINS=$(TOP)/chains.txt EU_CHAINS=$(EU)/chains.txt \
@@ -371,12 +373,32 @@ final_checks = \
 	TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v TOP_SPEF=$(TOP)/12_final.spef \
 	  PARTITION_SPEF=$(EU)/12_final.spef REPORT_DIR=$(TOP)/flat_timing $(PNR_RUN) scripts/flat_timing.tcl || failed="$$failed flat_timing"
 
-signoff: gds-eu views-eu gds-top
-	@failed=""; \
-	signoff run signoff/eu_partition.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eu_partition || failed="$$failed eu_partition"; \
-	signoff run signoff/splitseq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/splitseq || failed="$$failed splitseq"; \
+# The partition's sign-off runs beside the top's flow once the top's grid has given the
+# partition its feed points, and the committed feed points must match both grids. Only a
+# SIGNOFF PASS verdict counts.
+signoff: gds-eu views-eu
+	@start=$$(date +%s); failed=""; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory pdn-top || exit 1; \
+	echo "== signoff: feed points from both grids"; \
+	tclsh signoff/power_sources.tcl $(TOP)/3_pdn.def $(EU)/3_pdn.def && \
+	  git diff --exit-code -- signoff/splitseq.sources.toml signoff/eu_partition.sources.toml \
+	  || failed="$$failed feed_points"; \
+	echo "== signoff: eu_partition, beside the top's flow"; \
+	( signoff run signoff/eu_partition.toml -j $(SIGNOFF_EU_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eu_partition \
+	    > $(BUILD)/signoff/eu_partition.log 2>&1 ) & \
+	$(MAKE) --no-print-directory gds-top views-top || failed="$$failed top_flow"; \
+	echo "== signoff: splitseq"; \
+	signoff run signoff/splitseq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/splitseq \
+	  2>&1 | tee $(BUILD)/signoff/splitseq.log; \
+	wait; \
+	for level in eu_partition splitseq; do \
+	  verdict=$$(grep -o "SIGNOFF [A-Z]*" $(BUILD)/signoff/$$level.log | tail -n 1); \
+	  echo "== signoff: $$level: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed $$level"; \
+	done; \
 	$(final_checks); \
 	$(MAKE) --no-print-directory ir-maps || failed="$$failed ir_maps"; \
+	echo "== signoff: wall time $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "== signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "== signoff: every level and check passed"
 

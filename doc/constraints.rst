@@ -228,20 +228,13 @@ configuration includes from ``signoff/splitseq.sources.toml`` and
 both from the power-grid DEFs of the two levels. Run it again after you change
 either grid.
 
-At the top, the bumps form a 50 um grid with alternating columns. Their rows
-lie 25 um inside the core and 50 um apart. Each bump is taken as a 16 um pad on
-the M9 strap of its net, which runs under every other column. A pad feeds its
-strap along its whole length, so each bump gives nine points 2 um apart. The
-thin M9 would otherwise show a drop that no real pad has. The script stops if a
-bump has no M8 strap of its net under its pad.
-
-M8 carries both nets in pairs every 12.5 um, with the VDD strap of every
-fourth pair on a bump row and the VSS strap 4 um above it. An M7 strap then
-runs at most 6.25 um to an M8 strap of its net. With M8 straps of each net
-only every 100 um, the spine's cells drew their current through up to 70 um of
-M7, and the drop reached 4.1% at the west end of the spine (runs, top to GDS
-third pass).
+At the top, the bumps form a 50 um grid whose rows and columns lie 25 um
+inside the core, with VDD where the column and row numbers add up to an odd
+number and VSS elsewhere. Each bump is taken as a 16 um pad that feeds every
+M9 strap of its net under it over the pad's length, nine points 2 um apart on
+each strap. The thin M9 would otherwise show a drop that no real pad has. The
+script stops if a bump has no M9 or no M8 strap of its net under its pad.
 
 The partition is fed on its M6 supply pins wherever an M7 strap of the same
-net crosses them in ``u_eu0``. The other copies sit at other offsets to the
-10.8 um pitch of the M7 straps, which moves the points by less than one pitch.
+net crosses them in ``u_eu0``. The M7 straps over every partition are laid
+from its own origin, so the points are the same in all four copies.

@@ -376,17 +376,25 @@ by the buses.
 Power and IR
 ------------
 
-Power comes from bumps on a 50 um pitch over the whole outline, VDD and VSS
-alternating, on an M9 and M8 mesh. The top's grid steps down through M7 to the
-partitions' M6 supply pins and to its own rails. The IR sign-off feeds the top
-only at the bump locations, never over all straps.
+Power comes from bumps on a 50 um grid over the whole outline, VDD and VSS
+alternating by row and by column, each a 16 um pad on an M9 and M8 mesh. Every
+bump column has two M9 straps of each net under it, so that no current runs
+more than 25 um along M8 to an M9 strap of its net. The top's grid steps down
+through M7 to the partitions' M6 supply pins and to its own rails. Over each
+partition the M7 straps are laid from the partition's own origin, so that all
+four copies are fed at the same points. The IR sign-off feeds the top only at
+the bumps, over each pad's length on every strap of its net under it, never
+over all straps.
 
 The target is 3% of the supply per rail at 1.25 times the sustained
 workload's power and at 1.25 times shift power. Static drop scales with
 current, so at the workload's own power the levels share 3% / 1.25 = 2.4%:
-0.6% inside a partition and 1.8% from the bumps to the partition pins and the
-top's cells. Each SRAM is taken to draw 4 mW, as if accessed every cycle. Its
-Liberty view already gives about 2.4 mW when clocked every cycle (1.345 pJ on
+0.4% inside a partition, whose routed drop read 0.32% (partition, seventh
+whole run), and 2.0% from the
+bumps to the partition pins and the top's cells. Shift power is checked by the
+project's own script at 1.25 times its measured value, against 0.5% in a
+partition and 2.5% at the top. Each SRAM is taken to draw 4 mW, as if accessed
+every cycle. Its Liberty view already gives about 2.4 mW when clocked every cycle (1.345 pJ on
 each clock edge at 850 MHz, and leakage), so the sign-off adds 1.6 mW to each
 instance. The partition's own IR run feeds its M6 supply pins where the top's
 M7 straps land on them, so the drop along those pins is counted. Shift power
