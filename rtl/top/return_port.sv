@@ -24,12 +24,15 @@ module return_port (
 
   logic         reset_n;
   logic         ready_q;
-  logic [3:0]   valid_q;
-  logic [3:0]   charge_q;
+  logic         pin_valid_q;
+  logic         pin_ready_q;
+  logic [1:0]   pin_eu_q;
+  logic         taken;
+  logic         full;
+  logic [3:0]   charge;
   logic [1:0]   credits_q [4];
   logic [1:0]   credits_next [4];
   logic [3:0]   enough;
-  logic         accept;
 
   // Release from a synchronizer beside the return pins
   // It resets this block and gates dp_ret_ready.
@@ -40,31 +43,32 @@ module return_port (
     .q     (reset_n)
   );
 
-  assign accept       = dp_ret_valid & dp_ret_ready;
   assign dp_ret_ready = ready_q & reset_n;
 
   // Register the beat at the pins
-  // The data loads every cycle, and ret_valid of each EU qualifies it.
+  // No logic stands between a pin and its register, so that hold buffers can
+  // go there. The ready that the port showed is sampled at the same edge, and
+  // the beat is accepted and decoded behind these registers.
   always_ff @(posedge clk) begin
-    ret_thread <= dp_ret_thread;
-    ret_reg    <= dp_ret_reg;
-    ret_be     <= dp_ret_be;
-    ret_data   <= dp_ret_data;
+    pin_valid_q <= dp_ret_valid;
+    pin_ready_q <= dp_ret_ready;
+    pin_eu_q    <= dp_ret_eu;
+    ret_thread  <= dp_ret_thread;
+    ret_reg     <= dp_ret_reg;
+    ret_be      <= dp_ret_be;
+    ret_data    <= dp_ret_data;
   end
 
-  always_ff @(posedge clk) begin
+  // Decode the accepted beat for its EU
+  assign taken = pin_valid_q & pin_ready_q;
+  assign full  = &ret_be;
+
+  always_comb begin
     for (int eu = 0; eu < 4; eu++) begin
-      if (!reset_n) begin
-        valid_q[eu]  <= 1'b0;
-        charge_q[eu] <= 1'b0;
-      end else begin
-        valid_q[eu]  <= accept && dp_ret_eu == 2'(eu);
-        charge_q[eu] <= accept && dp_ret_eu == 2'(eu) && !(&dp_ret_be);
-      end
+      ret_valid[eu] = taken && pin_eu_q == 2'(eu);
+      charge[eu]    = ret_valid[eu] && !full;
     end
   end
-
-  assign ret_valid = valid_q;
 
   // Count the partial beats that each EU can still take
   // A beat is charged at the edge after it enters the pin register. While
@@ -72,7 +76,7 @@ module return_port (
   // high only if two credits are left after the charge.
   always_comb begin
     for (int eu = 0; eu < 4; eu++) begin
-      credits_next[eu] = credits_q[eu] - {1'b0, charge_q[eu]} + {1'b0, ret_release[eu]};
+      credits_next[eu] = credits_q[eu] - {1'b0, charge[eu]} + {1'b0, ret_release[eu]};
       enough[eu]       = credits_next[eu] >= (ready_q ? 2'd2 : 2'd1);
     end
   end
