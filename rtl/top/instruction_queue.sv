@@ -5,7 +5,6 @@ module instruction_queue (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         partition_clk,
-  input  logic         port_rst_n,
   output logic         partition_rst_n,
 
   input  logic         push_valid,
@@ -37,11 +36,12 @@ module instruction_queue (
   logic                   popped_q;
 
   // Release the partition from a synchronizer under it
-  // It sits here so that it is placed with the queue, near the partition's
-  // rst_n pin. The partition ANDs its reset into its ready outputs.
+  // It is placed with the queue, near the partition's rst_n pin. Its clear
+  // comes from the core reset, not from the rst_n pin, so that it is no port
+  // register and can be clocked late with the partition's registers.
   sync_2ff u_partition_reset_sync (
     .clk   (partition_clk),
-    .rst_n (port_rst_n),
+    .rst_n (rst_n),
     .d     (1'b1),
     .q     (partition_rst_n)
   );

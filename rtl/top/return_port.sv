@@ -3,6 +3,7 @@
 module return_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [3:0]   partition_rst_n,
 
   input  logic         dp_ret_valid,
   output logic         dp_ret_ready,
@@ -81,6 +82,9 @@ module return_port (
     end
   end
 
+  // Hold ready low until every partition is released
+  // The partitions leave reset two cycles after this block, and a beat taken
+  // before then would reach a partition that is still in reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
@@ -88,7 +92,7 @@ module return_port (
         credits_q[eu] <= 2'(RETURN_ENTRIES);
       end
     end else begin
-      ready_q <= &enough;
+      ready_q <= &enough & &partition_rst_n;
       for (int eu = 0; eu < 4; eu++) begin
         credits_q[eu] <= credits_next[eu];
       end

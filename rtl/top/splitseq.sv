@@ -218,8 +218,9 @@ module splitseq (
     .q     (core_reset_n)
   );
 
-  // The fill, dispatch and return ports, and each partition through its
-  // queue, are released by synchronizers of their own, placed by their pins.
+  // The fill, dispatch and return ports are released by synchronizers of
+  // their own, placed by their pins. Each partition's synchronizer sits in its
+  // queue and is cleared by core_reset_n.
 
   sync_2ff u_apb_reset_sync (
     .clk   (apb_clock),
@@ -272,7 +273,6 @@ module splitseq (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .partition_clk     (eu_clock[0]),
-    .port_rst_n        (rst_n),
     .partition_rst_n   (eu_reset_n[0]),
     .scan_en           (scan_en),
     .push_valid        (push_valid[0]),
@@ -291,7 +291,6 @@ module splitseq (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .partition_clk     (eu_clock[1]),
-    .port_rst_n        (rst_n),
     .partition_rst_n   (eu_reset_n[1]),
     .scan_en           (scan_en),
     .push_valid        (push_valid[1]),
@@ -310,7 +309,6 @@ module splitseq (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .partition_clk     (eu_clock[2]),
-    .port_rst_n        (rst_n),
     .partition_rst_n   (eu_reset_n[2]),
     .scan_en           (scan_en),
     .push_valid        (push_valid[2]),
@@ -329,7 +327,6 @@ module splitseq (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .partition_clk     (eu_clock[3]),
-    .port_rst_n        (rst_n),
     .partition_rst_n   (eu_reset_n[3]),
     .scan_en           (scan_en),
     .push_valid        (push_valid[3]),
@@ -451,21 +448,22 @@ module splitseq (
 
   // Return pins and credits
   return_port u_return_port (
-    .clk           (core_clock),
-    .rst_n         (rst_n),
-    .dp_ret_valid  (dp_ret_valid),
-    .dp_ret_ready  (dp_ret_ready),
-    .dp_ret_eu     (dp_ret_eu),
-    .dp_ret_thread (dp_ret_thread),
-    .dp_ret_reg    (dp_ret_reg),
-    .dp_ret_be     (dp_ret_be),
-    .dp_ret_data   (dp_ret_data),
-    .ret_valid     (ret_valid),
-    .ret_thread    (ret_thread),
-    .ret_reg       (ret_reg),
-    .ret_be        (ret_be),
-    .ret_data      (ret_data),
-    .ret_release   (ret_release)
+    .clk             (core_clock),
+    .rst_n           (rst_n),
+    .partition_rst_n (eu_reset_n),
+    .dp_ret_valid    (dp_ret_valid),
+    .dp_ret_ready    (dp_ret_ready),
+    .dp_ret_eu       (dp_ret_eu),
+    .dp_ret_thread   (dp_ret_thread),
+    .dp_ret_reg      (dp_ret_reg),
+    .dp_ret_be       (dp_ret_be),
+    .dp_ret_data     (dp_ret_data),
+    .ret_valid       (ret_valid),
+    .ret_thread      (ret_thread),
+    .ret_reg         (ret_reg),
+    .ret_be          (ret_be),
+    .ret_data        (ret_data),
+    .ret_release     (ret_release)
   );
 
   // APB registers and crossings
