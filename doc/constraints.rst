@@ -151,7 +151,11 @@ Ports                                              Input   Output  Derivation
 ``rst_n`` must reach the partition within 300 ps because the partition ANDs
 it into ``alu_result_ready``, whose output budget is 540 ps. You must
 therefore take it from a register under each partition, not from one
-synchronizer for the whole top.
+synchronizer for the whole top. That synchronizer is cleared by the core
+synchronizer's output, not by the ``rst_n`` pin, so the bound on ``rst_n``
+below does not reach it. Its recovery and removal are timed within ``clk``
+like any other path, and it is not a port register, so it may be clocked
+with the partition's registers.
 
 In shift mode the scan ports count against ``shift_clk``. ``u_eu0`` captures
 ``scan_in`` on ``test_clk`` edge 3 of each shift cycle (12 ns). The tester may

@@ -397,7 +397,7 @@ Resets
   theirs. Register-file and instruction-buffer contents are kept, except that
   writes still in the merge buffer are lost. The APB side keeps running, and
   ``STATUS`` reads 0 once the reset has passed its synchronizers. After
-  ``rst_n`` rises, the readies rise within 4 cycles, and the first transfer on
+  ``rst_n`` rises, the readies rise within 6 cycles, and the first transfer on
   each port is taken normally.
 
 ``presetn`` alone (with ``rst_n`` high)

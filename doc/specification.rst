@@ -89,13 +89,24 @@ scan flip-flop has an asynchronous reset. Every ready output is its flip-flop
 ANDed with the synchronized reset, whose assertion is asynchronous, so no
 transfer is accepted from the reset edge on.
 
-The top releases each port block and each partition from a synchronizer of
-its own, placed by the block's pins, so that no reset net runs the length of
-the spine. Inside a partition the reset port drives only the two ready gates,
-the operand FIFO's head valid and one local reset flip-flop, which resets
-everything else a cycle later. The readies therefore rise at the fourth edge
-of ``clk`` after ``rst_n`` rises, the last that the interface allows. The outcome of each reset alone
-is given in *Ibar-SplitSeq interface* (Resets).
+The top releases each port block from a synchronizer of its own, placed by
+the block's pins, so that no reset net runs the length of the spine. Each
+partition is released by a synchronizer placed under it, in its instruction
+queue, whose asynchronous clear is the output of the core synchronizer rather
+than ``rst_n``. It is therefore not a port register and can be clocked late,
+with the partition's registers, and it releases the partition two cycles
+after the ports. Assertion still reaches every ready gate without a clock
+edge, through the clears of both synchronizers. Inside a partition the reset
+port drives only the two ready gates, the operand FIFO's head valid and one
+local reset flip-flop, which resets everything else a cycle later.
+
+After ``rst_n`` rises, ``fill_ready`` and ``dispatch_ready`` rise at the
+third edge of ``clk`` and the partitions' readies at the sixth. Returns enter
+the partitions without a handshake, so the return port holds ``dp_ret_ready``
+low until all four partition synchronizers have released. It rises at the
+fifth edge, and the first beat taken reaches a partition that is out of
+reset. The outcome of each reset alone is given in *Ibar-SplitSeq interface*
+(Resets).
 
 Scan
 ~~~~
@@ -278,8 +289,11 @@ The return path registers ``dp_ret_*`` at the pins (cycle 1), drives the
 and writes the bank or the merge entry at the end of cycle 4. It never stalls
 after the pins. The data port uses 765 ps of the first cycle, so 376 ps
 (35% of the cycle, less the 35 ps uncertainty) are left to land in the pin
-register. The top counts return credits beside the pin register, charging
-each partial beat as it enters, and the partitions send releases back.
+register. The pin register takes each pin with no logic in front of it, so
+that hold buffers can be added there, and the accept, the per-EU
+``ret_valid`` and the charge are decoded behind it in cycle 2. The top counts
+return credits beside the pin register, charging each partial beat as it
+enters, and the partitions send releases back.
 
 Floorplan
 ---------
@@ -392,4 +406,17 @@ a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
            the arbiter's assertion was live on the first clock edge, since
            ``reset_n`` has no reset of its own. The arbiter has no register,
            and the synthesized partition is unchanged.
+9f329b2    The return port registers ``dp_ret_valid`` and ``dp_ret_eu`` with
+           no logic in front, beside the ready that the port showed, and
+           decodes the accept, ``ret_valid`` and the charge behind them. The
+           top's fourth-pass sign-off run missed hold at the FF corner by up
+           to 16.9 ps at ``valid_q`` and ``charge_q``, which met func SS
+           setup by only 10 to 30 ps. Nothing changes at the ports.
+b00492c    Each partition's reset synchronizer is cleared by the core reset
+           synchronizer's output instead of ``rst_n``, and ``dp_ret_ready``
+           waits for all four partitions. The fourth-pass run failed port
+           skew at func SS by 20.5 ps on ``u_queue1.u_partition_reset_sync``,
+           which is clocked with the partition's registers. The partitions'
+           readies now rise at the sixth edge after ``rst_n``, and
+           ``dp_ret_ready`` at the fifth (Resets).
 =========  ==================================================================

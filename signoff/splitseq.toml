@@ -95,7 +95,7 @@ input_ns = [0.0, 0.200]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted at any time and released through u_core_reset_sync, the port blocks' own u_reset_sync and u_queueN.u_partition_reset_sync under each partition"
+reason = "core reset pin, asserted at any time and released through u_core_reset_sync and the port blocks' own u_reset_sync. Each u_queueN.u_partition_reset_sync under a partition is cleared by u_core_reset_sync's output, not by the pin, and releases two cycles after it"
 
 [[crossing]]
 scheme = "reset"
