@@ -51,19 +51,19 @@ Ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-============  =====  ==========================================================
-Port          Dir    Description
-============  =====  ==========================================================
-clk           in     core clock, 850 MHz
-rst_n         in     core reset, active low, asynchronous assertion
-pclk          in     APB clock, 100 MHz, asynchronous to ``clk``
-presetn       in     APB reset, active low, asynchronous assertion
-test_clk      in     test clock, 250 MHz, asynchronous to both
-test_mode     in     1 selects ``test_clk`` for every register; 0 in normal use
-scan_en       in     1 shifts the scan chains; 0 in normal use
-scan_in[9:0]  in     scan channel inputs
-scan_out[9:0] out    scan channel outputs
-============  =====  ==========================================================
+=============  =====  ==========================================================
+Port           Dir    Description
+=============  =====  ==========================================================
+clk            in     core clock, 850 MHz
+rst_n          in     core reset, active low, asynchronous assertion
+pclk           in     APB clock, 100 MHz, asynchronous to ``clk``
+presetn        in     APB reset, active low, asynchronous assertion
+test_clk       in     test clock, 250 MHz, asynchronous to both
+test_mode      in     1 selects ``test_clk`` for every register; 0 in normal use
+scan_en        in     1 shifts the scan chains; 0 in normal use
+scan_in[9:0]   in     scan channel inputs
+scan_out[9:0]  out    scan channel outputs
+=============  =====  ==========================================================
 
 Instruction fill (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,19 +102,19 @@ free slots.
 ALU pipe of EU n (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-========================  =====  ==============================================
-Port                      Dir    Description
-========================  =====  ==============================================
-alu<n>_issue_valid        out    a pass is offered
-alu<n>_issue_ready        in     the ALU takes it
-alu<n>_src0[255:0]        out    operand 0, packed by channel
-alu<n>_src1[255:0]        out    operand 1, packed by channel
-alu<n>_ctrl[13:0]         out    {thread[2:0], pass[1:0], dword, opcode[7:0]}
-alu<n>_result_valid       in     a result is offered
-alu<n>_result_ready       out    the block takes it
-alu<n>_result_data[255:0] in     result, packed by channel
-alu<n>_result_be[31:0]    in     byte enables of the result
-========================  =====  ==============================================
+=========================  =====  ==============================================
+Port                       Dir    Description
+=========================  =====  ==============================================
+alu<n>_issue_valid         out    a pass is offered
+alu<n>_issue_ready         in     the ALU takes it
+alu<n>_src0[255:0]         out    operand 0, packed by channel
+alu<n>_src1[255:0]         out    operand 1, packed by channel
+alu<n>_ctrl[13:0]          out    {thread[2:0], pass[1:0], dword, opcode[7:0]}
+alu<n>_result_valid        in     a result is offered
+alu<n>_result_ready        out    the block takes it
+alu<n>_result_data[255:0]  in     result, packed by channel
+alu<n>_result_be[31:0]     in     byte enables of the result
+=========================  =====  ==============================================
 
 Operands and results are packed by channel: channel ``i`` of a pass occupies
 bytes ``i*esize`` to ``i*esize + esize - 1``, where ``esize`` is 4 for dword
@@ -362,28 +362,28 @@ new event for it stays set.
 Requests that meet
 ------------------
 
-===============================================  ==============================================================
-Case                                             Outcome
-===============================================  ==============================================================
-ALU result and return to one register, one cycle  Cannot occur for a matched return: a SEND waits until no
-                                                 earlier pass of its thread has a write to its response range
-                                                 in flight, and no pass writes that range until the response is
-                                                 complete. An unmatched beat writes nothing.
-Read of a register with a write pending in the   The pass waits in issue until the write has reached the bank
-ALU, the merge buffer or a SEND response         or the merge buffer entry has been written back, and then reads
-                                                 the new value.
-Full write to a register with a merge entry      Merged into the entry, newest bytes over older; the register
-                                                 is written once, by the entry.
-Fill and fetch of one address                    The fill wins the cycle. A fetch after the fill's write sees the
-                                                 new word; one before sees the old. Fill before you dispatch the
-                                                 thread that runs the word.
-Return for a thread with no SEND outstanding     Dropped; ``ERROR`` UNMATCHED of that EU is set.
-Return beyond ``rlen`` beats                     Dropped in the same way once the response is complete.
-Dispatch into a busy slot                        Held until the slot frees; ``dispatch_ready`` stays low.
-Two EUs' SENDs ready together                    Round robin; the order is free.
-Two partial writes to one register               Merged in pass order into one entry.
-Illegal instruction or region                    No pass, ``ERROR`` ILLEGAL set, ``eot`` still honoured.
-===============================================  ==============================================================
+=================================================  ==============================================================
+Case                                               Outcome
+=================================================  ==============================================================
+ALU result and return to one register, one cycle   Cannot occur for a matched return: a SEND waits until no
+                                                   earlier pass of its thread has a write to its response range
+                                                   in flight, and no pass writes that range until the response is
+                                                   complete. An unmatched beat writes nothing.
+Read of a register with a write pending in the     The pass waits in issue until the write has reached the bank
+ALU, the merge buffer or a SEND response           or the merge buffer entry has been written back, and then reads
+                                                   the new value.
+Full write to a register with a merge entry        Merged into the entry, newest bytes over older; the register
+                                                   is written once, by the entry.
+Fill and fetch of one address                      The fill wins the cycle. A fetch after the fill's write sees the
+                                                   new word; one before sees the old. Fill before you dispatch the
+                                                   thread that runs the word.
+Return for a thread with no SEND outstanding       Dropped; ``ERROR`` UNMATCHED of that EU is set.
+Return beyond ``rlen`` beats                       Dropped in the same way once the response is complete.
+Dispatch into a busy slot                          Held until the slot frees; ``dispatch_ready`` stays low.
+Two EUs' SENDs ready together                      Round robin; the order is free.
+Two partial writes to one register                 Merged in pass order into one entry.
+Illegal instruction or region                      No pass, ``ERROR`` ILLEGAL set, ``eot`` still honoured.
+=================================================  ==============================================================
 
 Resets
 ------
