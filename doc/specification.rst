@@ -1,6 +1,5 @@
 Ibar-SplitSeq specification
-===========================
-
+====================
 Ibar-SplitSeq is the instruction splitter and register-file sequencer of a
 four-EU GPU cluster. It is built in ASAP7 for 850 MHz at the slow corner (SS,
 0.63 V, 100 C) as a top level, ``splitseq``, that holds four hardened copies
@@ -51,17 +50,14 @@ clock multiplexers and synchronizers are used only through the wrappers
 Clocks and modes
 ----------------
 
-=================================  =========================  ========  ==========================================
-Clock                              Source                     Period    Registers
-=================================  =========================  ========  ==========================================
-``clk``                            port ``clk``               1.176 ns  core logic, partitions and SRAMs (func)
+=================================  =========================  ========  ===================================Clock                              Source                     Period    Registers
+=================================  =========================  ========  ===================================``clk``                            port ``clk``               1.176 ns  core logic, partitions and SRAMs (func)
 ``pclk``                           port ``pclk``              10 ns     APB registers (func)
 ``test_clk``                       port ``test_clk``          4 ns      shift ring and lockup latches; every scan
                                                                         flip-flop in capture
 ``shift_clk_eu0`` to ``_eu3``,     the top's group clock      20 ns     the five shift groups
 ``shift_clk_top``                  gates
-=================================  =========================  ========  ==========================================
-
+=================================  =========================  ========  ===================================
 The three port clocks are asynchronous to each other. The uncertainty is
 35 ps for setup and 10 ps for hold on every clock. The modes are ``func``
 (``test_mode`` 0, ``scan_en`` 0), ``shift`` (1, 1) and ``capture`` (1, 0).
@@ -92,13 +88,24 @@ scan flip-flop has an asynchronous reset. Every ready output is its flip-flop
 ANDed with the synchronized reset, whose assertion is asynchronous, so no
 transfer is accepted from the reset edge on.
 
-The top releases each port block and each partition from a synchronizer of
-its own, placed by the block's pins, so that no reset net runs the length of
-the spine. Inside a partition the reset port drives only the two ready gates,
-the operand FIFO's head valid and one local reset flip-flop, which resets
-everything else a cycle later. The readies therefore rise at the fourth edge
-of ``clk`` after ``rst_n`` rises, the last that the interface allows. The outcome of each reset alone
-is given in *Ibar-SplitSeq interface* (Resets).
+The top releases each port block from a synchronizer of its own, placed by
+the block's pins, so that no reset net runs the length of the spine. Each
+partition is released by a synchronizer placed under it, in its instruction
+queue, whose asynchronous clear is the output of the core synchronizer rather
+than ``rst_n``. It is therefore not a port register and can be clocked late,
+with the partition's registers, and it releases the partition two cycles
+after the ports. Assertion still reaches every ready gate without a clock
+edge, through the clears of both synchronizers. Inside a partition the reset
+port drives only the two ready gates, the operand FIFO's head valid and one
+local reset flip-flop, which resets everything else a cycle later.
+
+After ``rst_n`` rises, ``fill_ready`` and ``dispatch_ready`` rise at the
+third edge of ``clk`` and the partitions' readies at the sixth. Returns enter
+the partitions without a handshake, so the return port holds ``dp_ret_ready``
+low until all four partition synchronizers have released. It rises at the
+fifth edge, and the first beat taken reaches a partition that is out of
+reset. The outcome of each reset alone is given in *Ibar-SplitSeq interface*
+(Resets).
 
 Scan
 ~~~~
@@ -130,10 +137,8 @@ cycle.
 Pipeline
 ~~~~~~~~
 
-=====  ========================  ==============================================================
-Stage  Unit                      Work
-=====  ========================  ==============================================================
-Q      instruction input         registers the next instruction from the EU's queue
+=====  ========================  =======================================================Stage  Unit                      Work
+=====  ========================  =======================================================Q      instruction input         registers the next instruction from the EU's queue
 D      decoder and splitter      splits the instruction into passes, rewrites each pass's
                                  register and subregister for src0, src1 and dst, flags illegal
                                  encodings, makes the hazard compare
@@ -150,8 +155,7 @@ W1     byte-enable scatter       the ALU result and its byte enables into the de
                                  region, as one or two register writes with byte masks
 W2     write stage               a whole-register write whose bank is free goes to the bank;
                                  any other goes to the merge buffer
-=====  ========================  ==============================================================
-
+=====  ========================  =======================================================
 Every element is word or dword aligned, so the crossbars select 16-bit words,
 not bytes. Each output word of an operand picks one of the 32 words of the one
 or two registers that its region touches.
@@ -238,10 +242,8 @@ credit is released, and ``err_unmatched`` pulses.
 Sizes
 ~~~~~
 
-================  =====  =====================================================================
-Parameter         Value  Derivation
-================  =====  =====================================================================
-OPERAND_DEPTH     6      A pass that leaves A at cycle t is in R, M and G at t+1 to t+3 and
+================  =====  ==============================================================Parameter         Value  Derivation
+================  =====  ==============================================================OPERAND_DEPTH     6      A pass that leaves A at cycle t is in R, M and G at t+1 to t+3 and
                          in the FIFO from t+4. Issue must reserve room for the three passes
                          in R, M and G and the one being written. The pop of an always-ready
                          ALU is seen by A through a registered count one cycle late, and the
@@ -265,8 +267,7 @@ MERGE_DEPTH       2      The accepted depth nearest the 27,000 cells first estim
                          entries' banks are free of pass reads, return writes and
                          whole-register writes.
 SEND_DEPTH        4      The credit loop from A to the send buffer and back is four cycles.
-================  =====  =====================================================================
-
+================  =====  ==============================================================
 Top microarchitecture
 ---------------------
 
@@ -300,8 +301,11 @@ The return path registers ``dp_ret_*`` at the pins (cycle 1), drives the
 and writes the bank or the merge entry at the end of cycle 4. It never stalls
 after the pins. The data port uses 765 ps of the first cycle, so 376 ps
 (35% of the cycle, less the 35 ps uncertainty) are left to land in the pin
-register. The top counts return credits beside the pin register, charging
-each partial beat as it enters, and the partitions send releases back.
+register. The pin register takes each pin with no logic in front of it, so
+that hold buffers can be added there, and the accept, the per-EU
+``ret_valid`` and the charge are decoded behind it in cycle 2. The top counts
+return credits beside the pin register, charging each partial beat as it
+enters, and the partitions send releases back.
 
 Floorplan
 ---------
@@ -413,10 +417,8 @@ top (918.756 x 266.220 um).
 
 Changes since the freeze:
 
-=========  ==================================================================
-Commit     Change and reason
-=========  ==================================================================
-a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
+=========  ===========================================================Commit     Change and reason
+=========  ===========================================================a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
            reset. The top's gate-level simulation, which models the
            partitions by their RTL, failed every run from one random start:
            the arbiter's assertion was live on the first clock edge, since
@@ -430,4 +432,17 @@ d58921c    A patient merge entry claims its bank for one cycle only. It
 ead04c8    ``MERGE_DEPTH`` is 2, the accepted depth nearest the estimated
            27,000 cells, where it had stayed at 4 after the first synthesis
            (design review of the first full pass, item R-1).
-=========  ==================================================================
+9f329b2    The return port registers ``dp_ret_valid`` and ``dp_ret_eu`` with
+           no logic in front, beside the ready that the port showed, and
+           decodes the accept, ``ret_valid`` and the charge behind them. The
+           top's fourth-pass sign-off run missed hold at the FF corner by up
+           to 16.9 ps at ``valid_q`` and ``charge_q``, which met func SS
+           setup by only 10 to 30 ps. Nothing changes at the ports.
+b00492c    Each partition's reset synchronizer is cleared by the core reset
+           synchronizer's output instead of ``rst_n``, and ``dp_ret_ready``
+           waits for all four partitions. The fourth-pass run failed port
+           skew at func SS by 20.5 ps on ``u_queue1.u_partition_reset_sync``,
+           which is clocked with the partition's registers. The partitions'
+           readies now rise at the sixth edge after ``rst_n``, and
+           ``dp_ret_ready`` at the fifth (Resets).
+=========  ===========================================================

@@ -446,11 +446,11 @@ module splitseq_tb;
     end else begin
       reset_edges = 0;
 
-      // Readies rise within 4 cycles of the release
+      // Readies rise within 6 cycles of the release
       ready_seen |= readies();
       release_edges++;
-      if (release_edges == 5 && checks_on && ready_seen != 7'h7f)
-        fail($sformatf("readies not up 4 cycles after rst_n (seen %b)", ready_seen));
+      if (release_edges == 7 && checks_on && ready_seen != 7'h7f)
+        fail($sformatf("readies not up 6 cycles after rst_n (seen %b)", ready_seen));
 
       // No unknown control output
       if (release_edges > 4 && !unknown_reported && $isunknown({fill_ready, dispatch_ready, dp_ret_ready, dp_send_valid,
