@@ -170,3 +170,77 @@ Second review
      - serious
      - Two 256-bit holding registers at M.
      - Bench ``test=banks``: src0 r0-r1 and src1 r16-r17 with stride 2, checking the data and a stall of one cycle.
+
+Review of the first full pass
+-----------------------------
+
+The first full pass, from RTL to routed GDS at both levels, was reviewed in
+the same way. Its items changed the RTL after the freeze, and each change is
+listed in the specification (RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - ``MERGE_DEPTH`` stayed at 4 after the first synthesis, although the
+       depth that comes nearest the estimated 27,000 cells within the
+       accepted range is 2.
+     - moderate
+     - ``MERGE_DEPTH`` is 2. The specification gives the planned size at that
+       depth and the partial-write rate that follows (0.5 a cycle).
+     - Bench ``test=partial_writes`` (``FIGURE partial_write_rate_pct``, Runs,
+       throughput); ``tests/merge_depth.sh`` at depths 4 and 6; the partition's
+       floorplan at 54% (Runs, fifth pass).
+   * - R-2
+     - With another thread's instruction after each one, the issue stream was
+       taken to lose a cycle at every change of thread, which the one-thread
+       workload could not show.
+     - serious
+     - No RTL change. Directed runs issued one pass a cycle with a change of
+       thread after every instruction. The cycle lost in ``test=merge`` is
+       the one-cycle stall of a two-cycle read. The workload now runs four
+       threads on every EU.
+     - Bench ``test=workload`` with four threads per EU (``FIGURE
+       pass_rate_pct`` 100); the bench's thread-change run (Runs, bench).
+   * - R-3
+     - The workload offered a return only in a cycle whose write left its
+       bank free, so its figure never counted returns against reads.
+     - moderate
+     - The workload also runs with returns at the data-port model's own
+       timing and gives that figure as well.
+     - ``FIGURE pass_rate_returns_pct`` 98.1, with its cause (Runs,
+       throughput).
+   * - R-4
+     - With a two-cycle read, a patient merge entry's claim cost the reading
+       pass more than the one cycle that the specification gives.
+     - moderate
+     - A patient entry claimed its bank again in the cycle it took it. The
+       entry that holds the claim is now left out of the next claim, and the
+       specification states the cost of a claim for one-cycle and two-cycle
+       reads.
+     - Bench ``test=merge`` (``check_patience``, the stated rule).
+   * - R-5
+     - The return port decoded ``dp_ret_valid`` and ``dp_ret_eu`` ahead of its
+       pin registers. Hold missed by 16.9 ps at capture FF, and setup left only
+       10 to 30 ps for delay cells.
+     - serious
+     - ``dp_ret_valid`` and ``dp_ret_eu`` are registered with no logic in
+       front, and the decode follows the pin registers.
+     - Top sign-off, slack (Runs, fifth pass); equivalence of the top; all
+       bench runs.
+   * - R-6
+     - Each partition's reset synchronizer took ``rst_n`` on its clear, so it
+       was a port register, and the clock that it shares with the partition
+       missed port skew at func SS (79.3 ps against 58.8 ps).
+     - moderate
+     - The partitions' synchronizers are cleared by the core reset
+       synchronizer, so they are no longer port registers, and the return
+       port's ready waits for all four partitions.
+     - Top sign-off, clocks (Runs, fifth pass); bench ``test=reset_core``
+       (readies within six cycles of the release).
