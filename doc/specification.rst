@@ -362,12 +362,14 @@ only at the bump locations, never over all straps.
 The target is 3% of the supply per rail at 1.25 times the sustained
 workload's power and at 1.25 times shift power. Static drop scales with
 current, so at the workload's own power the levels share 3% / 1.25 = 2.4%:
-0.6% inside a partition and 1.8% from the bumps to the partition pins and the
-top's cells. Each SRAM is taken to draw 4 mW, as if accessed every cycle. Its
-Liberty view already gives about 2.4 mW when clocked every cycle (1.345 pJ on
-each clock edge at 850 MHz, and leakage), so the sign-off adds 1.6 mW to each
-instance. The partition's own IR run feeds its M6 supply pins where the top's
-M7 straps land on them, so the drop along those pins is counted. Shift power
+0.4% inside a partition and 2.0% from the bumps to the partition pins and the
+top's cells. Shift takes the same split. Its check scales the solved drop by
+1.25 and holds it to 0.5% inside a partition and 2.5% at the top. Each SRAM
+is taken to draw 4 mW, as if accessed every cycle. Its Liberty view already
+gives about 2.4 mW when clocked every cycle (1.345 pJ on each clock edge at
+850 MHz, and leakage), so the sign-off adds 1.6 mW to each instance. The
+partition's own IR run feeds its M6 supply pins where the top's M7 straps
+land on them, so the drop along those pins is counted. Shift power
 has half the scan flip-flops toggling at 50 MHz with the SRAMs idle.
 
 RTL freeze

@@ -56,17 +56,37 @@ stamp "level $level, layout $def"
 puts "typical corner: [llength $libs] Liberty files (TYP_LIBS)"
 puts "feed points: $sources"
 
-# Read the level's share of the IR budget
-set limit_pct ""
-set section ""
-set channel [open $limits]
-while { [gets $channel line] >= 0 } {
-  regexp {^\s*\[([^\]]+)\]} $line -> section
-  if { $section eq "limits" } { regexp {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $line -> limit_pct }
+# Share the IR target between the levels
+# The 3% target holds at 1.25 times shift power, and shift takes the split of the workload's
+# limits: each level's ir_drop_pct, at unscaled power, times 1.25. That gives 0.5% inside a
+# partition and 2.5% from the bumps to the partitions' pins and the top's cells. The drops of
+# the two levels add, so their shares must not exceed the target together.
+set target_pct 3.0
+proc read_share { file } {
+  set share ""
+  set section ""
+  set channel [open $file]
+  while { [gets $channel line] >= 0 } {
+    regexp {^\s*\[([^\]]+)\]} $line -> section
+    if { $section eq "limits" } { regexp {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $line -> share }
+  }
+  close $channel
+  if { $share eq "" } { fail_now "no \[limits\] ir_drop_pct in $file" }
+  return $share
 }
-close $channel
-if { $limit_pct eq "" } { fail_now "no \[limits\] ir_drop_pct in $limits" }
-puts "limit: $limit_pct% of the supply at shift power ([file tail $limits])"
+set split_pct 0.0
+foreach file [lsort [glob $root/signoff/*.limits.toml]] {
+  set share_pct [expr { [read_share $file] * $power_scale }]
+  set split_pct [expr { $split_pct + $share_pct }]
+  puts [format "share of %s: %.3f%% at %.2f times shift power" \
+    [file rootname [file rootname [file tail $file]]] $share_pct $power_scale]
+}
+if { $split_pct > $target_pct + 1e-9 } {
+  fail_now [format "the levels' shares add up to %.3f%%, over the %.1f%% target" $split_pct $target_pct]
+}
+set limit_pct [expr { [read_share $limits] * $power_scale }]
+puts [format "limit: %.3f%% of the supply at %.2f times shift power (%s)" \
+  $limit_pct $power_scale [file tail $limits]]
 
 # Read the feed points of each supply net
 set feeds {}
@@ -261,19 +281,16 @@ dict for { net points } $feeds {
   if { $nodes == 0 } { fail_now "no voltages in $voltages" }
   set drop_pct [expr { 100.0 * $drop / $supply }]
   set scaled_pct [expr { $drop_pct * $power_scale }]
-  set scaled_limit [expr { $limit_pct * $power_scale }]
-  set verdict [expr { $drop_pct <= $limit_pct ? "ok" : "over" }]
+  set verdict [expr { $scaled_pct <= $limit_pct ? "ok" : "over" }]
   if { $verdict ne "ok" } { incr failures }
   puts [format "%s: %d pins, worst drop %.2f mV = %.3f%% at shift power; at %.2f times, %.3f%% against %.3f%% (%s)" \
-    $net $nodes [expr { $drop * 1e3 }] $drop_pct $power_scale $scaled_pct $scaled_limit $verdict]
+    $net $nodes [expr { $drop * 1e3 }] $drop_pct $power_scale $scaled_pct $limit_pct $verdict]
   dict set worst $net $scaled_pct
 }
 
 # Judge
-# The level's share of the 3% target is ir_drop_pct at shift power, or 1.25 times that at
-# the scaled power.
-puts [format "limit: %.2f%% of %.2f V at shift power (%s), %.3f%% at %.2f times" \
-  $limit_pct $supply [file tail $limits] [expr { $limit_pct * $power_scale }] $power_scale]
+puts [format "limit: %.3f%% of %.2f V at %.2f times shift power (%s)" \
+  $limit_pct $supply $power_scale [file tail $limits]]
 if { $failures > 0 } {
   puts "FAIL: $failures rail(s) over the limit"
   exit 1
