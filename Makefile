@@ -81,6 +81,7 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
         cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff signoff-checks \
+        picture-routed \
         shift-ir-eu shift-ir-top ir-maps
 FORCE:
 
@@ -140,9 +141,11 @@ $(EU)/8_abstract.stamp: $(EU)/7_place.stamp FORCE
 	    $(PNR_RUN) flow/abstract.tcl || exit 1; \
 	  done)
 
+# Pictures draw the cells by density, the macros and the highest supply straps of the level.
+EU_PICTURE  = LEVEL=eu_partition IMAGE=$(EU)/eu_partition_$(1).png DEF=$(EU)/$(2) WIDTH=560 POWER_LAYERS=M6 \
+              $(PYTHON) flow/picture.py
 picture-eu: $(EU)/7_place.stamp
-	QT_QPA_PLATFORM=offscreen LEVEL=eu_partition DEF=$(EU)/7_place.def IMAGE=$(EU)/eu_partition_placed.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl
+	$(call EU_PICTURE,placed,7_place.def)
 
 # Partition back end
 # Each stage reads the database of the one before and writes its own.
@@ -263,14 +266,16 @@ $(TOP)/7_place.stamp: $(TOP)/6_stitch.stamp FORCE
 	  $(call layout_env,$(TOP),splitseq,$(TOP)/6_stitch.odb,$(TOP)/7_place.odb,$(TOP_SDC)) \
 	  $(PNR_RUN) flow/detail_place.tcl)
 
+TOP_PICTURE = LEVEL=splitseq IMAGE=$(TOP)/splitseq_$(1).png DEF=$(TOP)/$(2) WIDTH=1200 POWER_LAYERS="M8 M9" \
+              BLOCK_LEFS=$(EU_VIEWS)/eu_partition.lef BLOCK_DEFS=$(EU)/$(2) $(PYTHON) flow/picture.py
 picture-top: $(TOP)/7_place.stamp
-	QT_QPA_PLATFORM=offscreen LEVEL=splitseq DEF=$(TOP)/7_place.def IMAGE=$(TOP)/splitseq_placed.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl
+	$(call TOP_PICTURE,placed,7_place.def)
 
 # Top back end
 # The routed and signed-off top is built on the partition's routed views, so these goals
 # wait for them before the top is synthesized.
-TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff
+TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff \
+                    picture-routed
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
 $(TOP)/1_synth.stamp: $(EU)/14_views.stamp
 endif
@@ -335,6 +340,11 @@ $(TOP)/14_views.stamp: $(TOP)/12_final.stamp FORCE
 	    $(call layout_env,$(TOP),splitseq,$(TOP)/12_final.odb,,$(TOP_VIEWS_SDC)) CORNER=$$corner \
 	    $(PNR_RUN) flow/views.tcl || exit 1; \
 	  done)
+
+# Pictures of both routed levels
+picture-routed: $(EU)/12_final.stamp $(TOP)/12_final.stamp
+	$(call EU_PICTURE,routed,12_final.def)
+	$(call TOP_PICTURE,routed,12_final.def)
 
 # Hand-off to chip integration
 # Each level's GDS, abstract, timing views, netlist, parasitics, constraints by mode and pin order.
