@@ -362,7 +362,9 @@ handoff: gds-eu views-eu gds-top views-top
 	echo "== handoff: views of both levels in $(HANDOFF)"
 
 # Sign-off of both levels and the project's own checks on the final layouts
-# Every check runs, and the goal fails if any of them failed.
+# Every check runs, and the goal fails if any of them failed. Flat timing runs one session for each
+# mode and corner, because the six scenes in one session took 26 GB and 8.5 minutes, and one scene
+# takes 2.9 GB and 40 seconds.
 SIGNOFF_JOBS ?= 4
 final_checks = \
 	echo "== shift simulation of the final netlists"; \
@@ -377,9 +379,14 @@ final_checks = \
 	  LEVEL=$$level DEF=$(BUILD)/$$level/final.def OUT_DIR=$(BUILD)/$$level/shift_ir SOURCES= \
 	    BLOCK_POWER=$(EU)/shift_ir/shift_power.txt $(PNR_RUN) scripts/shift_ir.tcl || failed="$$failed shift_ir_$$level"; \
 	done; \
-	echo "== flat timing across the hierarchy"; \
-	TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v TOP_SPEF=$(TOP)/12_final.spef \
-	  PARTITION_SPEF=$(EU)/12_final.spef REPORT_DIR=$(TOP)/flat_timing $(PNR_RUN) scripts/flat_timing.tcl || failed="$$failed flat_timing"
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    echo "== flat timing across the hierarchy, $$mode $$corner"; \
+	    MODES=$$mode CORNERS=$$corner TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v \
+	      TOP_SPEF=$(TOP)/12_final.spef PARTITION_SPEF=$(EU)/12_final.spef REPORT_DIR=$(TOP)/flat_timing \
+	      $(PNR_RUN) scripts/flat_timing.tcl || failed="$$failed flat_timing_$${mode}_$$corner"; \
+	  done; \
+	done
 
 signoff: gds-eu views-eu gds-top
 	@failed=""; \

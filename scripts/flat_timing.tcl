@@ -83,22 +83,16 @@ foreach instance $partitions {
 }
 stamp "linked splitseq with [llength $partitions] partitions: [llength [get_cells -hierarchical *]] instances"
 
-# Read the constraints of each mode
-# The netlists hold the built trees, so clocks are propagated and the port budgets count from
-# the mean clock arrival, as in the flow and at sign-off. Without this the clocks stay ideal.
-set ::clock_tree_built 1
-foreach mode $modes {
-  set_mode $mode
-  read_sdc $sdc_dir/splitseq_$mode.sdc
-  set_propagated_clock [all_clocks]
-}
-
-# Pair every mode with every corner
+# Give every pair of mode and corner a mode of its own
+# Sign-off reads the constraints in one session per mode and corner, so each pair here picks its own
+# reference register too.
 set scenes {}
 foreach mode $modes {
   foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $libs $corner]
-    lappend scenes ${mode}_$corner
+    set scene ${mode}_$corner
+    set_mode $scene
+    define_scene $scene -mode $scene -liberty [dict get $libs $corner]
+    lappend scenes $scene
   }
 }
 
@@ -108,6 +102,9 @@ read_spef $top_spef
 foreach instance $partitions spef $partition_spefs {
   read_spef -path $instance $spef
 }
+stamp "read the parasitics of the top and [llength $partitions] partitions"
+
+# Check that the parasitics reach nearly every driver
 report_parasitic_annotation -report_unannotated > $report_dir/unannotated.txt
 set text [read [set channel [open $report_dir/unannotated.txt]]]
 close $channel
@@ -118,6 +115,70 @@ set instances [llength [get_cells -hierarchical *]]
 puts "drivers without parasitics: $unannotated of $instances instances (list in $report_dir/unannotated.txt)"
 if { $unannotated > 0.01 * $instances } {
   fail_now "more than 1% of the drivers have no parasitics"
+}
+
+# Reference register of the port budgets
+# At the top's sign-off the partitions are macros, so each budget counts from the top register nearest
+# the mean clock arrival of the top's own registers. On the flat netlist the sign-off helper would
+# average over the partitions' registers as well, so its choice is replaced while the constraints are
+# read. SRAMs and clock gates are no registers of the tree, as for the helper.
+set partition_pattern "^([join $partitions |])/"
+set references 0
+proc top_reference { clock } {
+  set_propagated_clock [all_clocks]
+  set latencies {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [regexp $::partition_pattern [get_full_name $pin]] } { continue }
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell ref_name] eq $::sram_master } { continue }
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if { [sta::is_clock $output] } { set gate 1 }
+    }
+    if { $gate } { continue }
+    with_output_to_variable text [list report_arrival -scene $::reading_scene -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if { $at >= 0 && [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] == 2 } {
+      lappend latencies [list [expr { ($early + $late) / 2 }] $pin]
+    }
+  }
+  if { [llength $latencies] == 0 } {
+    puts "$::reading_scene $clock: no register of the top, budgets count from the clock edge"
+    return [list -clock $clock]
+  }
+  set mean [expr { [tcl::mathop::+ {*}[lmap entry $latencies { lindex $entry 0 }]] / [llength $latencies] }]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $latencies {
+    list [expr { abs([lindex $entry 0] - $mean) }] [lindex $entry 1] [lindex $entry 0]
+  }]] 0]
+  lassign $nearest offset pin latency
+  puts [format "%s %s: mean arrival %.1f ps over %d registers of the top, reference %s at %.1f ps" \
+    $::reading_scene $clock $mean [llength $latencies] [get_full_name $pin] $latency]
+  incr ::references
+  return [list -clock $clock -reference_pin $pin]
+}
+proc use_top_reference { args } {
+  if { [info procs ::at_mean_arrival] ne "" } {
+    rename ::at_mean_arrival {}
+    interp alias {} ::at_mean_arrival {} top_reference
+  }
+}
+
+# Read the constraints of each scene
+# The netlists hold the built trees, so clocks are propagated and the budgets count from the
+# measured arrival, as in the flow and at sign-off.
+set ::clock_tree_built 1
+trace add execution source leave use_top_reference
+foreach scene $scenes {
+  set mode [lindex [split $scene _] 0]
+  set ::reading_scene $scene
+  set_mode $scene
+  read_sdc $sdc_dir/splitseq_$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+trace remove execution source leave use_top_reference
+if { $references == 0 } {
+  fail_now "no port budget took its reference from the top's registers"
 }
 
 # Worst slack of a scene, or "none" where nothing is timed
@@ -156,6 +217,7 @@ foreach scene $scenes {
   foreach side { max min } name { setup hold } {
     set file $report_dir/${scene}_$name.rpt
     report_checks -path_delay $side -scenes $scene -group_path_count $path_count -format end > $file
+    report_checks -path_delay $side -scenes $scene -fields { slew cap fanout } >> $file
     report_checks -path_delay $side -scenes $scene -through $boundary -group_path_count $path_count \
       -format end >> $file
     report_checks -path_delay $side -scenes $scene -through $boundary -fields { slew cap fanout } >> $file
