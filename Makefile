@@ -81,7 +81,7 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
         cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff signoff-checks \
-        picture-routed \
+        picture-routed flat-timing-case \
         shift-ir-eu shift-ir-top ir-maps
 FORCE:
 
@@ -430,6 +430,12 @@ ir-maps:
 	done; \
 	if [ -n "$$failed" ]; then echo "== ir-maps: FAILED:$$failed"; exit 1; fi; \
 	echo "== ir-maps: every map drawn in $(IR_MAPS)"
+
+# Flat timing of the final netlists against a core clock that no path meets, which must fail
+flat-timing-case:
+	TIMER="$(PNR_RUN)" TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v \
+	  TOP_SPEF=$(TOP)/12_final.spef PARTITION_SPEF=$(EU)/12_final.spef WORK_DIR=$(BUILD)/checks/flat_fast_clock \
+	  tests/cases/flat_timing_fast_clock.sh
 
 signoff-checks:
 	@failed=""; \

@@ -70,7 +70,9 @@ Port budgets at the top
 
 Each budget is an input or output delay counted from the mean clock arrival at
 the registers (``at_mean_arrival`` of the sign-off helper), with a minimum of
-0. Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_R``, and
+0. These are the top's own registers, because the partitions are macros at the
+top, and flat timing across the hierarchy counts from the same registers.
+Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_R``, and
 every output drives 10 fF.
 
 ==================  ==============================  ===========  ===========

@@ -19,8 +19,10 @@ fi
 echo "flat_timing_fast_clock: core clock cut to 600 ps in $work/sdc"
 
 # Run the check on one scene
+# TIMER names the timer's command; make passes the flow's own, which is far faster than sta here.
+timer=${TIMER:-sta -no_init -no_splash -exit}
 if SDC_DIR="$work/sdc" MODES=func CORNERS=slow REPORT_DIR="$work/reports" \
-    sta -no_init -no_splash -exit "$root/scripts/flat_timing.tcl"; then
+    $timer "$root/scripts/flat_timing.tcl"; then
   echo "flat_timing_fast_clock: FAIL (the check passed a clock that no path meets)"
   exit 1
 fi
