@@ -4,23 +4,23 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-$(nproc)}
-passed=0
-failed=0
-failures=()
+results=build/ci/results
+mkdir -p build/ci
+rm -rf "$results"
+mkdir -p "$results"
 
-# Run one named check and count its result
+# Run one named check and record its result
 check() {
     local name=$1
     shift
     local log=build/ci/$name.log
-    echo "ci: $name"
+    echo "ci: $name started"
     local start=$SECONDS
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "passed" > "$results/$name"
         echo "ci: $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "failed" > "$results/$name"
         tail -n 25 "$log"
         echo "ci: $name FAILED in $((SECONDS - start)) s (log $log)"
     fi
@@ -31,49 +31,74 @@ check_fails() {
     local name=$1
     shift
     local log=build/ci/$name.log
-    echo "ci: $name"
+    echo "ci: $name started"
     if "$@" > "$log" 2>&1; then
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "failed" > "$results/$name"
         echo "ci: $name FAILED: the check passed a bad input (log $log)"
     else
-        passed=$((passed + 1))
+        echo "passed" > "$results/$name"
         echo "ci: $name passed: the bad input was refused"
     fi
 }
 
-mkdir -p build/ci
+# Bench with mutants and coverage at the top
+# This is the longest lane, so it starts first and keeps most of the cores. Mutants run at the top
+# alone, whose RTL holds every partition's.
+mutant_lane() {
+    check function-splitseq signoff run signoff/splitseq.toml --only lock,design,bench,mutants,coverage \
+        -j "$cores" --out build/signoff/ci-splitseq
+}
 
-# Compare the locked limits
-check lock signoff lock
+# Limits, the partition's bench and the four-state check
+bench_lane() {
+    check lock signoff lock
+    check function-eu_partition signoff run signoff/eu_partition.toml --only lock,design,bench,coverage \
+        -j 4 --out build/signoff/ci-eu_partition
+    check x-check tests/x_check.sh
+}
 
-# Run the bench on the RTL at both levels, with coverage since the RTL freeze
-check function-eu_partition signoff run signoff/eu_partition.toml --only lock,design,bench,coverage \
-    -j "$cores" --out build/signoff/ci-eu_partition
-# Mutants run at the top alone, whose RTL holds every partition's
-check function-splitseq signoff run signoff/splitseq.toml --only lock,design,bench,mutants,coverage \
-    -j "$cores" --out build/signoff/ci-splitseq
+# Partition layout, then the checks that read it
+# The early runs, the top's synthesis and the shift IR runs only read the placed partition, so they
+# go side by side once it is placed. An early run times nine scenes, each in a one-thread session of
+# about 1 GB. The partition's take about five minutes and get a job each, and the top's netlist
+# takes about two, so it gets five jobs and still ends with the partition's.
+flow_lane() {
+    check flow-eu_partition make -j 2 ci-flow
+    check early-eu_partition signoff run signoff/eu_partition.toml --early build/eu_partition/7_place.def \
+        -j 9 --out build/signoff/ci-eu_partition-early &
+    {
+        check synth-splitseq make synth-top
+        check early-splitseq signoff run signoff/splitseq.toml --early build/splitseq/1_synth/synth.v \
+            -j 5 --out build/signoff/ci-splitseq-early
+    } &
+    {
+        check_fails floorplan-bad-input make check-floorplan-case CASE=tests/cases/floorplan_bad.def
+        check shift-ir-eu_partition make shift-ir-eu
+        check_fails shift-ir-bad-input make shift-ir-eu SOURCES=tests/cases/shift_ir_one_feed.toml
+    } &
+    wait
+}
 
-# Check for unknown control outputs in four states
-check x-check tests/x_check.sh
+# Run the lanes side by side
+start=$SECONDS
+mutant_lane &
+bench_lane &
+flow_lane &
+wait
+echo "ci: all lanes done in $((SECONDS - start)) s"
 
-# Lay out the partition through placement and prove it equal to the RTL
-check flow-eu_partition make ci-flow
-
-# Hold the constraints to the limits before routing
-check early-eu_partition signoff run signoff/eu_partition.toml --early build/eu_partition/7_place.def \
-    -j "$cores" --out build/signoff/ci-eu_partition-early
-check synth-splitseq make synth-top
-check early-splitseq signoff run signoff/splitseq.toml --early build/splitseq/1_synth/synth.v \
-    -j "$cores" --out build/signoff/ci-splitseq-early
-
-# Show that the floorplan check refuses a bad layout
-check_fails floorplan-bad-input make check-floorplan-case CASE=tests/cases/floorplan_bad.def
-
-# Solve the placed partition's IR drop in shift, and show that one feed point per rail fails it
-check shift-ir-eu_partition make shift-ir-eu
-check_fails shift-ir-bad-input make shift-ir-eu SOURCES=tests/cases/shift_ir_one_feed.toml
-
+# Count the results
+expected=(function-splitseq lock function-eu_partition x-check flow-eu_partition early-eu_partition
+          synth-splitseq early-splitseq floorplan-bad-input shift-ir-eu_partition shift-ir-bad-input)
+passed=0
+failures=()
+for name in "${expected[@]}"; do
+    if [ "$(cat "$results/$name" 2>/dev/null)" = "passed" ]; then
+        passed=$((passed + 1))
+    else
+        failures+=("$name")
+    fi
+done
 echo "ci: failed: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, ${#failures[@]} failed"
+[ "${#failures[@]}" -eq 0 ]
