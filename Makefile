@@ -80,7 +80,12 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
+<<<<<<< HEAD
         cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff handoff-views signoff signoff-checks \
+=======
+        cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff signoff-checks \
+        picture-routed flat-timing-case \
+>>>>>>> r-scripts
         shift-ir-eu shift-ir-top ir-maps
 FORCE:
 
@@ -140,9 +145,11 @@ $(EU)/8_abstract.stamp: $(EU)/7_place.stamp FORCE
 	    $(PNR_RUN) flow/abstract.tcl || exit 1; \
 	  done)
 
+# Pictures draw the cells by density, the macros and the highest supply straps of the level.
+EU_PICTURE  = LEVEL=eu_partition IMAGE=$(EU)/eu_partition_$(1).png DEF=$(EU)/$(2) WIDTH=560 POWER_LAYERS=M6 \
+              $(PYTHON) flow/picture.py
 picture-eu: $(EU)/7_place.stamp
-	QT_QPA_PLATFORM=offscreen LEVEL=eu_partition DEF=$(EU)/7_place.def IMAGE=$(EU)/eu_partition_placed.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl
+	$(call EU_PICTURE,placed,7_place.def)
 
 # Partition back end
 # Each stage reads the database of the one before and writes its own.
@@ -263,14 +270,16 @@ $(TOP)/7_place.stamp: $(TOP)/6_stitch.stamp FORCE
 	  $(call layout_env,$(TOP),splitseq,$(TOP)/6_stitch.odb,$(TOP)/7_place.odb,$(TOP_SDC)) \
 	  $(PNR_RUN) flow/detail_place.tcl)
 
+TOP_PICTURE = LEVEL=splitseq IMAGE=$(TOP)/splitseq_$(1).png DEF=$(TOP)/$(2) WIDTH=1200 POWER_LAYERS="M8 M9" \
+              BLOCK_LEFS=$(EU_VIEWS)/eu_partition.lef BLOCK_DEFS=$(EU)/$(2) $(PYTHON) flow/picture.py
 picture-top: $(TOP)/7_place.stamp
-	QT_QPA_PLATFORM=offscreen LEVEL=splitseq DEF=$(TOP)/7_place.def IMAGE=$(TOP)/splitseq_placed.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl
+	$(call TOP_PICTURE,placed,7_place.def)
 
 # Top back end
 # The routed and signed-off top is built on the partition's routed views, so these goals
 # wait for them before the top is synthesized.
-TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff
+TOP_ROUTED_GOALS := cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff \
+                    picture-routed
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
 $(TOP)/1_synth.stamp: $(EU)/14_views.stamp
 endif
@@ -336,6 +345,11 @@ $(TOP)/14_views.stamp: $(TOP)/12_final.stamp FORCE
 	    $(PNR_RUN) flow/views.tcl || exit 1; \
 	  done)
 
+# Pictures of both routed levels
+picture-routed: $(EU)/12_final.stamp $(TOP)/12_final.stamp
+	$(call EU_PICTURE,routed,12_final.def)
+	$(call TOP_PICTURE,routed,12_final.def)
+
 # Hand-off to chip integration
 # Each level's GDS, abstract, netlist, timing views and parasitics of each corner, constraints of
 # each mode and corner, pin order and IR maps, with a manifest. handoff-views takes the databases
@@ -352,10 +366,17 @@ handoff-views: ir-maps
 	  THREADS=$(HANDOFF_THREADS) PNR="$(PNR_RUN)" scripts/handoff.sh
 
 # Sign-off of both levels and the project's own checks on the final layouts
+<<<<<<< HEAD
 # Every check runs, and the goal fails if any of them failed.
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_EU_JOBS ?= 4
 SIGNOFF_FLAGS   ?= --record
+=======
+# Every check runs, and the goal fails if any of them failed. Flat timing runs one session for each
+# mode and corner, because the six scenes in one session took 26 GB and 8.5 minutes, and one scene
+# takes 2.9 GB and 40 seconds.
+SIGNOFF_JOBS ?= 4
+>>>>>>> r-scripts
 final_checks = \
 	echo "== shift simulation of the final netlists"; \
 	TOP_NETLIST=$(TOP)/12_final.v EU_NETLIST=$(EU)/12_final.v TOP_CHAINS=$(TOP)/chains.txt EU_CHAINS=$(EU)/chains.txt \
@@ -369,9 +390,14 @@ final_checks = \
 	  LEVEL=$$level DEF=$(BUILD)/$$level/final.def OUT_DIR=$(BUILD)/$$level/shift_ir SOURCES= \
 	    BLOCK_POWER=$(EU)/shift_ir/shift_power.txt $(PNR_RUN) scripts/shift_ir.tcl || failed="$$failed shift_ir_$$level"; \
 	done; \
-	echo "== flat timing across the hierarchy"; \
-	TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v TOP_SPEF=$(TOP)/12_final.spef \
-	  PARTITION_SPEF=$(EU)/12_final.spef REPORT_DIR=$(TOP)/flat_timing $(PNR_RUN) scripts/flat_timing.tcl || failed="$$failed flat_timing"
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    echo "== flat timing across the hierarchy, $$mode $$corner"; \
+	    MODES=$$mode CORNERS=$$corner TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v \
+	      TOP_SPEF=$(TOP)/12_final.spef PARTITION_SPEF=$(EU)/12_final.spef REPORT_DIR=$(TOP)/flat_timing \
+	      $(PNR_RUN) scripts/flat_timing.tcl || failed="$$failed flat_timing_$${mode}_$$corner"; \
+	  done; \
+	done
 
 # The partition's sign-off runs beside the top's flow once the top's grid has given the
 # partition its feed points, and the committed feed points must match both grids. Only a
@@ -435,6 +461,12 @@ ir-maps:
 	done; \
 	if [ -n "$$failed" ]; then echo "== ir-maps: FAILED:$$failed"; exit 1; fi; \
 	echo "== ir-maps: every map drawn in $(IR_MAPS)"
+
+# Flat timing of the final netlists against a core clock that no path meets, which must fail
+flat-timing-case:
+	TIMER="$(PNR_RUN)" TOP_NETLIST=$(TOP)/12_final.v PARTITION_NETLIST=$(EU)/12_final.v \
+	  TOP_SPEF=$(TOP)/12_final.spef PARTITION_SPEF=$(EU)/12_final.spef WORK_DIR=$(BUILD)/checks/flat_fast_clock \
+	  tests/cases/flat_timing_fast_clock.sh
 
 signoff-checks:
 	@failed=""; \
