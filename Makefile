@@ -80,12 +80,8 @@ TOP_SETTINGS := flow/settings_splitseq.tcl
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
-<<<<<<< HEAD
         cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff handoff-views signoff signoff-checks \
-=======
-        cts-top repair-top grt-top route-top recover-top eco-top final-top gds-top views-top handoff signoff signoff-checks \
         picture-routed flat-timing-case \
->>>>>>> r-scripts
         shift-ir-eu shift-ir-top ir-maps
 FORCE:
 
@@ -366,17 +362,12 @@ handoff-views: ir-maps
 	  THREADS=$(HANDOFF_THREADS) PNR="$(PNR_RUN)" scripts/handoff.sh
 
 # Sign-off of both levels and the project's own checks on the final layouts
-<<<<<<< HEAD
-# Every check runs, and the goal fails if any of them failed.
-SIGNOFF_JOBS    ?= 8
-SIGNOFF_EU_JOBS ?= 4
-SIGNOFF_FLAGS   ?= --record
-=======
 # Every check runs, and the goal fails if any of them failed. Flat timing runs one session for each
 # mode and corner, because the six scenes in one session took 26 GB and 8.5 minutes, and one scene
 # takes 2.9 GB and 40 seconds.
-SIGNOFF_JOBS ?= 4
->>>>>>> r-scripts
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_EU_JOBS ?= 4
+SIGNOFF_FLAGS   ?= --record
 final_checks = \
 	echo "== shift simulation of the final netlists"; \
 	TOP_NETLIST=$(TOP)/12_final.v EU_NETLIST=$(EU)/12_final.v TOP_CHAINS=$(TOP)/chains.txt EU_CHAINS=$(EU)/chains.txt \
