@@ -1652,6 +1652,11 @@ module splitseq_tb;
     wait_idle();
   endtask
 
+  localparam int PATIENCE_READER_IP = 80;
+  localparam int PATIENCE_SLOW_READER_IP = 350;
+  int patience_readers [2] = '{PATIENCE_READER_IP, PATIENCE_SLOW_READER_IP};
+  int patience_writers [2] = '{430, 433};
+
   // Merge entries that wait for a bank that issue reads every cycle, then random merge traffic
   task automatic test_merge();
     bit [127:0] words [$];
@@ -1689,37 +1694,56 @@ module splitseq_tb;
     issue_log[0].delete();
 
     // Merge entries whose bank the EU reads in every cycle take it after MERGE_PATIENCE cycles
-    // Every pass of a long thread reads banks 0 and 2. A short thread leaves one and then three
-    // partial writes to bank 0 in merge entries and ends, so the entries can only take the bank from
-    // issue. A thread in the same slot reads those registers forty cycles later and must find them
-    // written back. One EU runs at a time, so that fetch keeps up.
+    // Every pass of a long reader reads bank 0, in one cycle (r0 and r5) or in two (r0 and r16). Short
+    // threads in another slot leave partial writes to bank 0 in merge entries and end, so the entries can
+    // only take the bank from issue. A last thread in that slot reads those registers once they should be
+    // written back. One EU runs at a time. The same threads are run again with their partial writes in
+    // bank 3, which the reader never reads, to find the cycles that fetch and the short threads cost alone.
     $display("patient merge entries");
     words.delete();
     for (int i = 0; i < 80; i++)
       words.push_back(isa::alu(1 + i % 3, 1, 1, i % 2 ? 35 : 51, isa::region(0, 4 * (i % 8), 0, 0, 0),
                                isa::region(5, 4 * (i % 8), 0, 0, 0), i == 79));
-    load(80, words);
+    load(PATIENCE_READER_IP, words);
+    words.delete();
+    for (int i = 0; i < 80; i++)
+      words.push_back(isa::alu(1 + i % 3, 1, 1, i % 2 ? 35 : 51, isa::region(0, 4 * (i % 8), 0, 0, 0),
+                               isa::region(16, 4 * (i % 8), 0, 0, 0), i == 79));
+    load(PATIENCE_SLOW_READER_IP, words);
     words.delete();
     words.push_back(isa::alu(1, 0, 0, 7, isa::rows(0, 0), isa::rows(5, 0)));
     words.push_back(isa::alu(2, 0, 0, 10, isa::rows(0, 0), isa::rows(5, 0)));
     words.push_back(isa::alu(3, 0, 0, 13, isa::rows(0, 0), isa::rows(5, 0), 1));
     words.push_back(isa::alu(2, 0, 1, 36, isa::rows(7, 1), isa::rows(10, 1)));
     words.push_back(isa::alu(1, 0, 1, 52, isa::rows(13, 1), isa::rows(0, 1), 1));
-    words.push_back(isa::alu(1, 0, 0, 7, isa::rows(0, 0), isa::rows(5, 0), 1));
-    words.push_back(isa::alu(2, 0, 1, 36, isa::rows(7, 1), isa::rows(0, 1), 1));
     load(160, words);
+    for (int bank = 0; bank < 2; bank++) begin
+      words.delete();
+      words.push_back(isa::alu(1, 0, 0, bank == 0 ? 7 : 3, isa::rows(0, 0), isa::rows(5, 0), 1));
+      words.push_back(isa::alu(2, 0, 0, bank == 0 ? 10 : 6, isa::rows(0, 0), isa::rows(5, 0), 1));
+      words.push_back(isa::alu(2, 0, 1, 36, isa::rows(bank == 0 ? 7 : 3, 1), isa::rows(bank == 0 ? 10 : 6, 1), 1));
+      load(patience_writers[bank], words);
+    end
     for (int eu = 0; eu < EUS; eu++)
-      for (int entries = 1; entries <= 3; entries += 2) begin
+      foreach (patience_readers[r]) begin
+        for (int entries = 1; entries <= 2; entries++) begin
+          int lost [2];
+          foreach (patience_writers[bank])
+            patience_run(lost[bank], eu, patience_readers[r], patience_writers[bank], entries);
+          check_patience(eu, r, entries, lost[0], lost[1]);
+        end
+
+        // Three writes in a row
         issue_log[eu].delete();
         log_issues = 1;
-        dispatch(eu, 2, 80);
-        cycles(30);
-        dispatch(eu, 3, entries == 1 ? 165 : 160);
+        dispatch(eu, 2, patience_readers[r]);
+        cycles(20);
+        dispatch(eu, 3, 160);
         cycles(40);
-        dispatch(eu, 3, entries == 1 ? 166 : 163);
+        dispatch(eu, 3, 163);
         wait_idle();
         log_issues = 0;
-        check_patience(eu, entries == 1 ? 166 : 163, entries == 1 ? 1 : 2);
+        check_late_reads(eu, r, 163, 2);
       end
     shared_register_numbers();
     test_random(1);
@@ -1768,23 +1792,78 @@ module splitseq_tb;
     run_on_slots(DUMP_IP, SHARED_SLOTS);
   endtask
 
-  // Check that each of count reads from an address on loses at most the cycle of a change of thread
-  function automatic void check_patience(int eu, int reads, int count);
+  // Run a reader with one or two short writers and a late read, and count the issue cycles lost
+  // A pass leaves issue one cycle after the pass before it, or two when both its sources are in one bank.
+  function automatic int cycles_lost(int eu);
+    longint ideal;
+    ideal = 0;
+    for (int i = 1; i < issue_log[eu].size(); i++)
+      ideal += 1 + two_cycle_read(decode(model.imem[issue_log[eu][i].address]), issue_log[eu][i].pass);
+    return int'(issue_log[eu][$].cycle - issue_log[eu][0].cycle - ideal);
+  endfunction
+
+  task automatic patience_run(output int lost, input int eu, int reader, int writers, int entries);
+    issue_log[eu].delete();
+    log_issues = 1;
+    dispatch(eu, 2, reader);
+    cycles(20);
+    dispatch(eu, 3, writers);
+    cycles(40);
+    if (entries == 2)
+      dispatch(eu, 3, writers + 1);
+    cycles(40);
+    dispatch(eu, 3, writers + 2);
+    wait_idle();
+    log_issues = 0;
+    check_late_reads(eu, reader == PATIENCE_READER_IP ? 0 : 1, writers + 2, 1);
+    lost = cycles_lost(eu);
+  endtask
+
+  // Check that claims on bank 0 cost the reader no more than one cycle each
+  // Each entry claims its bank at most twice, so the cycles lost with the writes in bank 0 may exceed
+  // those with the writes in bank 3 by at most two for each entry.
+  function automatic void check_patience(int eu, int reader, int entries, int lost, int lost_free);
+    string name;
+    name = reader == 0 ? "one-cycle reads" : "two-cycle reads";
+    $display("  EU%0d %s, %0d partial writes to bank 0: %0d issue cycles lost, %0d with the writes in bank 3",
+             eu, name, entries, lost, lost_free);
+    if (lost - lost_free > 2 * entries)
+      fail($sformatf("EU%0d %s: %0d partial writes to a bank that every pass reads cost %0d issue cycles, above their %0d claims",
+                     eu, name, entries, lost - lost_free, 2 * entries));
+  endfunction
+
+  // Check that the late reads lose no cycle to an entry that has had its bank
+  function automatic void check_late_reads(int eu, int reader, int first, int count);
     longint last;
     int seen;
     last = -1;
     seen = 0;
     foreach (issue_log[eu][i]) begin
-      if (issue_log[eu][i].address >= reads && issue_log[eu][i].address < reads + count) begin
+      int address;
+      int gap;
+      address = issue_log[eu][i].address;
+      gap = 1 + two_cycle_read(decode(model.imem[address]), issue_log[eu][i].pass);
+      if (address >= first && address < first + count) begin
         seen++;
-        if (issue_log[eu][i].cycle - last > 2)
-          fail($sformatf("EU%0d @%0d waited %0d cycles for a merge entry that had had its bank",
-                         eu, issue_log[eu][i].address, issue_log[eu][i].cycle - last - 1));
+        if (issue_log[eu][i].cycle - last > gap)
+          fail($sformatf("EU%0d %s: @%0d waited %0d cycles for a merge entry that had had its bank", eu,
+                         reader == 0 ? "one-cycle reads" : "two-cycle reads", address,
+                         issue_log[eu][i].cycle - last - gap));
       end
       last = issue_log[eu][i].cycle;
     end
     if (seen != count)
       fail($sformatf("EU%0d patient merge entries: %0d of %0d late reads seen", eu, seen, count));
+  endfunction
+
+  // Both sources of one pass in one bank
+  function automatic int two_cycle_read(decoded_t d, int pass);
+    int register [2];
+    if (d.is_send)
+      return 0;
+    foreach (register[s])
+      register[s] = source_address(d, s, pass * d.pass_channels) / 32;
+    return register_bank(register[0]) == register_bank(register[1]) ? 1 : 0;
   endfunction
 
   // SEND back-pressure with many SENDs and no responses
