@@ -1973,6 +1973,90 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Changes of thread at full issue rate
+  //
+  // One EU at a time runs conflict-free SIMD32 dword code, first as one thread and then as four threads
+  // that each run a quarter of it. Pass p reads src0 in bank p and src1 in bank p + 2 and writes bank
+  // p + 2, and no instruction reads a register that the code writes. Each fetch gives eight passes, twice
+  // what issue takes in the four cycles between the EU's fetches, so neither fetch nor the banks limit
+  // issue, and fetch interleaves the four threads two instructions at a time. The figure is the lowest
+  // EU's passes per cycle with four threads, from its first pass to its last.
+  localparam int SWITCH_IP = 16;
+  localparam int SWITCH_LENGTH = 32;
+  localparam int SWITCH_THREADS = 4;
+
+  task automatic test_thread_switch();
+    bit [127:0] words [$];
+    int source0 [2];
+    int source1 [2];
+    int destination [4];
+    real lowest;
+    string line;
+    source0 = '{0, 16};
+    source1 = '{8, 24};
+    destination = '{40, 56, 72, 88};
+
+    // One program with a single EOT, then the same code in four pieces
+    for (int copy = 0; copy < 2; copy++)
+      for (int i = 0; i < SWITCH_LENGTH; i++) begin
+        bit last;
+        last = copy == 0 ? i == SWITCH_LENGTH - 1 : i % (SWITCH_LENGTH / SWITCH_THREADS) == SWITCH_LENGTH / SWITCH_THREADS - 1;
+        words.push_back(isa::alu(1 + i % 3, 2, 1, destination[i % 4], isa::rows(source0[i % 2], 1),
+                                 isa::rows(source1[(i / 2) % 2], 1), last));
+      end
+    load(SWITCH_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, SWITCH_THREADS);
+
+    lowest = 10;
+    line = "passes per cycle with four threads:";
+    for (int eu = 0; eu < EUS; eu++) begin
+      int lost [2];
+      int changes [2];
+      int passes;
+      real rate;
+      for (int threads = 1; threads <= SWITCH_THREADS; threads += SWITCH_THREADS - 1) begin
+        int run;
+        run = threads == 1 ? 0 : 1;
+        issue_log[eu].delete();
+        log_issues = 1;
+        if (threads == 1)
+          dispatch(eu, 0, SWITCH_IP);
+        else
+          for (int slot = 0; slot < threads; slot++)
+            dispatch(eu, slot, SWITCH_IP + SWITCH_LENGTH + slot * (SWITCH_LENGTH / threads));
+        wait_idle();
+        log_issues = 0;
+        lost[run] = cycles_lost(eu);
+        changes[run] = 0;
+        for (int i = 1; i < issue_log[eu].size(); i++)
+          changes[run] += issue_log[eu][i].thread != issue_log[eu][i - 1].thread;
+        passes = issue_log[eu].size();
+        if (passes != 4 * SWITCH_LENGTH)
+          fail($sformatf("EU%0d: %0d passes seen with %0d threads, expected %0d", eu, passes, threads,
+                         4 * SWITCH_LENGTH));
+      end
+      rate = real'(passes) / real'(passes + lost[1]);
+      line = {line, $sformatf(" %0.3f", rate)};
+      if (rate < lowest)
+        lowest = rate;
+      $display("  EU%0d: %0d issue cycles lost with one thread, %0d with four threads and %0d changes of thread",
+               eu, lost[0], lost[1], changes[1]);
+      if (changes[1] < SWITCH_LENGTH / 2 - 1)
+        fail($sformatf("EU%0d: only %0d changes of thread in the four-thread run", eu, changes[1]));
+      if (lost[1] > lost[0])
+        fail($sformatf("EU%0d: %0d changes of thread cost %0d issue cycles", eu, changes[1], lost[1] - lost[0]));
+    end
+    $display("%s", line);
+    $display("FIGURE thread_switch_rate_pct %0.1f", 100.0 * lowest);
+
+    $display("dump registers");
+    run_on_slots(DUMP_IP, SWITCH_THREADS);
+    check_error(0);
+    check_status(0);
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
@@ -2001,6 +2085,7 @@ module splitseq_tb;
       "threads": test_threads();
       "send_pressure": test_send_pressure();
       "partial_writes": test_partial_writes();
+      "thread_switch": test_thread_switch();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();
