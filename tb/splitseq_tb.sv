@@ -1898,29 +1898,30 @@ module splitseq_tb;
   // Sustained partial ALU writes
   //
   // Every result has a partial byte mask, so each one takes a merge entry that must read its register
-  // and write it back. Pass p reads src0 in bank p and src1 in bank p + 2, which leaves two banks free
-  // in every cycle for that traffic. The destinations turn through r64 to r127, so each bank takes a
-  // quarter of the writes and a register is written again only after 64 passes, long after its entry
-  // has drained. The figure is the lowest EU's partial results taken per cycle.
+  // and write it back. In the first stream pass p reads src0 in bank p and src1 in bank p + 2, which
+  // leaves two banks free in every cycle for that traffic. The destinations turn through r64 to r127, so
+  // each bank takes a quarter of the writes and a register is written again only after 64 passes, long
+  // after its entry has drained. The entries' banks are often read, so no rate is stated for it.
+  //
+  // In the second stream every pass reads r0 and r4 (banks 0 and 1) and writes a pair of registers in
+  // banks 2 and 3, so the entries' banks are free of reads, return writes and whole-register writes.
+  // The merge unit then sustains one partial register write every two cycles, so each EU must take at
+  // least half a partial result a cycle over the window, less one for the window's edges.
   localparam int PARTIAL_LOAD_IP = 0;
   localparam int PARTIAL_IP = 32;
   localparam int PARTIAL_LENGTH = 240;
+  localparam int PARTIAL_FREE_IP = 272;
+  localparam int PARTIAL_FREE_LENGTH = 120;
   localparam int PARTIAL_DUMP_IP = 400;
-  localparam int PARTIAL_WINDOW = 600;
 
   task automatic test_partial_writes();
     bit [127:0] words [$];
-    int taken [EUS];
-    longint window_start;
-    longint window_end;
-    real lowest;
-    string line;
 
     // Every ALU result partial
     alu_partial_pct = 100;
     model.partial_pct = 100;
 
-    // Load r0 to r31 and r64 to r127, the stream and its dump
+    // Load r0 to r31 and r64 to r127, the two streams and the dump
     load_and_dump_programs(0);
     for (int g = 0; g < 16; g++)
       words.push_back(isa::send(127, 1, 64 + 4 * g, 4, {2'b00, 30'($urandom)}));
@@ -1932,45 +1933,59 @@ module splitseq_tb;
                                isa::rows(4 * ((i + 2) % 8), 1), i == PARTIAL_LENGTH - 1));
     load(PARTIAL_IP, words);
     words.delete();
+    for (int i = 0; i < PARTIAL_FREE_LENGTH; i++)
+      words.push_back(isa::alu(1 + i % 3, 1, 1, 66 + 16 * (i % 4), isa::region(0, 4 * (i % 8), 0, 0, 0),
+                               isa::region(4, 4 * (i % 8), 0, 0, 0), i == PARTIAL_FREE_LENGTH - 1));
+    load(PARTIAL_FREE_IP, words);
+    words.delete();
     isa::add_dump_program(words, 64, 16);
     load(PARTIAL_DUMP_IP, words);
     $display("load registers");
     run_on_slots(LOAD_IP, 1);
     run_on_slots(PARTIAL_LOAD_IP, 1);
 
-    // One stream on every EU
-    $display("partial writes");
     alu_latency_min = 2;
     alu_latency_max = 2;
-    for (int eu = 0; eu < EUS; eu++)
-      dispatch(eu, 0, PARTIAL_IP);
-    cycles(100);
-    window_start = cycle;
-    foreach (taken[n])
-      taken[n] = partial_results[n];
-    cycles(PARTIAL_WINDOW);
-    window_end = cycle;
-    foreach (taken[n])
-      taken[n] = partial_results[n] - taken[n];
-    wait_idle();
-
-    // Partial results taken per cycle of each EU
-    lowest = 10;
-    line = "partial writes per cycle:";
-    foreach (taken[n]) begin
-      real rate;
-      rate = real'(taken[n]) / real'(window_end - window_start);
-      line = {line, $sformatf(" %0.3f", rate)};
-      if (rate < lowest)
-        lowest = rate;
-    end
-    $display("%s over %0d cycles", line, window_end - window_start);
-    $display("FIGURE partial_write_rate_pct %0.1f", 100.0 * lowest);
+    $display("partial writes");
+    partial_stream(PARTIAL_IP, 600, "partial_write_rate_pct", 0);
+    $display("partial writes to banks free of reads");
+    partial_stream(PARTIAL_FREE_IP, 300, "partial_write_rate_free_pct", 1);
 
     $display("dump registers");
     run_on_slots(PARTIAL_DUMP_IP, 1);
     check_error(0);
     check_status(0);
+  endtask
+
+  // Run one stream on every EU and print the lowest EU's partial results taken per cycle
+  task automatic partial_stream(int ip, int window, string figure, bit bounded);
+    int taken [EUS];
+    real lowest;
+    string line;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, ip);
+    cycles(60);
+    foreach (taken[n])
+      taken[n] = partial_results[n];
+    cycles(window);
+    foreach (taken[n])
+      taken[n] = partial_results[n] - taken[n];
+    wait_idle();
+
+    lowest = 10;
+    line = "partial writes per cycle:";
+    foreach (taken[n]) begin
+      real rate;
+      rate = real'(taken[n]) / real'(window);
+      line = {line, $sformatf(" %0.3f", rate)};
+      if (rate < lowest)
+        lowest = rate;
+      if (bounded && taken[n] < window / 2 - 1)
+        fail($sformatf("EU%0d took %0d partial results in %0d cycles, below one every two cycles", n,
+                       taken[n], window));
+    end
+    $display("%s over %0d cycles", line, window);
+    $display("FIGURE %s %0.1f", figure, 100.0 * lowest);
   endtask
 
   // Changes of thread at full issue rate
