@@ -1,49 +1,111 @@
 Bench, coverage and mutants
 ===========================
 
-Sign-off's function checks on the top (``signoff run signoff/splitseq.toml
---only design,bench,coverage,mutants``) pass on the bench's ten runs, which
-take 2.9 s of simulation together:
+The testbench has twelve runs, listed as plusargs in ``design.json`` and
+``designs/eu_partition.json``: ``workload``, ``random`` with seeds 1 and 2,
+``merge``, ``banks``, ``threads``, ``send_pressure``, ``errors``,
+``reset_core``, ``reset_apb``, ``partial_writes`` and ``thread_switch``.
+Sign-off's bench and mutant checks on the partition (``signoff run
+signoff/eu_partition.toml --only bench,mutants -j 4``) were run on commit
+14503f2, with ``MERGE_DEPTH`` 2:
 
 ::
 
-    PASS  design       14 of 14 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  bench        15 of 15 items passed
-    PASS  mutants      2 of 2 items passed
-    figures: bench_pass_rate_pct=100
+    PASS  bench        15 of 15 items passed, 63 s
+            note: tested through a level above, as splitseq_tb.dut.u_eu0, splitseq_tb.dut.u_eu1, splitseq_tb.dut.u_eu2, splitseq_tb.dut.u_eu3
+    FAIL  mutants      1 of 2 items passed, 420 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    figures: bench_pass_rate_pct=100 bench_pass_rate_returns_pct=96.3 bench_partial_write_rate_pct=40 bench_partial_write_rate_free_pct=50 bench_thread_switch_rate_pct=100
 
-Coverage is 903 of 907 lines and 388 of 390 branches. The two branches not
-reached are a dropped or merged partial return beat in the same cycle as a
-return entry's write-back (the return input), and the shift ring's turning,
-which the functional bench never runs (test control); the shift simulation
-runs the ring on the netlists.
+Coverage was last taken on the top with the earlier ten runs (``signoff run
+signoff/splitseq.toml --only design,bench,coverage,mutants``): 903 of 907
+lines and 388 of 390 branches. The two branches not reached are a dropped or
+merged partial return beat in the same cycle as a return entry's write-back
+(the return input), and the shift ring's turning, which the functional bench
+never runs (test control). The shift simulation runs the ring on the
+netlists. Coverage was not rerun with the two new runs.
+
+Mutants
+-------
 
 The mutants were first caught 26 of 30 over all modules and 17 of 20 in
 control logic. New cases (crossing-region reads that meet a write in flight
 over every in-flight table entry, a SEND behind a slow write to its response
 range, patient merge entries on every EU, unmatched partial beats among
-partial returns) raised that to 27 of 30 and 19 of 20. Four survive:
+partial returns) raised that to 27 of 30 and 19 of 20.
 
-=========================================  ===================================================
-Mutant                                     Why no port shows it
-=========================================  ===================================================
-patience claim off for one merge entry     the entry drains in cycles that the other entries'
-(EU3)                                      claims free; the same mutant on entries 0 and 2 is
-                                           caught
-bit 2 of the return input's pending        with two return entries the count never exceeds 2
-release count stuck at 0
-ERROR crossing drops a second event        shows only if software clears the bit within about
-while the first crosses                    a cycle of the first event, which no port can time
-merge entry's age counts during its fill   moves a write-back one cycle earlier, which the
-                                           specification does not fix
-=========================================  ===================================================
+The draw depends on the RTL, so the mutants of the run at 14503f2 are not
+those of the earlier runs, and mutant 109 of the earlier draw is now 101.
+That run catches 25 of 30 over all modules, below the 85% that sign-off
+asks, and the check fails. Six survive:
+
+=====  ===============================================  ==================================================
+Draw   Mutant                                           State
+=====  ===============================================  ==================================================
+3      ``size != 2'd0`` stuck at 1 in ``wide`` of       not traced
+       region shape 2
+4      pass-2 term of ``region_bad`` stuck at 0         not traced; the earlier draw's case in
+                                                        ``test=banks`` caught a mutant there
+22     ``!entry_valid`` stuck at 1 in the allocation    not traced; at depth 2 entry 3 is a return entry
+       of merge entry 3
+29     register compare of ``alloc_low_match`` stuck    not traced
+       at 0
+30     ``claim && wants`` stuck at 0 in                 not traced; the claimed bank is then not kept
+       ``patience_busy``                                from W2 when a write blocks the entry
+101    ``fill_pending`` of merge entry 1 never set      moves merge operations only, see Throughput of
+                                                        the sustained workload (Mutant 109)
+=====  ===============================================  ==================================================
+
+Whether the run at c910488, before the changes to ``test=merge``, catches
+mutants 3, 4, 22, 29 and 30 was not checked.
+
+Issue timing
+------------
+
+Two rules of issue timing are checked by cycle counts at the ALU ports.
+
+The patience part of ``test=merge`` checks the cost of a bank claim. A long
+reader reads bank 0 in every pass, with one-cycle reads (r0 and r5) or with
+two-cycle reads (r0 and r16). Short threads in another slot leave one or two
+partial writes to bank 0, one at a time, so the merge entries can take the
+bank only by a claim, and a late thread reads the written registers. The
+same threads are then run with their writes in bank 3, which the reader
+never reads. Each entry claims at most twice, so the writes to bank 0 may
+cost at most two issue cycles per entry more than the writes to bank 3. A
+further case leaves three writes in a row, which fill the two entries and
+stall issue, and there only the late reads are checked. The figures on the
+main RTL are the same on every EU:
+
+==================  =======  ================  ================  =======
+Reads               Entries  Lost, bank 0      Lost, bank 3      Allowed
+==================  =======  ================  ================  =======
+one-cycle           1        4                 3                 2
+one-cycle           2        8                 5                 4
+two-cycle           1        2                 0                 2
+two-cycle           2        4                 0                 4
+==================  =======  ================  ================  =======
+
+With one-cycle reads the reader's two-pass instructions need every fetch
+that the EU gets, so each short thread costs about one cycle of fetch, which
+the run in bank 3 measures. With two-cycle reads fetch has slack, and each
+claim costs exactly one cycle. The cycle that a late read loses is the
+one-cycle stall of its own two-cycle read (r7 and r10 are both in bank 0),
+not a change of thread.
+
+In a copy of the RTL in which the entry that holds a claim is not left out
+of the next claim, as before the claim fix, the check fails on every EU:
+
+::
+
+    EU0 two-cycle reads, 1 partial writes to bank 0: 4 issue cycles lost, 0 with the writes in bank 3
+    ERROR at 5164.4 ns, cycle 4392: EU0 two-cycle reads: 1 partial writes to a bank that every pass reads cost 4 issue cycles, above their 2 claims
+
+The run ``test=thread_switch`` checks that a change of thread costs no
+issue cycle (Throughput of the sustained workload, Several threads on each
+EU). Consecutive claims on one bank are not reached at depth 2, because two
+patient ALU entries fill the buffer.
 
 Timing differences that the runs pass but the specification does not state:
 a held dispatch starts two cycles after the EOT pass leaves issue, by the
-edge at which the ALU takes that pass; in an idle EU a pass reaches the ALU
-port three cycles after issue (four under load); the issue stream loses one
-cycle when it changes thread (seen in ``test=merge``); and with two-cycle
-reads a patient merge entry's claim can cost the reading pass more than one
-cycle. The last two cost throughput on code that the sustained workload does
-not run, and are listed as open.
+edge at which the ALU takes that pass, and in an idle EU a pass reaches the
+ALU port three cycles after issue (four under load).

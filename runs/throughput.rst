@@ -40,6 +40,10 @@ Figure                     Returns                                              
        port's timing (``test=workload`` at commit afb6f8c)
      - 100.0
      - 98.1
+   * - ``MERGE_DEPTH`` 2 and the claim fix (sign-off bench check at commit
+       14503f2)
+     - 100.0
+     - 96.3
 
 The sign-off's bench check on the partition, with the eleven runs at commit
 b65ab00, passed 14 of 14 items and read these figures:
@@ -86,9 +90,22 @@ none of them costs a cycle:
     FIGURE pass_rate_pct 100.0
 
 A SIMD32 dword instruction gives four passes, which leaves stage D three
-cycles to take the next instruction. The lost cycle at a change of thread
-that ``test=merge`` shows (Bench, coverage and mutants) is therefore not
-reached by this code, and this run alone does not cover it.
+cycles to take the next instruction, so this run alone would not show a
+cost at a change of thread. The run ``test=thread_switch`` checks that on
+its own. One EU at a time runs 32 conflict-free SIMD32 dword instructions as
+one thread and then as four, with 15 changes of thread, and fails if the
+four-thread run loses a cycle more than the one-thread run. Each fetch gives
+an EU eight passes, twice what issue takes before the next, so fetch does
+not limit it. Both runs lose no cycle on any EU, and the run prints
+``FIGURE thread_switch_rate_pct 100.0``. In a copy of the RTL that stalls A
+for one cycle when the next pass belongs to another thread than the pass
+leaving, it fails on every EU:
+
+::
+
+    EU1: 0 issue cycles lost with one thread, 18 with four threads and 15 changes of thread
+    ERROR at 1854.0 ns, cycle 1577: EU1: 15 changes of thread cost 18 issue cycles
+    FIGURE thread_switch_rate_pct 87.7
 
 The payload passes of a SEND do not reach a port. They are counted in the
 cycles after their thread's previous ALU pass, because a SEND is always the
@@ -118,54 +135,84 @@ in each cycle fall in different banks, and returns at their own timing break
 that, so 98.1 is within the specification. It is the figure to expect from
 code whose responses are not placed.
 
+At ``MERGE_DEPTH`` 2 the same pass gives 96.3 (sign-off bench check at
+commit 14503f2), while the aligned pass stays at 100.0:
+
+::
+
+    passes per cycle: 0.965 0.966 0.963 0.965 over 1500 cycles
+    FIGURE pass_rate_returns_pct 96.3
+
+Where the further 1.8 points go was not traced.
+
 Partial writes
 --------------
 
 The bench run ``test=partial_writes`` gives every ALU result a partial byte
-mask. Each EU runs one stream of SIMD32 dword instructions whose passes read
-two banks and write r64 to r127 in turn, so two banks are free in every
-cycle and a register is written again only after 64 passes. It prints
-``FIGURE partial_write_rate_pct``, the lowest EU's partial results taken per
-cycle over 600 cycles, and the scoreboard checks every operand and a dump of
-r64 to r127 at the end.
+mask and runs two streams of instructions on every EU, one after the other.
+Each prints the lowest EU's partial results taken per cycle over a window
+inside the stream, and the scoreboard checks every operand and a dump of r64
+to r127 at the end.
 
-========================================================  =======================
-Run                                                       ``partial_write_rate_pct``
-========================================================  =======================
-``MERGE_DEPTH`` 2 (``tests/merge_depth.sh`` at d6c16c9)   40.0
-``MERGE_DEPTH`` 4 (``test=partial_writes`` at afb6f8c)    48.2
-``MERGE_DEPTH`` 6 (``tests/merge_depth.sh`` at d6c16c9)   48.3
-mutant 109 by hand at depth 4, see below                  47.0
-========================================================  =======================
+In the first stream, SIMD32 dword passes read two banks and write r64 to
+r127 in turn, so two banks are free in every cycle and a register is written
+again only after 64 passes. The entries' banks are often read by passes, so
+the specification states no rate for it, and its figure
+(``partial_write_rate_pct``) is recorded but not bounded.
 
-Every partial write costs its merge entry two bank operations, the read of
-the old register and the write-back. The bank arbiter takes one merge-buffer
-operation a cycle, so the stream cannot retire more than one partial write
-every two cycles, whatever the depth. Issue then stalls on the full merge
-buffer. At depth 4 and above the figure stays just under that bound. At
-depth 2 the two entries spend part of their time waiting for a bank that the
-passes read, so the merge port idles and the figure falls to 40.0. The
-specification states no rate for partial writes. With both sources in one
-register, which leaves three banks free, depths 2 and 4 gave 50.0 and 49.3
-in a trial run of the same stream.
+In the second stream every SIMD16 dword pass reads r0 and r4 (banks 0 and 1)
+and writes a register pair in banks 2 and 3. The entries' banks are then free
+of pass reads, return writes and whole-register writes, which are the
+conditions of the specification's rate of one partial register write every
+two cycles (Sizes). The run fails if an EU takes fewer than 149 partial
+results in the 300-cycle window, which is half a result a cycle less one for
+the window's edges. It prints ``partial_write_rate_free_pct``.
 
-Mutant 109 of the sign-off's draw (``fill_pending`` of merge entry 1 never
-set) survives with this run in the lists, because the run checks data and
-not the rate:
+=====================================================  ==========================  ===============================
+Run                                                    ``partial_write_rate_pct``  ``partial_write_rate_free_pct``
+=====================================================  ==========================  ===============================
+``MERGE_DEPTH`` 2, before the claim fix (d6c16c9)      40.0                        not run
+``MERGE_DEPTH`` 4, before the claim fix (afb6f8c)      48.2                        not run
+``MERGE_DEPTH`` 6, before the claim fix (d6c16c9)      48.3                        not run
+``MERGE_DEPTH`` 2, main RTL (14503f2)                  40.0                        50.0
+``MERGE_DEPTH`` 4, copy of the main RTL (14503f2)      47.8                        56.7
+``MERGE_DEPTH`` 2, one-entry copy, see below           30.8                        31.3 (fails)
+mutant 109 by hand, ``MERGE_DEPTH`` 2 (14503f2)        40.0                        50.0
+mutant 109 by hand, ``MERGE_DEPTH`` 4 (14503f2)        47.7                        58.0
+=====================================================  ==========================  ===============================
+
+At depth 2 the second stream meets the bound exactly, with every EU at
+0.500. In the first stream the two entries spend part of their time waiting
+for a bank that the passes read, so the merge unit idles and the figure
+falls to 40.0. The one-entry copy raises ``alu_full`` while one ALU entry is
+still free, so the buffer acts as a single entry, and the bound fails on
+every EU:
 
 ::
 
-    PASS  mutants      2 of 2 items passed, 451 s
-            pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
-            pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
-            note: survivor 109 (control): rtl/eu/eu_merge_buffer.sv:398: u_decoder.rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of u_merge.fill_pending
+    ERROR at 6068.7 ns, cycle 5161: EU0 took 96 partial results in 300 cycles, below one every two cycles
+    partial writes per cycle: 0.320 0.317 0.317 0.313 over 300 cycles
+    FIGURE partial_write_rate_free_pct 31.3
 
-The mutant lets entry 1 read its register again in the cycle after its
-fill read, which wastes a merge-buffer operation. Applied by hand to a copy
-of the RTL (line 412 set to 0 for entry 1), it lowers the figure from 48.2
-to 47.0 on every EU, with all data correct. A bound on the figure would
-catch it, but the specification gives none.
+At depth 4 the second stream gives 0.567 to 0.573 partial results a cycle,
+above the 0.5 that the specification derives for any depth from one merge
+operation a cycle. Each pass writes one register and no two live entries
+hold one register, so the figure counts register writes. The cause was not
+traced. The derivation in the Sizes table should be checked against the
+merge unit before the rate is used as a limit at depths above 2.
 
-Not checked: the figure on other code (SIMD32 word, one-pass code), whose
-fetch budget the specification states but no run measures. No run checks
-the partial-write figure against a bound.
+Mutant 109
+~~~~~~~~~~
+
+Mutant 109 of the earlier draw (101 at 14503f2) never sets ``fill_pending`` of merge
+entry 1, so the entry can read its register again in the cycle after its
+fill read and waste a merge operation. It was applied by hand to copies of
+the RTL (the set of ``fill_pending`` made ``entry != 1``). All data stay
+correct. At depth 2 both figures are the same as the correct RTL's, so the
+wasted read falls in cycles that the other entry cannot use. At depth 4 the
+first stream loses 0.1 and the second gains 1.3. No bound that the
+specification supports catches it, and it is listed as a survivor
+(Bench, coverage and mutants).
+
+Not checked: the partial-write figure on SIMD32 word and one-pass code, and
+with partial returns in the merge unit.
