@@ -1652,6 +1652,11 @@ module splitseq_tb;
     wait_idle();
   endtask
 
+  localparam int PATIENCE_READER_IP = 80;
+  localparam int PATIENCE_SLOW_READER_IP = 350;
+  int patience_readers [2] = '{PATIENCE_READER_IP, PATIENCE_SLOW_READER_IP};
+  int patience_writers [2] = '{430, 433};
+
   // Merge entries that wait for a bank that issue reads every cycle, then random merge traffic
   task automatic test_merge();
     bit [127:0] words [$];
@@ -1689,37 +1694,56 @@ module splitseq_tb;
     issue_log[0].delete();
 
     // Merge entries whose bank the EU reads in every cycle take it after MERGE_PATIENCE cycles
-    // Every pass of a long thread reads banks 0 and 2. A short thread leaves one and then three
-    // partial writes to bank 0 in merge entries and ends, so the entries can only take the bank from
-    // issue. A thread in the same slot reads those registers forty cycles later and must find them
-    // written back. One EU runs at a time, so that fetch keeps up.
+    // Every pass of a long reader reads bank 0, in one cycle (r0 and r5) or in two (r0 and r16). Short
+    // threads in another slot leave partial writes to bank 0 in merge entries and end, so the entries can
+    // only take the bank from issue. A last thread in that slot reads those registers once they should be
+    // written back. One EU runs at a time. The same threads are run again with their partial writes in
+    // bank 3, which the reader never reads, to find the cycles that fetch and the short threads cost alone.
     $display("patient merge entries");
     words.delete();
     for (int i = 0; i < 80; i++)
       words.push_back(isa::alu(1 + i % 3, 1, 1, i % 2 ? 35 : 51, isa::region(0, 4 * (i % 8), 0, 0, 0),
                                isa::region(5, 4 * (i % 8), 0, 0, 0), i == 79));
-    load(80, words);
+    load(PATIENCE_READER_IP, words);
+    words.delete();
+    for (int i = 0; i < 80; i++)
+      words.push_back(isa::alu(1 + i % 3, 1, 1, i % 2 ? 35 : 51, isa::region(0, 4 * (i % 8), 0, 0, 0),
+                               isa::region(16, 4 * (i % 8), 0, 0, 0), i == 79));
+    load(PATIENCE_SLOW_READER_IP, words);
     words.delete();
     words.push_back(isa::alu(1, 0, 0, 7, isa::rows(0, 0), isa::rows(5, 0)));
     words.push_back(isa::alu(2, 0, 0, 10, isa::rows(0, 0), isa::rows(5, 0)));
     words.push_back(isa::alu(3, 0, 0, 13, isa::rows(0, 0), isa::rows(5, 0), 1));
     words.push_back(isa::alu(2, 0, 1, 36, isa::rows(7, 1), isa::rows(10, 1)));
     words.push_back(isa::alu(1, 0, 1, 52, isa::rows(13, 1), isa::rows(0, 1), 1));
-    words.push_back(isa::alu(1, 0, 0, 7, isa::rows(0, 0), isa::rows(5, 0), 1));
-    words.push_back(isa::alu(2, 0, 1, 36, isa::rows(7, 1), isa::rows(0, 1), 1));
     load(160, words);
+    for (int bank = 0; bank < 2; bank++) begin
+      words.delete();
+      words.push_back(isa::alu(1, 0, 0, bank == 0 ? 7 : 3, isa::rows(0, 0), isa::rows(5, 0), 1));
+      words.push_back(isa::alu(2, 0, 0, bank == 0 ? 10 : 6, isa::rows(0, 0), isa::rows(5, 0), 1));
+      words.push_back(isa::alu(2, 0, 1, 36, isa::rows(bank == 0 ? 7 : 3, 1), isa::rows(bank == 0 ? 10 : 6, 1), 1));
+      load(patience_writers[bank], words);
+    end
     for (int eu = 0; eu < EUS; eu++)
-      for (int entries = 1; entries <= 3; entries += 2) begin
+      foreach (patience_readers[r]) begin
+        for (int entries = 1; entries <= 2; entries++) begin
+          int lost [2];
+          foreach (patience_writers[bank])
+            patience_run(lost[bank], eu, patience_readers[r], patience_writers[bank], entries);
+          check_patience(eu, r, entries, lost[0], lost[1]);
+        end
+
+        // Three writes in a row
         issue_log[eu].delete();
         log_issues = 1;
-        dispatch(eu, 2, 80);
-        cycles(30);
-        dispatch(eu, 3, entries == 1 ? 165 : 160);
+        dispatch(eu, 2, patience_readers[r]);
+        cycles(20);
+        dispatch(eu, 3, 160);
         cycles(40);
-        dispatch(eu, 3, entries == 1 ? 166 : 163);
+        dispatch(eu, 3, 163);
         wait_idle();
         log_issues = 0;
-        check_patience(eu, entries == 1 ? 166 : 163, entries == 1 ? 1 : 2);
+        check_late_reads(eu, r, 163, 2);
       end
     shared_register_numbers();
     test_random(1);
@@ -1768,23 +1792,78 @@ module splitseq_tb;
     run_on_slots(DUMP_IP, SHARED_SLOTS);
   endtask
 
-  // Check that each of count reads from an address on loses at most the cycle of a change of thread
-  function automatic void check_patience(int eu, int reads, int count);
+  // Run a reader with one or two short writers and a late read, and count the issue cycles lost
+  // A pass leaves issue one cycle after the pass before it, or two when both its sources are in one bank.
+  function automatic int cycles_lost(int eu);
+    longint ideal;
+    ideal = 0;
+    for (int i = 1; i < issue_log[eu].size(); i++)
+      ideal += 1 + two_cycle_read(decode(model.imem[issue_log[eu][i].address]), issue_log[eu][i].pass);
+    return int'(issue_log[eu][$].cycle - issue_log[eu][0].cycle - ideal);
+  endfunction
+
+  task automatic patience_run(output int lost, input int eu, int reader, int writers, int entries);
+    issue_log[eu].delete();
+    log_issues = 1;
+    dispatch(eu, 2, reader);
+    cycles(20);
+    dispatch(eu, 3, writers);
+    cycles(40);
+    if (entries == 2)
+      dispatch(eu, 3, writers + 1);
+    cycles(40);
+    dispatch(eu, 3, writers + 2);
+    wait_idle();
+    log_issues = 0;
+    check_late_reads(eu, reader == PATIENCE_READER_IP ? 0 : 1, writers + 2, 1);
+    lost = cycles_lost(eu);
+  endtask
+
+  // Check that claims on bank 0 cost the reader no more than one cycle each
+  // Each entry claims its bank at most twice, so the cycles lost with the writes in bank 0 may exceed
+  // those with the writes in bank 3 by at most two for each entry.
+  function automatic void check_patience(int eu, int reader, int entries, int lost, int lost_free);
+    string name;
+    name = reader == 0 ? "one-cycle reads" : "two-cycle reads";
+    $display("  EU%0d %s, %0d partial writes to bank 0: %0d issue cycles lost, %0d with the writes in bank 3",
+             eu, name, entries, lost, lost_free);
+    if (lost - lost_free > 2 * entries)
+      fail($sformatf("EU%0d %s: %0d partial writes to a bank that every pass reads cost %0d issue cycles, above their %0d claims",
+                     eu, name, entries, lost - lost_free, 2 * entries));
+  endfunction
+
+  // Check that the late reads lose no cycle to an entry that has had its bank
+  function automatic void check_late_reads(int eu, int reader, int first, int count);
     longint last;
     int seen;
     last = -1;
     seen = 0;
     foreach (issue_log[eu][i]) begin
-      if (issue_log[eu][i].address >= reads && issue_log[eu][i].address < reads + count) begin
+      int address;
+      int gap;
+      address = issue_log[eu][i].address;
+      gap = 1 + two_cycle_read(decode(model.imem[address]), issue_log[eu][i].pass);
+      if (address >= first && address < first + count) begin
         seen++;
-        if (issue_log[eu][i].cycle - last > 2)
-          fail($sformatf("EU%0d @%0d waited %0d cycles for a merge entry that had had its bank",
-                         eu, issue_log[eu][i].address, issue_log[eu][i].cycle - last - 1));
+        if (issue_log[eu][i].cycle - last > gap)
+          fail($sformatf("EU%0d %s: @%0d waited %0d cycles for a merge entry that had had its bank", eu,
+                         reader == 0 ? "one-cycle reads" : "two-cycle reads", address,
+                         issue_log[eu][i].cycle - last - gap));
       end
       last = issue_log[eu][i].cycle;
     end
     if (seen != count)
       fail($sformatf("EU%0d patient merge entries: %0d of %0d late reads seen", eu, seen, count));
+  endfunction
+
+  // Both sources of one pass in one bank
+  function automatic int two_cycle_read(decoded_t d, int pass);
+    int register [2];
+    if (d.is_send)
+      return 0;
+    foreach (register[s])
+      register[s] = source_address(d, s, pass * d.pass_channels) / 32;
+    return register_bank(register[0]) == register_bank(register[1]) ? 1 : 0;
   endfunction
 
   // SEND back-pressure with many SENDs and no responses
@@ -1819,29 +1898,30 @@ module splitseq_tb;
   // Sustained partial ALU writes
   //
   // Every result has a partial byte mask, so each one takes a merge entry that must read its register
-  // and write it back. Pass p reads src0 in bank p and src1 in bank p + 2, which leaves two banks free
-  // in every cycle for that traffic. The destinations turn through r64 to r127, so each bank takes a
-  // quarter of the writes and a register is written again only after 64 passes, long after its entry
-  // has drained. The figure is the lowest EU's partial results taken per cycle.
+  // and write it back. In the first stream pass p reads src0 in bank p and src1 in bank p + 2, which
+  // leaves two banks free in every cycle for that traffic. The destinations turn through r64 to r127, so
+  // each bank takes a quarter of the writes and a register is written again only after 64 passes, long
+  // after its entry has drained. The entries' banks are often read, so no rate is stated for it.
+  //
+  // In the second stream every pass reads r0 and r4 (banks 0 and 1) and writes a pair of registers in
+  // banks 2 and 3, so the entries' banks are free of reads, return writes and whole-register writes.
+  // The merge unit then sustains one partial register write every two cycles, so each EU must take at
+  // least half a partial result a cycle over the window, less one for the window's edges.
   localparam int PARTIAL_LOAD_IP = 0;
   localparam int PARTIAL_IP = 32;
   localparam int PARTIAL_LENGTH = 240;
+  localparam int PARTIAL_FREE_IP = 272;
+  localparam int PARTIAL_FREE_LENGTH = 120;
   localparam int PARTIAL_DUMP_IP = 400;
-  localparam int PARTIAL_WINDOW = 600;
 
   task automatic test_partial_writes();
     bit [127:0] words [$];
-    int taken [EUS];
-    longint window_start;
-    longint window_end;
-    real lowest;
-    string line;
 
     // Every ALU result partial
     alu_partial_pct = 100;
     model.partial_pct = 100;
 
-    // Load r0 to r31 and r64 to r127, the stream and its dump
+    // Load r0 to r31 and r64 to r127, the two streams and the dump
     load_and_dump_programs(0);
     for (int g = 0; g < 16; g++)
       words.push_back(isa::send(127, 1, 64 + 4 * g, 4, {2'b00, 30'($urandom)}));
@@ -1853,43 +1933,141 @@ module splitseq_tb;
                                isa::rows(4 * ((i + 2) % 8), 1), i == PARTIAL_LENGTH - 1));
     load(PARTIAL_IP, words);
     words.delete();
+    for (int i = 0; i < PARTIAL_FREE_LENGTH; i++)
+      words.push_back(isa::alu(1 + i % 3, 1, 1, 66 + 16 * (i % 4), isa::region(0, 4 * (i % 8), 0, 0, 0),
+                               isa::region(4, 4 * (i % 8), 0, 0, 0), i == PARTIAL_FREE_LENGTH - 1));
+    load(PARTIAL_FREE_IP, words);
+    words.delete();
     isa::add_dump_program(words, 64, 16);
     load(PARTIAL_DUMP_IP, words);
     $display("load registers");
     run_on_slots(LOAD_IP, 1);
     run_on_slots(PARTIAL_LOAD_IP, 1);
 
-    // One stream on every EU
-    $display("partial writes");
     alu_latency_min = 2;
     alu_latency_max = 2;
+    $display("partial writes");
+    partial_stream(PARTIAL_IP, 600, "partial_write_rate_pct", 0);
+    $display("partial writes to banks free of reads");
+    partial_stream(PARTIAL_FREE_IP, 300, "partial_write_rate_free_pct", 1);
+
+    $display("dump registers");
+    run_on_slots(PARTIAL_DUMP_IP, 1);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Run one stream on every EU and print the lowest EU's partial results taken per cycle
+  task automatic partial_stream(int ip, int window, string figure, bit bounded);
+    int taken [EUS];
+    real lowest;
+    string line;
     for (int eu = 0; eu < EUS; eu++)
-      dispatch(eu, 0, PARTIAL_IP);
-    cycles(100);
-    window_start = cycle;
+      dispatch(eu, 0, ip);
+    cycles(60);
     foreach (taken[n])
       taken[n] = partial_results[n];
-    cycles(PARTIAL_WINDOW);
-    window_end = cycle;
+    cycles(window);
     foreach (taken[n])
       taken[n] = partial_results[n] - taken[n];
     wait_idle();
 
-    // Partial results taken per cycle of each EU
     lowest = 10;
     line = "partial writes per cycle:";
     foreach (taken[n]) begin
       real rate;
-      rate = real'(taken[n]) / real'(window_end - window_start);
+      rate = real'(taken[n]) / real'(window);
       line = {line, $sformatf(" %0.3f", rate)};
       if (rate < lowest)
         lowest = rate;
+      if (bounded && taken[n] < window / 2 - 1)
+        fail($sformatf("EU%0d took %0d partial results in %0d cycles, below one every two cycles", n,
+                       taken[n], window));
     end
-    $display("%s over %0d cycles", line, window_end - window_start);
-    $display("FIGURE partial_write_rate_pct %0.1f", 100.0 * lowest);
+    $display("%s over %0d cycles", line, window);
+    $display("FIGURE %s %0.1f", figure, 100.0 * lowest);
+  endtask
+
+  // Changes of thread at full issue rate
+  //
+  // One EU at a time runs conflict-free SIMD32 dword code, first as one thread and then as four threads
+  // that each run a quarter of it. Pass p reads src0 in bank p and src1 in bank p + 2 and writes bank
+  // p + 2, and no instruction reads a register that the code writes. Each fetch gives eight passes, twice
+  // what issue takes in the four cycles between the EU's fetches, so neither fetch nor the banks limit
+  // issue, and fetch interleaves the four threads two instructions at a time. The figure is the lowest
+  // EU's passes per cycle with four threads, from its first pass to its last.
+  localparam int SWITCH_IP = 16;
+  localparam int SWITCH_LENGTH = 32;
+  localparam int SWITCH_THREADS = 4;
+
+  task automatic test_thread_switch();
+    bit [127:0] words [$];
+    int source0 [2];
+    int source1 [2];
+    int destination [4];
+    real lowest;
+    string line;
+    source0 = '{0, 16};
+    source1 = '{8, 24};
+    destination = '{40, 56, 72, 88};
+
+    // One program with a single EOT, then the same code in four pieces
+    for (int copy = 0; copy < 2; copy++)
+      for (int i = 0; i < SWITCH_LENGTH; i++) begin
+        bit last;
+        last = copy == 0 ? i == SWITCH_LENGTH - 1 : i % (SWITCH_LENGTH / SWITCH_THREADS) == SWITCH_LENGTH / SWITCH_THREADS - 1;
+        words.push_back(isa::alu(1 + i % 3, 2, 1, destination[i % 4], isa::rows(source0[i % 2], 1),
+                                 isa::rows(source1[(i / 2) % 2], 1), last));
+      end
+    load(SWITCH_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, SWITCH_THREADS);
+
+    lowest = 10;
+    line = "passes per cycle with four threads:";
+    for (int eu = 0; eu < EUS; eu++) begin
+      int lost [2];
+      int changes [2];
+      int passes;
+      real rate;
+      for (int threads = 1; threads <= SWITCH_THREADS; threads += SWITCH_THREADS - 1) begin
+        int run;
+        run = threads == 1 ? 0 : 1;
+        issue_log[eu].delete();
+        log_issues = 1;
+        if (threads == 1)
+          dispatch(eu, 0, SWITCH_IP);
+        else
+          for (int slot = 0; slot < threads; slot++)
+            dispatch(eu, slot, SWITCH_IP + SWITCH_LENGTH + slot * (SWITCH_LENGTH / threads));
+        wait_idle();
+        log_issues = 0;
+        lost[run] = cycles_lost(eu);
+        changes[run] = 0;
+        for (int i = 1; i < issue_log[eu].size(); i++)
+          changes[run] += issue_log[eu][i].thread != issue_log[eu][i - 1].thread;
+        passes = issue_log[eu].size();
+        if (passes != 4 * SWITCH_LENGTH)
+          fail($sformatf("EU%0d: %0d passes seen with %0d threads, expected %0d", eu, passes, threads,
+                         4 * SWITCH_LENGTH));
+      end
+      rate = real'(passes) / real'(passes + lost[1]);
+      line = {line, $sformatf(" %0.3f", rate)};
+      if (rate < lowest)
+        lowest = rate;
+      $display("  EU%0d: %0d issue cycles lost with one thread, %0d with four threads and %0d changes of thread",
+               eu, lost[0], lost[1], changes[1]);
+      if (changes[1] < SWITCH_LENGTH / 2 - 1)
+        fail($sformatf("EU%0d: only %0d changes of thread in the four-thread run", eu, changes[1]));
+      if (lost[1] > lost[0])
+        fail($sformatf("EU%0d: %0d changes of thread cost %0d issue cycles", eu, changes[1], lost[1] - lost[0]));
+    end
+    $display("%s", line);
+    $display("FIGURE thread_switch_rate_pct %0.1f", 100.0 * lowest);
 
     $display("dump registers");
-    run_on_slots(PARTIAL_DUMP_IP, 1);
+    run_on_slots(DUMP_IP, SWITCH_THREADS);
     check_error(0);
     check_status(0);
   endtask
@@ -1922,6 +2100,7 @@ module splitseq_tb;
       "threads": test_threads();
       "send_pressure": test_send_pressure();
       "partial_writes": test_partial_writes();
+      "thread_switch": test_thread_switch();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();
