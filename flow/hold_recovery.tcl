@@ -187,6 +187,11 @@ if { [llength $chosen] > 0 || [llength $resized] > 0 } {
 # feed setup-critical loads too. Each endpoint below fix_margin gets one delay cell, at the input pin
 # on its earliest path nearest the endpoint that has the setup room for it at every scene.
 set fix_margin 7.0
+# Paths from input ports keep 10 ps more. The flow times every corner in one session, so its port
+# budgets count from one reference for all of them. On the fourth pass the flow read -8.3 ps of
+# hold at the return port's input registers at capture FF, where sign-off, which times each
+# corner alone, read -16.9 ps.
+set port_hold_margin 10.0
 set delay_cells {
   HB1xp67_ASAP7_75t_R 12 30
   HB2xp67_ASAP7_75t_R 18 45
@@ -204,8 +209,7 @@ proc setup_room { pin } {
   return $room
 }
 
-# Paths from input ports keep port_hold_margin more (settings, timing ECO). A miss is returned with
-# the slack that it lacks against fix_margin, so that a port path counts that much worse.
+# A path from an input port counts port_hold_margin worse.
 proc hold_misses { } {
   set worst {}
   foreach scene $::scenes {

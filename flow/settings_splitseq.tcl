@@ -118,9 +118,4 @@ set unscanned_flops   {u_test_control.* *.first_stage* *.second_stage*}
 set lockup_master     DLLx1_ASAP7_75t_R
 
 # Timing ECO
-# Paths from input ports get more hold margin in the routed repair. The flow times every corner
-# in one session, so its port budgets count from one mean arrival, which at the fast corner lies
-# about 30 ps later than sign-off's own fast-corner reference, and the port paths read that much
-# more hold slack than sign-off gives them.
 set eco_hold_margin 5
-set port_hold_margin 30
