@@ -187,11 +187,12 @@ if { [llength $chosen] > 0 || [llength $resized] > 0 } {
 # feed setup-critical loads too. Each endpoint below fix_margin gets one delay cell, at the input pin
 # on its earliest path nearest the endpoint that has the setup room for it at every scene.
 set fix_margin 7.0
-# Paths from input ports keep 10 ps more. The flow times every corner in one session, so its port
-# budgets count from one reference for all of them. On the fourth pass the flow read -8.3 ps of
-# hold at the return port's input registers at capture FF, where sign-off, which times each
-# corner alone, read -16.9 ps.
-set port_hold_margin 10.0
+# Paths from input ports keep 4 ps more. The flow times every corner in one session, and its port
+# budgets count from the register whose clock arrives nearest the mean at the slow corner, while
+# sign-off picks that register at each corner alone. On the fourth pass sign-off read 8.6 ps less
+# hold than the flow at the return port's input registers at capture FF (-16.9 against -8.3 ps),
+# and the ALU feedthroughs that the flow had mended to 7 ps missed by up to 1.4 ps.
+set port_hold_margin 4.0
 set delay_cells {
   HB1xp67_ASAP7_75t_R 12 30
   HB2xp67_ASAP7_75t_R 18 45
