@@ -14,7 +14,7 @@
     "files": ["tb/models/*.sv", "tb/reference_model.sv", "tb/alu_model.sv", "tb/data_port_model.sv", "tb/splitseq_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=banks",
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=merge_rules", "+test=banks",
                  "+test=threads", "+test=send_pressure", "+test=errors", "+test=reset_core", "+test=reset_apb",
                  "+test=partial_writes", "+test=thread_switch"]
   },

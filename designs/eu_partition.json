@@ -13,7 +13,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_eu0",
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=banks",
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=merge_rules", "+test=banks",
                  "+test=threads", "+test=send_pressure", "+test=errors", "+test=reset_core", "+test=reset_apb",
                  "+test=partial_writes", "+test=thread_switch"]
   },

@@ -1988,6 +1988,141 @@ module splitseq_tb;
     $display("FIGURE %s %0.1f", figure, 100.0 * lowest);
   endtask
 
+  // Merge rules at the register level
+  //
+  // Three cases, each checked by the data that later passes read. Partial writes of one thread to one
+  // register in consecutive passes merge in pass order. A partial ALU write lands on a register whose
+  // partial return waits in the second return entry, while the first holds the other beat of the same
+  // response. Whole-register writes reach the write stage while a patient entry takes the same bank.
+  localparam int RULES_READER_IP = 0;
+  localparam int RULES_READER_LENGTH = 36;
+  localparam int RULES_PAIRS_IP = 40;
+  localparam int RULES_RETURN_IP = 120;
+  localparam int RULES_CLAIM_IP = 140;
+  localparam int RULES_CLAIM_DELAYS = 4;
+  localparam int RULES_CLAIM_DELAY = 4;
+
+  task automatic test_merge_rules();
+    bit [127:0] words [$];
+    int subs [8][3];
+
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+
+    // Reader that reads bank 0 in both cycles of every pass and writes banks 1 and 3
+    for (int i = 0; i < RULES_READER_LENGTH; i++)
+      words.push_back(isa::alu(1 + i % 3, 1, 1, i % 2 ? 35 : 51, isa::region(0, 4 * (i % 8), 0, 0, 0),
+                               isa::region(16, 4 * (i % 8), 0, 0, 0), i == RULES_READER_LENGTH - 1));
+    load(RULES_READER_IP, words);
+
+    // Partial writes to one register in consecutive passes
+    // Each round writes two or three half registers of r20 to r27 from one fetch pair and then reads the
+    // register. Byte offsets overlap in some rounds, so the newest bytes must win.
+    subs = '{'{0, 16, -1}, '{16, 0, -1}, '{0, 8, -1}, '{8, 0, 16}, '{16, 8, 0}, '{4, 12, -1},
+             '{0, 16, 8}, '{12, 2, -1}};
+    $display("partial writes to one register in consecutive passes");
+    words.delete();
+    foreach (subs[round]) begin
+      int register;
+      register = 20 + round;
+      for (int k = 0; k < 3; k++)
+        if (subs[round][k] >= 0)
+          words.push_back(isa::alu(1 + (round + k) % 3, 0, 0, register, isa::rows(1 + k, 0),
+                                   isa::rows(9 + round % 4, 0), 0, subs[round][k]));
+        else
+          words.push_back(isa::alu(2, 0, 1, 60, isa::rows(2, 1), isa::rows(3, 1)));
+      words.push_back(isa::alu(1, 0, 1, 40 + round % 4, isa::rows(register, 1), isa::rows(5, 1),
+                               round == 7));
+    end
+    load(RULES_PAIRS_IP, words);
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, RULES_PAIRS_IP);
+    wait_idle();
+
+    // A partial ALU write to a register held in the second return entry
+    // The response covers r6 and r7, both partial, so r6 takes the first return entry and r7 the
+    // second. Every pass of the reader reads bank 0, so r7's entry waits there while the thread writes
+    // half of r7 and then reads r6 and r7.
+    $display("partial write into a return entry");
+    for (int eu = 0; eu < EUS; eu++)
+      for (int half = 0; half < 2; half++) begin
+        bit [31:0] desc;
+        desc = partial_return_desc(eu, 3, 6, 2, half);
+        words.delete();
+        words.push_back(isa::send(1, 1, 6, 2, desc));
+        words.push_back(isa::alu(1 + half, 0, 0, 7, isa::region(0, 0, 0, 0, 0), isa::region(16, 0, 0, 0, 0),
+                                 0, 16 * half));
+        words.push_back(isa::alu(2, 0, 1, 44, isa::rows(7, 1), isa::rows(6, 1), 1));
+        load(RULES_RETURN_IP, words);
+        dispatch(eu, 2, RULES_READER_IP);
+        cycles(20);
+        dispatch(eu, 3, RULES_RETURN_IP);
+        wait_idle();
+      end
+
+    // Whole-register writes in the cycle in which a patient entry takes their bank
+    // The entry for r7 waits behind the reader's bank 0 reads until it claims the bank, once to read r7
+    // and once to write it back. The thread then writes the whole of r10, also in bank 0, timed to reach
+    // the write stage in a claimed cycle. The write must go to the merge buffer, not to the bank. The
+    // entry is an ALU entry after three short passes, and a return entry after five, with the return
+    // delay stepped over four cycles around the claim. Later passes keep issue busy until the write-back.
+    $display("whole-register writes against a bank claim");
+    for (int eu = 0; eu < EUS; eu++)
+      for (int run = 0; run <= RULES_CLAIM_DELAYS; run++) begin
+        int fillers;
+        words.delete();
+        if (run == 0) begin
+          fillers = 3;
+          words.push_back(isa::alu(1 + eu % 3, 0, 0, 7, isa::region(0, 0, 0, 0, 0), isa::region(5, 0, 0, 0, 0),
+                                   0, 16 * (eu % 2)));
+        end else begin
+          fillers = 5;
+          ret_delay_min = RULES_CLAIM_DELAY + run;
+          ret_delay_max = RULES_CLAIM_DELAY + run;
+          words.push_back(isa::send(1, 1, 7, 1, partial_return_desc(eu, 3, 7, 1, run)));
+        end
+        for (int k = 0; k < fillers; k++)
+          words.push_back(isa::alu(2, 0, 1, 35, isa::region(0, 4 * k, 0, 0, 0), isa::region(5, 0, 0, 0, 0)));
+        words.push_back(isa::alu(1 + (eu + run) % 3, 0, 1, 10, isa::region(0, 0, 0, 0, 0),
+                                 isa::region(5, 4 * run, 0, 0, 0)));
+        for (int k = 0; k < 4; k++)
+          words.push_back(isa::alu(3, 0, 1, 36, isa::region(0, 4 * k, 0, 0, 0), isa::region(5, 0, 0, 0, 0)));
+        words.push_back(isa::alu(2, 0, 1, 44, isa::rows(7, 1), isa::rows(10, 1), 1));
+        load(RULES_CLAIM_IP, words);
+        dispatch(eu, 2, RULES_READER_IP);
+        cycles(20);
+        dispatch(eu, 3, RULES_CLAIM_IP);
+        wait_idle();
+      end
+    ret_delay_min = 4;
+    ret_delay_max = 12;
+
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Find a descriptor whose response is partial in every register, with bytes outside half h of the last
+  function automatic bit [31:0] partial_return_desc(int eu, int thread, int first, int count, int half);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      bit [31:0] desc;
+      bit [31:0] mask;
+      bit found;
+      desc = {2'b10, 30'(32'h0000_6100 + 64 * eu + 16 * half + attempt)};
+      found = 1;
+      for (int r = first; r < first + count; r++) begin
+        mask = return_be(eu, thread, desc, r);
+        found &= mask != '1;
+      end
+      if (found && (half % 2 ? mask[15:0] : mask[31:16]) != 0)
+        return desc;
+    end
+    fail("no descriptor gives a partial response");
+    return 32'h8000_0000;
+  endfunction
+
   // Changes of thread at full issue rate
   //
   // One EU at a time runs conflict-free SIMD32 dword code, first as one thread and then as four threads
@@ -2093,6 +2228,7 @@ module splitseq_tb;
       "workload": test_workload();
       "random": test_random(0);
       "merge": test_merge();
+      "merge_rules": test_merge_rules();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "errors": test_errors();
