@@ -1,21 +1,24 @@
 Bench, coverage and mutants
 ===========================
 
-The testbench has twelve runs, listed as plusargs in ``design.json`` and
+The testbench has thirteen runs, listed as plusargs in ``design.json`` and
 ``designs/eu_partition.json``: ``workload``, ``random`` with seeds 1 and 2,
-``merge``, ``banks``, ``threads``, ``send_pressure``, ``errors``,
-``reset_core``, ``reset_apb``, ``partial_writes`` and ``thread_switch``.
-Sign-off's bench and mutant checks on the partition (``signoff run
-signoff/eu_partition.toml --only bench,mutants -j 4``) were run on commit
-14503f2, with ``MERGE_DEPTH`` 2:
+``merge``, ``merge_rules``, ``banks``, ``threads``, ``send_pressure``,
+``errors``, ``reset_core``, ``reset_apb``, ``partial_writes`` and
+``thread_switch``. Sign-off's bench and mutant checks on the partition
+(``signoff run signoff/eu_partition.toml --only bench,mutants -j 4``) were
+run on commit 8c6a336, with ``MERGE_DEPTH`` 2:
 
 ::
 
-    PASS  bench        15 of 15 items passed, 63 s
+    PASS  bench        16 of 16 items passed, 93 s
             note: tested through a level above, as splitseq_tb.dut.u_eu0, splitseq_tb.dut.u_eu1, splitseq_tb.dut.u_eu2, splitseq_tb.dut.u_eu3
-    FAIL  mutants      1 of 2 items passed, 420 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  mutants      2 of 2 items passed, 341 s
     figures: bench_pass_rate_pct=100 bench_pass_rate_returns_pct=96.3 bench_partial_write_rate_pct=40 bench_partial_write_rate_free_pct=50 bench_thread_switch_rate_pct=100
+
+The run at 14503f2, before ``merge_rules``, failed the mutant check with 25
+of 30 caught (83.3%). The bench's simulation time on the RTL rose from 3.9 s
+to 5.7 s with the new run.
 
 Coverage was last taken on the top with the earlier ten runs (``signoff run
 signoff/splitseq.toml --only design,bench,coverage,mutants``): 903 of 907
@@ -36,28 +39,25 @@ partial returns) raised that to 27 of 30 and 19 of 20.
 
 The draw depends on the RTL, so the mutants of the run at 14503f2 are not
 those of the earlier runs, and mutant 109 of the earlier draw is now 101.
-That run catches 25 of 30 over all modules, below the 85% that sign-off
-asks, and the check fails. Six survive:
+The RTL of the partition has not changed since, so the run at 8c6a336 drew
+the same 30. It catches 28 of 30 over all modules (93.3%, at least 85%
+needed) and 19 of 20 in control logic (95%). Three survive:
 
 =====  ===============================================  ==================================================
 Draw   Mutant                                           State
 =====  ===============================================  ==================================================
-3      ``size != 2'd0`` stuck at 1 in ``wide`` of       not traced
-       region shape 2
-4      pass-2 term of ``region_bad`` stuck at 0         not traced; the earlier draw's case in
-                                                        ``test=banks`` caught a mutant there
-22     ``!entry_valid`` stuck at 1 in the allocation    not traced; at depth 2 entry 3 is a return entry
-       of merge entry 3
-29     register compare of ``alloc_low_match`` stuck    not traced
-       at 0
-30     ``claim && wants`` stuck at 0 in                 not traced; the claimed bank is then not kept
-       ``patience_busy``                                from W2 when a write blocks the entry
+3      ``size != 2'd0`` stuck at 1 in ``wide`` of       equivalent, see Mutant tests at the partition level
+       region shape 2                                   (mutant 3 of the earlier draw)
+4      pass-2 term of ``region_bad`` stuck at 0         equivalent, see Mutant tests at the partition level
+                                                        (mutant 4 of the earlier draw)
 101    ``fill_pending`` of merge entry 1 never set      moves merge operations only, see Throughput of
                                                         the sustained workload (Mutant 109)
 =====  ===============================================  ==================================================
 
-Whether the run at c910488, before the changes to ``test=merge``, catches
-mutants 3, 4, 22, 29 and 30 was not checked.
+Mutants 22 (allocation of return entry 3), 29 (register compare of
+``alloc_low_match``) and 30 (``claim && wants`` of return entry 2 in
+``patience_busy``) are caught by ``test=merge_rules``, which Mutant tests at
+the partition level (Merge rules run) describes.
 
 Issue timing
 ------------

@@ -153,3 +153,103 @@ design.
 
 Not checked: the sign-off's mutant check itself was not rerun, so its count
 of caught mutants with these tests is left to the next sign-off run.
+
+Merge rules run
+---------------
+
+The mutant draw of the run at 14503f2 left four survivors besides the two
+equivalent ones (3 and 4, below): 22, 29, 30 and 101. The run
+``test=merge_rules`` was added for the first three. It checks three rules of
+the merge unit by the data that later passes read, on all four EUs, and takes
+8,142 cycles. The sign-off's mutated netlist shows which unrolled copy each
+mutant hits, and the cases aim at that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - Mutant and edit
+     - Behaviour it breaks
+     - Case in ``test=merge_rules``
+     - Message on the mutated netlist
+   * - 22, ``eu_merge_buffer.sv:343``, ``allocate`` of merge entry 3 stuck
+       at 1
+     - Entry 3 is the second return entry. A write merged into it restarts
+       the entry with the write's own mask, so the returned bytes are filled
+       over from the old register and the entry's return credit is lost.
+       Writes to a register with an entry must merge, newer bytes over older
+       (Merge unit).
+     - A SEND asks for r6 and r7, both partial, so r6 takes the first return
+       entry and r7 the second. A reader keeps bank 0 (r7's bank) busy, and
+       the thread writes half of r7 once the response is in, then reads r6
+       and r7.
+     - ``EU0 thread 3 @122 pass 0: src0 byte 17 is 8a, expected 95``
+   * - 29, ``eu_merge_buffer.sv:311``, ``low_reg == next_low_reg`` of
+       ``alloc_low_match`` stuck at 0
+     - A partial write that follows another one of its thread to the same
+       register, one cycle behind it, takes a second entry. The two entries
+       fill from the old register, so the later write-back undoes the
+       earlier one, where the writes must merge in pass order into one entry
+       (Requests that meet).
+     - Eight rounds of two or three SIMD8 word writes to one register, from
+       one fetch pair, with overlapping byte offsets in some rounds, each
+       followed by a read of the register.
+     - ``EU0 thread 0 @43 pass 0: src0 byte 0 is 6b, expected 1e``
+   * - 30, ``eu_merge_buffer.sv:243``, ``claim && wants`` of merge entry 2
+       stuck at 0 in ``patience_busy``
+     - When return entry 2 claims its bank after ``MERGE_PATIENCE`` cycles,
+       a whole-register write in W2 to the same bank is no longer kept off
+       it. Both drive the bank in one cycle, the entry's address wins, and
+       the whole-register write is lost.
+     - A reader keeps bank 0 busy while a partial return to r7 waits in
+       entry 2. Five short passes later the thread writes the whole of r10
+       (bank 0), with the return delay stepped from 5 to 8 cycles, so that
+       one run puts the write in the write stage in the claimed cycle. The
+       thread then reads r7 and r10. The same case runs once with an ALU
+       entry in place of the return entry.
+     - ``EU0 thread 3 @151 pass 0: src1 byte 0 is 1b, expected 1a``
+   * - 101, ``eu_merge_buffer.sv:400``, ``fill_pending`` of merge entry 1
+       never set
+     - Timing only, as for mutant 109 of the earlier draw (below).
+     - not caught
+     - all runs pass
+
+Each mutant fails on every EU. The bench was built with the sign-off's
+mutated netlist (``mutated.v`` of the mutant run, selected with
+``+signoff_mutant=N``) and the unmodified RTL. On that build the unmutated
+selection and the RTL give the same 8,142 cycles of ``test=merge_rules``.
+Copies of rtl/ outside the repository with each edit made by hand (mutant 30 in
+entry 2 alone) fail with the same messages. With its assertion in place, the
+bank arbiter stops the mutant 30 copy first, because requesters meet on a
+bank. The netlist has no assertion, so the copy was also run with the
+assertion commented out, and the data check fails as above.
+
+The sign-off's check (``signoff run signoff/eu_partition.toml --only
+bench,mutants -j 4``) on commit 8c6a336 then passes:
+
+::
+
+    PASS  bench        16 of 16 items passed, 93 s
+    PASS  mutants      2 of 2 items passed, 341 s
+            note: survivor 3 (all): rtl/eu/eu_region_shape.sv:23: 'size != 2'd0' stuck at 1, in the logic of g_shape[2].u_shape.wide
+            note: survivor 4 (all): rtl/eu/eu_decoder.sv:356: 'alu_held && 2'(pass) <= alu_last_held' stuck at 0, in the logic of u_decoder.region_bad
+            note: survivor 101 (control): rtl/eu/eu_merge_buffer.sv:400: u_decoder.rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of u_merge.fill_pending
+
+That is 28 of 30 mutants over all modules (93.3%, at least 85% needed) and 19
+of 20 in control logic (95%). Mutants 22, 29 and 30 are caught by
+``test=merge_rules``.
+
+The claim case depends on timing. A scratch monitor on the unmodified RTL
+showed the write to r10 in the write stage exactly in a claimed cycle of
+entry 2 with a return delay of 7 cycles, and two and one cycles after it with
+delays of 5 and 6. The delay of 8 was not traced. For the ALU entry, three short passes put the write in
+the cycle of the write-back claim. A change in pipeline timing can move the
+write off the claimed cycle, and the case then passes without checking the
+rule.
+
+Note that the RTL compares only a pass's sources with the in-flight table and
+the merge entries, where the issue rules of the specification list its
+destination as well. The consecutive writes of the mutant 29 case therefore
+issue one cycle apart. Under the rule as written the second write would wait
+for the first, the data would be the same, and mutant 29 could not be
+reached.
