@@ -165,11 +165,11 @@ Issue rules
 
 A pass leaves stage A when none of these holds:
 
-- a source or destination register of the pass matches a valid merge entry or
-  a write that can allocate one in the next cycle;
-- a source or destination register matches an entry of the in-flight table
-  (``ALU_INFLIGHT`` entries, entered in order when a pass leaves D and cleared
-  when its result has been written);
+- a source register of the pass matches a valid merge entry or a write that
+  can allocate one in the next cycle;
+- a source register matches an entry of the in-flight table (``ALU_INFLIGHT``
+  entries, entered in order when a pass leaves D and cleared when its result
+  has been written);
 - a source or destination register lies in its thread's outstanding SEND
   response range;
 - the merge buffer is full;
@@ -181,6 +181,11 @@ A pass leaves stage A when none of these holds:
 - the instruction carries ``eot`` and its thread has a response outstanding;
 - a return write that is due, or a merge entry past ``MERGE_PATIENCE``,
   claims a bank that the pass reads.
+
+A destination alone never stalls a pass. Results are written in pass order,
+and a write to a register that has a merge entry is merged into it, newer
+bytes over older, so two writes to one register land in pass order without a
+stall.
 
 The compare is made in D, against that superset and against the pass in A,
 and registered, so the stall that leaves A is a flip-flop. The stall holds
