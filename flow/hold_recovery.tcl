@@ -256,7 +256,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
         if { [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } { continue }
       }
       if { [setup_room $pin] < $cost + 5.0 } { continue }
-      dict set buffered [get_full_name $pin] $cell
+      dict set buffered [get_full_name $pin] [list $cell $pin]
       set done 1
       break
     }
@@ -266,8 +266,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
   # Insert the round's cells together
   # Every choice above was made on the same timing, so the setup rooms are read without an
   # update between them. Endpoints that share a pin share its cell.
-  dict for { name cell } $buffered {
-    insert_buffer -buffer_cell $cell -load_pins [list [get_pins $name]] -buffer_name hold_fix -net_name hold_fix_net
+  dict for { name choice } $buffered {
+    lassign $choice cell pin
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_fix -net_name hold_fix_net
     incr mended
   }
   puts "hold fix round $round: [dict size $buffered] delay cells, [llength $unmended] endpoints without setup room"
