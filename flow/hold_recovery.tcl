@@ -265,7 +265,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
 
   # Insert the round's cells together
   # Every choice above was made on the same timing, so the setup rooms are read without an
-  # update between them. Endpoints that share a pin share its cell.
+  # update between them. A pin takes at most one cell a round.
   dict for { name choice } $buffered {
     lassign $choice cell pin
     insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_fix -net_name hold_fix_net
