@@ -7,10 +7,7 @@ source [file dirname [info script]]/timing.tcl
 # Clear supply vias at SRAM pin edges
 # Where an M5 strap crosses the end of an SRAM's M4 supply bar, the via's M4 stands 34 nm
 # from the end of the signal wire that leaves the pin on the same track, against the
-# kit's 40 nm. Each bar keeps its vias under the other straps. Only vias inside the macro's
-# outline go: the stacks that join the rails beside it to the same strap must stay, since
-# without them the fifth pass's partition read 0.435% of VDD in the pair channel, over its
-# 0.4%.
+# kit's 40 nm. Each bar keeps its vias under the other straps.
 set edge_band [expr { round(0.15 * [$block getDbUnitsPerMicron]) }]
 set cleared 0
 foreach inst [$block getInsts] {
@@ -35,7 +32,6 @@ foreach inst [$block getInsts] {
         if { [[$via getBottomLayer] getName] ne "M4" } { continue }
         if { [$box yMax] < [$outline yMin] || [$box yMin] > [$outline yMax] } { continue }
         if { [$box xMax] < $edge - $edge_band || [$box xMin] > $edge + $edge_band } { continue }
-        if { [$box xMin] < [$outline xMin] || [$box xMax] > [$outline xMax] } { continue }
         odb::dbSBox_destroy $box
         incr cleared
       }
