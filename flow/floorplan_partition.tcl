@@ -71,7 +71,15 @@ source $platform/openRoad/make_tracks.tcl
 
 # Place the bank pairs along the south edge, above the port strip
 # The low half is mirrored so that both halves face the shared channel with their pins.
-set x [snap [expr { $core_margin + ($core_width - $bank_row) / 2 }] $site_width]
+# The first pair moves east from the centred place until a VDD M5 strap lies its inset inside
+# the halo of its channel's west edge (settings, supply straps).
+set x [expr { $core_margin + ($core_width - $bank_row) / 2 }]
+set strap_phase [expr { $core_margin + $m5_offset - $sram_width - $macro_halo - $channel_strap_inset }]
+set x [expr { $strap_phase + ceil(($x - $strap_phase) / $m5_pitch) * $m5_pitch }]
+set x [expr { round($x * 1000) / 1000.0 }]
+if { abs(fmod($pair_width + $pair_gap, $m5_pitch)) > 1e-6 && abs(fmod($pair_width + $pair_gap, $m5_pitch) - $m5_pitch) > 1e-6 } {
+  error "the bank pair pitch [expr { $pair_width + $pair_gap }] um is no multiple of the M5 pitch $m5_pitch um"
+}
 set y [expr { $core_margin + [snap $port_strip $row_height] }]
 foreach pair $pairs {
   lassign $pair low high

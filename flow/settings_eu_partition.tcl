@@ -11,7 +11,15 @@ set site          asap7sc7p5t
 set sram_master   fakeram_256x128
 set macro_halo    0.54
 set pair_channel  7.56
-set pair_gap      1.08
+set pair_gap      2.2
+
+# Supply straps
+# M5 pairs every 2.7 um, VDD first. The bank pairs stand 16 straps apart, placed so that a VDD
+# strap runs channel_strap_inset inside the halo at the west edge of every pair channel, where
+# the clock buffers of the channel's registers sit.
+set m5_pitch            2.7
+set m5_offset           0.3
+set channel_strap_inset 0.3
 set tap_master    TAPCELL_ASAP7_75t_R
 set tap_distance  25
 
