@@ -2233,10 +2233,12 @@ module splitseq_tb;
       "reset_apb": test_reset_apb();
       "errors": test_errors();
       "banks": test_banks();
-      "threads": test_threads();
+      "threads": begin
+        test_threads();
+        test_thread_switch();
+      end
       "send_pressure": test_send_pressure();
       "partial_writes": test_partial_writes();
-      "thread_switch": test_thread_switch();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();
