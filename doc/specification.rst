@@ -298,7 +298,10 @@ arbiter registers the beat that it picks, and the pin arbiter's take loads
 only that register. No path then runs from one send buffer through both
 arbiters and back to another buffer, and a beat takes one cycle more from
 the send buffer to the pins. Both registers load on the cycle they are
-emptied, so the path still moves one beat a cycle.
+emptied, so the path still moves one beat a cycle. The pin register is clock
+gated like the other wide registers, so that ``dp_send_ready`` drives the
+enables of five clock gates and three flip-flops rather than the enables of
+304 flip-flops.
 
 The return path registers ``dp_ret_*`` at the pins (cycle 1), drives the
 300-bit bus along the spine to all four partitions' input registers

@@ -89,11 +89,15 @@ module send_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_load) begin
-      pin_beat_q <= skid_valid_q ? skid_beat : incoming_beat;
-    end
-  end
+  // The pin register is clock gated, so that dp_send_ready drives five gate enables rather than
+  // the enables of 304 flops.
+  gated_register #(.WIDTH(304)) u_pin (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (pin_load),
+    .data_in  (skid_valid_q ? skid_beat : incoming_beat),
+    .data_out (pin_beat_q)
+  );
 
   gated_register #(.WIDTH(304)) u_skid (
     .clk      (clk),
