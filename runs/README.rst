@@ -180,3 +180,13 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - 54,561
      - 7,750
+   * - top_route_fifth
+     - splitseq
+     - GDS (first partition layout of the pass)
+     - -47.9 (sign-off)
+     - not taken
+     - -4.3 (sign-off)
+     - 2,863 gcell edges
+     - not read
+     - not taken
+     - not taken
