@@ -207,7 +207,8 @@ listed in the specification (RTL freeze).
        the one-cycle stall of a two-cycle read. The workload now runs four
        threads on every EU.
      - Bench ``test=workload`` with four threads per EU (``FIGURE
-       pass_rate_pct`` 100); the bench's thread-change run (Runs, bench).
+       pass_rate_pct`` 100); the thread-change check at the end of bench
+       ``test=threads`` (``FIGURE thread_switch_rate_pct`` 100; Runs, bench).
    * - R-3
      - The workload offered a return only in a cycle whose write left its
        bank free, so its figure never counted returns against reads.

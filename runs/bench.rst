@@ -1,11 +1,14 @@
 Bench, coverage and mutants
 ===========================
 
-The testbench has thirteen runs, listed as plusargs in ``design.json`` and
+The testbench has twelve runs, listed as plusargs in ``design.json`` and
 ``designs/eu_partition.json``: ``workload``, ``random`` with seeds 1 and 2,
 ``merge``, ``merge_rules``, ``banks``, ``threads``, ``send_pressure``,
-``errors``, ``reset_core``, ``reset_apb``, ``partial_writes`` and
-``thread_switch``. Sign-off's bench and mutant checks on the partition
+``errors``, ``reset_core``, ``reset_apb`` and ``partial_writes``. The
+thread-change check was a thirteenth run, ``thread_switch``, until the
+sign-off's design check refused more than twelve; it now runs at the end of
+``test=threads``, which prints its figure. The runs below were made while it
+stood alone. Sign-off's bench and mutant checks on the partition
 (``signoff run signoff/eu_partition.toml --only bench,mutants -j 4``) were
 run on commit 8c6a336, with ``MERGE_DEPTH`` 2:
 
@@ -100,8 +103,8 @@ of the next claim, as before the claim fix, the check fails on every EU:
     EU0 two-cycle reads, 1 partial writes to bank 0: 4 issue cycles lost, 0 with the writes in bank 3
     ERROR at 5164.4 ns, cycle 4392: EU0 two-cycle reads: 1 partial writes to a bank that every pass reads cost 4 issue cycles, above their 2 claims
 
-The run ``test=thread_switch`` checks that a change of thread costs no
-issue cycle (Throughput of the sustained workload, Several threads on each
+The thread-change check at the end of ``test=threads`` checks that a change
+of thread costs no issue cycle (Throughput of the sustained workload, Several threads on each
 EU). Consecutive claims on one bank are not reached at depth 2, because two
 patient ALU entries fill the buffer.
 

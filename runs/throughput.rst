@@ -91,8 +91,9 @@ none of them costs a cycle:
 
 A SIMD32 dword instruction gives four passes, which leaves stage D three
 cycles to take the next instruction, so this run alone would not show a
-cost at a change of thread. The run ``test=thread_switch`` checks that on
-its own. One EU at a time runs 32 conflict-free SIMD32 dword instructions as
+cost at a change of thread. The thread-change check, which runs at the end
+of ``test=threads`` (a run of its own, ``test=thread_switch``, when the
+figures below were taken), checks that on its own. One EU at a time runs 32 conflict-free SIMD32 dword instructions as
 one thread and then as four, with 15 changes of thread, and fails if the
 four-thread run loses a cycle more than the one-thread run. Each fetch gives
 an EU eight passes, twice what issue takes before the next, so fetch does
