@@ -6,7 +6,9 @@ source [file dirname [info script]]/timing.tcl
 
 # Route signals on M2 to M6, and clock trunks from M4 up
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+foreach { layers share } $grt_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
 
 set reports $level_dir/reports
 file mkdir $reports

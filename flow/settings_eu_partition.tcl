@@ -47,6 +47,14 @@ set min_layer        M2
 set max_layer        M6
 set supply_pin_layer M6
 
+# Global routing capacity kept back on each layer
+# Over the SRAMs only M5 and M6 are free, and M6 is the one horizontal layer there. At 0.25 on
+# every layer, 20,191 tracks stood over the cut capacity though every gcell edge had free tracks,
+# and the incremental route after the repairs sent three SRAM read nets round the whole die
+# (-146.7 ps at func SS after routing). At 0.10 on M5 and M6 the overflow fell to 2,566 tracks and
+# the routed layout met setup by 21.7 ps with no router violation.
+set grt_adjustment {M2-M4 0.25 M5-M6 0.10}
+
 # Placement
 set place_density 0.55
 

@@ -93,6 +93,9 @@ set partition_sync_cells *.u_partition_reset_sync.*
 # Routing and supply
 set min_layer        M2
 set max_layer        M7
+
+# Global routing capacity kept back on each layer
+set grt_adjustment {M2-M7 0.25}
 set supply_pin_layer M9
 
 # Bumps
