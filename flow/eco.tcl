@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/hold_fix.tcl
 
 set reports $level_dir/reports
 file mkdir $reports
@@ -28,6 +29,62 @@ proc cell_states { } {
     dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
   return $states
+}
+
+# Report the nets that the router took far out of their way
+# On the partition's sixth-pass layout three SRAM read nets, with their pins within 145 um of
+# each other, were routed across the whole die (up to 354 um of route box), which cost 147 ps. A
+# net counts when its routed box has a half perimeter over twice its pins' plus 40 um. Buffering
+# them at their drivers here was tried: the rerouted nets and others went round the die again.
+proc pin_box { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      set box [[$iterm getInst] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  return [list $xs $ys]
+}
+
+proc detoured_nets { } {
+  set found {}
+  foreach net [$::block getNets] {
+    if { [$net getSigType] in { POWER GROUND CLOCK } } { continue }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } { continue }
+    lassign [pin_box $net] xs ys
+    if { [llength $xs] < 2 } { continue }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set pins [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
+    set box [$wire getBBox]
+    set route [expr { [$box dx] + [$box dy] }]
+    if { $route > 2 * $pins + 40 * [$::block getDbUnitsPerMicron] } {
+      lappend found [list $net $pins $route]
+    }
+  }
+  return $found
+}
+
+set detoured [detoured_nets]
+set microns [$block getDbUnitsPerMicron]
+foreach entry $detoured {
+  lassign $entry net pins route
+  puts [format "eco: %s detoured, pins %.1f um, route box %.1f um (half perimeters)" [$net getName] \
+    [expr { double($pins) / $microns }] [expr { double($route) / $microns }]]
 }
 
 # Find the scenes that miss their margins
@@ -63,9 +120,15 @@ if { $misses > 0 } {
   # Skip hold repair where an earlier stage mended hold on the routed layout
   # At the top, on extracted parasitics, it put in its whole cap of buffers (6,024) for 4 endpoints
   # that had no setup room, and left them as they were.
+  # There the hold misses that remain are mended on their own branches (flow/hold_fix.tcl), with
+  # the recovery's 4 ps more for port paths: the recovery's choices are made before its changes
+  # are routed, and the top's fifth-pass layout came out of it at -13.2 ps at capture FF on the
+  # return port's data registers.
   if { ![info exists ::env(ECO_HOLD_REPAIR)] || $::env(ECO_HOLD_REPAIR) } {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
+  } else {
+    mend_hold $hold_margin 4.0 3
   }
   foreach inst $held {
     $inst setPlacementStatus PLACED

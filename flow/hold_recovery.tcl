@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/hold_fix.tcl
 
 set reports $level_dir/reports
 file mkdir $reports
@@ -22,10 +23,6 @@ foreach scene $scenes {
   read_spef -corner $scene $spef
 }
 report_scenes "detailed routing"
-
-proc number { value } {
-  return [expr { [string is double -strict $value] ? $value : 1e9 }]
-}
 
 # Hold room of each buffer: the least, over the scenes, of its hold slack less its delay
 # The delay is the larger of its rising and falling earliest arrivals' step, at each scene.
@@ -184,8 +181,8 @@ if { [llength $chosen] > 0 || [llength $resized] > 0 } {
 # Mend the hold misses on their own branches
 # The ECO stage's hold repair, on this layout's extracted parasitics, put in 6,017 buffers for 27
 # endpoints and left them worse: the misses were on dp_send_ready's enable tree, whose shared nets
-# feed setup-critical loads too. Each endpoint below fix_margin gets one delay cell, at the input pin
-# on its earliest path nearest the endpoint that has the setup room for it at every scene.
+# feed setup-critical loads too. Each endpoint below fix_margin gets one delay cell a round
+# (flow/hold_fix.tcl).
 set fix_margin 7.0
 # Paths from input ports keep 4 ps more. The flow times every corner in one session, and its port
 # budgets count from the register whose clock arrives nearest the mean at the slow corner, while
@@ -193,87 +190,7 @@ set fix_margin 7.0
 # hold than the flow at the return port's input registers at capture FF (-16.9 against -8.3 ps),
 # and the ALU feedthroughs that the flow had mended to 7 ps missed by up to 1.4 ps.
 set port_hold_margin 4.0
-set delay_cells {
-  HB1xp67_ASAP7_75t_R 12 30
-  HB2xp67_ASAP7_75t_R 18 45
-  HB3xp67_ASAP7_75t_R 30 80
-  HB4xp67_ASAP7_75t_R 40 120
-}
-
-proc setup_room { pin } {
-  set room 1e9
-  foreach scene $::scenes {
-    set_scene $scene
-    set room [expr { min($room, [number [get_property $pin slack_max]]) }]
-  }
-  set_scene [lindex $::scenes 0]
-  return $room
-}
-
-# A path from an input port counts port_hold_margin worse.
-proc hold_misses { } {
-  set worst {}
-  foreach scene $::scenes {
-    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max [expr { $::fix_margin + $::port_hold_margin }] \
-                   -group_path_count 5000 -endpoint_path_count 1] {
-      set name [get_full_name [$end pin]]
-      set slack [$end slack]
-      if { [[[lindex [$end points] 0] pin] is_top_level_port] } {
-        set slack [expr { $slack - $::port_hold_margin }]
-      }
-      if { $slack >= $::fix_margin } { continue }
-      if { ![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0] } {
-        dict set worst $name [list $slack $end]
-      }
-    }
-  }
-  return $worst
-}
-
-set mended 0
-set unmended {}
-for { set round 1 } { $round <= 3 } { incr round } {
-  set misses [hold_misses]
-  puts "hold fix round $round: [dict size $misses] endpoints under $fix_margin ps"
-  if { [dict size $misses] == 0 } { break }
-  set buffered {}
-  set unmended {}
-  dict for { name miss } $misses {
-    lassign $miss slack end
-    set need [expr { $fix_margin - $slack }]
-    set cell ""
-    foreach { master fast slow } $delay_cells {
-      if { $fast >= $need || $master eq [lindex $delay_cells end-2] } { set cell $master; set cost $slow; break }
-    }
-    set points [lreverse [lrange [$end points] 1 end]]
-    set done 0
-    foreach point $points {
-      set pin [$point pin]
-      if { [get_property $pin direction] ne "input" || [dict exists $buffered [get_full_name $pin]] } { continue }
-      # Only a gate's input or the endpoint itself, never a clock pin
-      if { $pin ne [$end pin] } {
-        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-        if { [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } { continue }
-      }
-      if { [setup_room $pin] < $cost + 5.0 } { continue }
-      dict set buffered [get_full_name $pin] [list $cell $pin]
-      set done 1
-      break
-    }
-    if { !$done } { lappend unmended $name }
-  }
-
-  # Insert the round's cells together
-  # Every choice above was made on the same timing, so the setup rooms are read without an
-  # update between them. A pin takes at most one cell a round.
-  dict for { name choice } $buffered {
-    lassign $choice cell pin
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_fix -net_name hold_fix_net
-    incr mended
-  }
-  puts "hold fix round $round: [dict size $buffered] delay cells, [llength $unmended] endpoints without setup room"
-}
-puts "hold fix: $mended delay cells in all, endpoints left: [lrange $unmended 0 9]"
+set mended [mend_hold $fix_margin $port_hold_margin 3]
 
 # Legalize the new cells only
 if { $mended > 0 } {
