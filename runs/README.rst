@@ -190,3 +190,13 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - not read
      - not taken
      - not taken
+   * - partition_route_sixth
+     - eu_partition
+     - GDS and views (commits 2660c88, 0d03f2e)
+     - -146.7, then +21.7
+     - not taken
+     - +16.4, then +13.5
+     - 20,191, then 2,566 tracks
+     - 0
+     - not taken
+     - not taken
