@@ -266,7 +266,9 @@ $(TOP)/7_place.stamp: $(TOP)/6_stitch.stamp FORCE
 	  $(call layout_env,$(TOP),splitseq,$(TOP)/6_stitch.odb,$(TOP)/7_place.odb,$(TOP_SDC)) \
 	  $(PNR_RUN) flow/detail_place.tcl)
 
-TOP_PICTURE = LEVEL=splitseq IMAGE=$(TOP)/splitseq_$(1).png DEF=$(TOP)/$(2) WIDTH=1200 POWER_LAYERS="M8 M9" \
+# The top shows its M9 straps alone and half covering: its M8 pairs every 6.25 um would hide the
+# cells and macros under them.
+TOP_PICTURE = LEVEL=splitseq IMAGE=$(TOP)/splitseq_$(1).png DEF=$(TOP)/$(2) WIDTH=1200 POWER_LAYERS=M9 POWER_ALPHA=0.6 \
               BLOCK_LEFS=$(EU_VIEWS)/eu_partition.lef BLOCK_DEFS=$(EU)/$(2) $(PYTHON) flow/picture.py
 picture-top: $(TOP)/7_place.stamp
 	$(call TOP_PICTURE,placed,7_place.def)

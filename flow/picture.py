@@ -126,6 +126,7 @@ def main():
     image = environment("IMAGE")
     width = int(environment("WIDTH", "1200"))
     power_layers = environment("POWER_LAYERS").split()
+    power_alpha = float(environment("POWER_ALPHA", "0.9"))
     lefs = [environment("TECH_LEF")] + environment("CELL_LEFS").split() + environment("MACRO_LEF").split()
     block_lefs = os.environ.get("BLOCK_LEFS", "").split()
     block_defs = os.environ.get("BLOCK_DEFS", "").split()
@@ -176,7 +177,7 @@ def main():
             net = shape.property("net")
             if net not in NET_COLOURS:
                 continue
-            canvas.box(shape.dbbox(), NET_COLOURS[net], alpha=0.9)
+            canvas.box(shape.dbbox(), NET_COLOURS[net], alpha=power_alpha)
             straps += 1
     if straps == 0:
         sys.exit(f"picture: no VDD or VSS shape on {' '.join(power_layers)}")
