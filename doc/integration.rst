@@ -10,10 +10,10 @@ their budgets, the resets, the scan test and the limits of the current
 layout. The behaviour at the ports is specified in *Ibar-SplitSeq interface*,
 and the design behind it in *Ibar-SplitSeq specification*.
 
-The design is not signed off. The partition passes sign-off, and the top
-still misses the items listed under Open items. Every measured figure below
-stands in a table that names the run it came from, so that the tables can be
-refreshed from the release run.
+This guide describes release 1.0 (Runs, Release 1.0). The partition is
+signed off there; the top is not, and misses the items listed under Open
+items. Every measured figure below stands in a table that names the run it
+came from.
 
 Hand-off files
 --------------
@@ -66,27 +66,24 @@ Outline and pins
 =================  =====================  ===========  ==================================
 Level              Outline (um)           Area (um2)   Run
 =================  =====================  ===========  ==================================
-``splitseq``       918.756 x 266.220      244,591      top to GDS, fourth pass
-``eu_partition``   219.348 x 165.780      36,364       top to GDS, fourth pass
+``splitseq``       904.986 x 263.520      238,482      Release 1.0
+``eu_partition``   215.946 x 163.080      35,216       Release 1.0
 =================  =====================  ===========  ==================================
 
-Both outlines will shrink slightly in the next layout, so take them from the
-LEF of the release.
-
 The top's pins sit on three edges. Positions are measured along the edge from
-the south-west corner.
+the south-west corner (release 1.0's pin order file).
 
 ========  ======  =========================================  ==============  =====
 Edge      Layer   Pins                                       Span (um)       Count
 ========  ======  =========================================  ==============  =====
-north     M5      ``alu0_*``                                 4.6 to 223.4    818
-north     M5      ``alu1_*``                                 234.8 to 453.7  818
-north     M5      ``alu2_*``                                 465.1 to 683.9  818
-north     M5      ``alu3_*``                                 695.3 to 914.2  818
+north     M5      ``alu0_*``                                 4.6 to 220.0    818
+north     M5      ``alu1_*``                                 231.4 to 446.8  818
+north     M5      ``alu2_*``                                 458.2 to 673.6  818
+north     M5      ``alu3_*``                                 685.0 to 900.4  818
 south     M5      ``fill_*``                                 4.8 to 66.5     139
-south     M5      ``dp_send_*``                              306.9 to 459.9  306
-south     M5      ``clk``                                    460.4           1
-south     M5      ``dp_ret_*``                               460.9 to 611.9  302
+south     M5      ``dp_send_*``                              302.3 to 453.0  306
+south     M5      ``clk``                                    453.5           1
+south     M5      ``dp_ret_*``                               454.0 to 602.7  302
 west      M4      ``test_clk``, ``scan_*``, ``test_mode``    5.0 to 20.4     23
 west      M4      ``rst_n``, ``presetn``, ``pclk``           21.0 to 22.4    3
 west      M4      ``apb_*``                                  23.1 to 78.9    81
@@ -104,21 +101,28 @@ Supply and bumps
 ----------------
 
 ``VDD`` and ``VSS`` are the only supplies. The block's supply pins are its M9
-straps, 1.6 um wide, running north to south over the whole height. The bumps
-are on a 50 um pitch over the outline, with columns that alternate between
-the nets.
+straps, 2 um wide, running north to south over the whole height, two of each
+net under every bump column. The bumps are 16 um pads on a 50 um grid over
+the outline, the nets alternating by column and by row, so that each net
+forms a checkerboard and no bump has a neighbour of its own net on its row
+or column.
 
-========  ====================================  ================================  =====
-Net       Bump columns, x (um)                  Bump rows, y (um)                 Bumps
-========  ====================================  ================================  =====
-``VSS``   29.32 to 829.32, every 100            29.32 to 229.32, every 50         45
-``VDD``   79.32 to 879.32, every 100            29.32 to 229.32, every 50         45
-========  ====================================  ================================  =====
+=====================  ======================================  =====
+Grid                   Position of the pad centres (um)        Bumps
+=====================  ======================================  =====
+columns                18, x = 29.32 to 879.32, every 50
+rows                   5, y = 29.32 to 229.32, every 50
+nets                   ``VSS`` at (29.32, 29.32); the net      90
+                       changes with each step along a row or
+                       a column
+=====================  ======================================  =====
 
-Each bump lands on the M9 strap of its net. The IR sign-off feeds the block
-only at these points, taking each as a 16 um pad, so your bump map must
-place a bump of the right net at each of them. The top steps the supply down
-through M7 to each partition's M6 supply pins and to its own rails.
+``signoff/splitseq.sources.toml`` lists every feed point: each bump feeds
+the M9 straps of its net under its pad, every 2 um over the pad's length
+(810 points a net). The IR sign-off feeds the block only at these points, so
+your bump map must place a bump of the right net over each of them. The top
+steps the supply down through M8 pairs every 6.25 um and M7 pairs over each
+partition to the partition's M6 supply pins and to its own rails.
 
 The static IR target is 3% of the supply per rail at 1.25 times the sustained
 workload's power and at 1.25 times shift power. Because the drops of the two
@@ -174,22 +178,21 @@ gives it from the clock pin at each corner, as written into the hand-off SDC
 headers. It was measured on the routed top and partition, each with its own
 parasitics, in a session with one corner loaded.
 
-Insertion delay in ps (top to GDS, fourth pass):
+Insertion delay in ps (release 1.0's hand-off SDC headers):
 
 ================  ==============================================  ===============  ===============  ===============
 Clock             Registers                                       slow             typ              fast
 ================  ==============================================  ===============  ===============  ===============
-``clk``           the top's own                                   552.6            416.8            340.2
-``clk``           clock pins of ``u_eu0`` to ``u_eu3``            272.0 to 292.5   210.7 to 221.9   174.9 to 186.2
-``clk``           the partition's, from its own clock pin         296.3            224.3            184.7
-``pclk``          APB registers                                   259.8            198.3            163.7
-``test_clk``      the top's, in capture                           754.2            573.6            471.6
-``test_clk``      shift ring                                      820.1            610.7            487.1
-``shift_clk_*``   the top's registers of each group, in shift     754.1 to 800.2   573.6 to 604.5   471.5 to 490.0
+``clk``           the top's own                                   542.5            407.4            331.9
+``clk``           clock pins of ``u_eu0`` to ``u_eu3``            271.0 to 281.5   209.9 to 218.8   171.2 to 182.8
+``clk``           the partition's, from its own clock pin         288.5            217.2            177.5
+``pclk``          APB registers                                   257.8            195.6            160.3
+``test_clk``      the top's, in capture                           742.3            561.7            460.6
+``test_clk``      shift ring, in shift                            802.3            596.9            475.7
 ================  ==============================================  ===============  ===============  ===============
 
 A partition register sees the arrival at its partition's clock pin plus the
-partition's own insertion delay, so at the slow corner about 570 to 590 ps
+partition's own insertion delay, so at the slow corner about 560 to 570 ps
 from the ``clk`` pin. The partition figures are the same in capture and shift,
 on the clock that its pin carries.
 
@@ -244,14 +247,17 @@ is high.
 =====================  ===============================================  ==================
 Reset                  First access                                     Source
 =====================  ===============================================  ==================
-``rst_n`` rises        the readies rise within 4 cycles of ``clk``      RTL of this commit
+``rst_n`` rises        the readies rise within 6 cycles of ``clk``      RTL of this commit;
+                                                                        bench runs
+                                                                        ``reset_core``
 ``presetn`` rises      an APB access under way completes in the cycle   RTL of this commit
                        after the second rising edge of ``pclk``
 =====================  ===============================================  ==================
 
-The partitions' reset synchronizers will be released from the core reset
-synchronizer, which moves the partitions' release, and with it their
-readies, two cycles later. The table will then be refreshed from the release.
+Each partition's reset synchronizer is released by the core reset
+synchronizer, so the partitions leave reset two cycles after the top's own
+core logic, and ``dp_ret_ready`` stays low until every partition is out of
+reset.
 
 Scan test
 ---------
@@ -265,10 +271,11 @@ partitions and adds no shift stage.
 ========  ===============================  ======  ==================================
 Channel   Chains                           Flops   Run
 ========  ===============================  ======  ==================================
-0, 2, 4   four partition chains of 1,645   6,580   top to GDS, fourth pass
-1, 3, 5   four partition chains of 1,646   6,584   top to GDS, fourth pass
-6, 7, 8   top chain                        2,360   top to GDS, fourth pass
-9         top chain                        2,361   top to GDS, fourth pass
+0, 1, 3,  four partition chains of 1,540   6,160   Release 1.0
+4
+2, 5      four partition chains of 1,541   6,164   Release 1.0
+6, 7, 8   top chain                        2,359   Release 1.0
+9         top chain                        2,360   Release 1.0
 ========  ===============================  ======  ==================================
 
 In shift the block forms five groups, the four partitions and the top. Each
@@ -297,12 +304,12 @@ Run each pattern as follows:
 
 1. With every clock stopped, set ``test_mode`` to 1, and keep it there for
    the whole test.
-2. Set ``scan_en`` to 1 and give 5 x 6,584 cycles of ``test_clk`` to load
+2. Set ``scan_en`` to 1 and give 5 x 6,164 cycles of ``test_clk`` to load
    every channel. Channels 6 to 9 are shorter, so pad their patterns at the
    head.
 3. Set ``scan_en`` to 0 and give one ``test_clk`` pulse. Every group captures
    on it.
-4. Set ``scan_en`` to 1 and give another 5 x 6,584 cycles to unload, while
+4. Set ``scan_en`` to 1 and give another 5 x 6,164 cycles to unload, while
    the next pattern loads.
 
 Give each load or unload a multiple of five ``test_clk`` cycles, so that it

@@ -1,16 +1,18 @@
 name,figure,value
+eu_partition,bench_partial_write_rate_free_pct,50
 eu_partition,bench_partial_write_rate_pct,40
 eu_partition,bench_pass_rate_pct,100
 eu_partition,bench_pass_rate_returns_pct,96.3
-eu_partition,cell_area_um2,9115.91
+eu_partition,bench_thread_switch_rate_pct,100
+eu_partition,cell_area_um2,8914.31
 eu_partition,core_area_um2,33597.7
 eu_partition,die_area_um2,35216.5
 eu_partition,excepted_endpoints,0
 eu_partition,exceptions,3
-eu_partition,hold_slack_ns,0.013802
+eu_partition,hold_slack_ns,0.013059
 eu_partition,period_ns,1.176
-eu_partition,power_mw,53.9597
-eu_partition,setup_slack_ns,0.008435
+eu_partition,power_mw,53.2341
+eu_partition,setup_slack_ns,0.025196
 eu_partition,synth_cells,46572
 eu_partition,timed_endpoints,61554
-eu_partition,wire_length_um,967932
+eu_partition,wire_length_um,918111
