@@ -2,7 +2,7 @@ Top trial: the return port's payload register behind a clock gate
 =================================================================
 
 This trial is not part of release 1.0. It ran beside the release run, on
-branch ``next-return-gating`` (commit 96f46ed, on 0d03f2e's flow), to find
+branch ``next-return-gating`` (commit 96f46ed, on the release commit c8d9fb1), to find
 the cause of the top's capture FF hold misses at the return port's pin
 registers, and to try one fix for it.
 
