@@ -143,17 +143,17 @@ M9 straps, is not included.
 Measured drop (percent of 0.7 V):
 
 =============  ==============  ==============  =================  ===============================
-Level          Functional VDD  Functional VSS  Shift VDD, 1.25x   Run
+Level          Functional VDD  Functional VSS  Shift, 1.25x       Run
 =============  ==============  ==============  =================  ===============================
-partition      0.321           0.271                              partition's seventh whole run
-partition                                      0.027              top to GDS, fourth pass
-top            4.530           4.414           0.192              top to GDS, fourth pass
+partition      0.19            0.17            0.028              Release 1.0
+top            not read        not read        0.137              Release 1.0
 =============  ==============  ==============  =================  ===============================
 
-The IR maps in the hand-off are drawn from the same runs, with the colour
-scale and the worst point written on each. The shift maps show the drop at
-shift power itself. The top's functional drop is far over its share, see Open
-items.
+The top's functional drop on its present grid has not been read: its ir
+check had not reported when release 1.0 was recorded (see Open items). The
+shift figures are the worse net's, from the project's shift IR script. The
+IR maps of the hand-off are drawn from the same runs, with the colour scale
+and the worst point written on each.
 
 Clocks
 ------
@@ -332,26 +332,19 @@ Open items
 =======================  ======================================================  =========================
 Item                     Figure                                                  Run
 =======================  ======================================================  =========================
-top IR drop,             VDD 4.53% and VSS 4.41% against 2.0%, worst at the      top to GDS, fourth pass
-functional               partitions' supply nodes
-top hold                 -5.8 ps at shift FF (2 endpoints), -4.5 ps at capture   top to GDS, fourth pass
-                         TT (2), -16.9 ps at capture FF (124)
-top port skew            each partition's reset synchronizer 79.3 ps from the    top to GDS, fourth pass
-                         mean, against 58.8 ps
-flat timing across       func SS setup -20.3 ps at ``dp_send_data[39]``,         top to GDS, fourth pass
-the levels               capture FF hold -3.4 ps at
-                         ``u_return_port.valid_q[0]``
-issue on a thread        one cycle lost when the issue stream changes thread     bench run merge
-change
+top setup at the return  func SS -3.6 ps at 23 of the return port's pin          Release 1.0
+port                     registers (``ret_be``, ``ret_data``); flat timing
+                         -8.1 ps at ``ret_data[219]``
+top IR drop,             not read on the present grid; the fourth pass's grid    Release 1.0
+functional               read 4.53% against 2.0%
+top clocks check         not read on the present layout                          Release 1.0
 =======================  ======================================================  =========================
 
-The hold misses at capture FF are mostly the return port's valid and credit
-registers, which decode ``dp_ret_valid``, ``dp_ret_eu`` and the AND of
-``dp_ret_be`` ahead of their pin register. The next RTL registers these
-inputs at the pins and decodes behind the register, which changes nothing
-that you see at the ports. The merge buffer will hold two entries for ALU
-writes (``MERGE_DEPTH`` 2) instead of four, which lowers partial-write
-throughput and the cell count of each partition but leaves the ports as they
-are. The IR drop at the partitions needs more M8 conductance and a bump map
-that alternates by row as well as by column, which would change the bump
-table above.
+The setup miss at the return port comes from the pin registers' clock: they
+hang on plain leaves of the tree, while the register that the port budgets
+count from sits behind a clock gate, so their skew to it changes sign
+between SS and FF. A trial that puts the payload part of the return pin
+register behind a clock gate enabled by ``dp_ret_valid`` meets every timing
+item of the sign-off's slack check (Runs, Top trial: the return port's
+payload register behind a clock gate). It changes nothing that you see at
+the ports: only a valid beat is decoded, as now.

@@ -200,3 +200,23 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - not taken
      - not taken
+   * - release_1.0
+     - both
+     - sign-off (commit c8d9fb1); the top's run unfinished when recorded
+     - partition +25.2; top -3.6 (sign-off sessions)
+     - not taken
+     - partition +13.1; top +5.2 (finished sessions)
+     - not taken
+     - 0
+     - partition 46,572 (synthesis)
+     - partition 8,914; top 7,712
+   * - top_return_gating
+     - splitseq
+     - sign-off slack check (branch next-return-gating)
+     - 0.0
+     - 0
+     - +0.4
+     - not taken
+     - not taken
+     - not taken
+     - not taken
