@@ -117,3 +117,23 @@ leaves of the tree, while most registers, the reference among them, sit
 behind clock gates, whose delay grows more from FF to SS: the same registers
 then miss setup at SS and come close to missing hold at FF (Runs, Top trial:
 the return port's payload register behind a clock gate).
+
+Commits after the release
+-------------------------
+
+The commits after c8d9fb1 change records and documents, with one exception:
+217ba1d changes the picture script (``flow/picture.py``) and the top's
+picture goal in the Makefile, so that the top's picture shows its
+partitions, SRAMs and cells under the M9 straps. ``make signoff`` runs
+neither, and the pictures in ``runs/`` were drawn with it from layouts
+identical to the release's (the same flow at the same commit, built in the
+working folder).
+
+Hand-off
+--------
+
+``make handoff-views`` ran once on the release clone's databases before the
+top's IR maps could exist, and wrote every view but the eight IR maps; the
+integration notes take their pins, outlines and insertion delays from that
+run. The hand-off of the release, with its IR maps and manifest, needs the
+top's ir check and has not been written.
