@@ -5,7 +5,7 @@ Release 1.0 is commit c8d9fb1 of main. ``make signoff`` ran on it from a clean
 clone, with the build folder empty, on the 15-core machine of this project,
 starting at 11:23:34. What is signed off: the partition, ``eu_partition``,
 with SIGNOFF PASS. What is not: the top, ``splitseq``
-(its sign-off misses func SS setup by 3.6 ps at the return port's pin
+(its slack check misses func SS setup by 3.6 ps at the return port's pin
 registers, and its whole run had not ended when this record was written).
 
 Run
@@ -24,7 +24,7 @@ top, synthesis to timing views       11:38 to 12:07:09     final func SS setup 0
 (``gds-top views-top``)                                    FF hold -7.79 ps (flow's own timing)
 top sign-off (``-j 8 --record``),    12:07 to 13:38        killed for memory (see below)
 first start
-top sign-off, second start, by hand  from 13:48            still running at 16:00
+top sign-off, second start, by hand  from 13:48            still running at 16:05
 own checks (``make signoff-checks``  13:48 to 14:04        shift simulation, cell shares and
 by hand)                                                   shift IR pass; flat timing misses
                                                            func SS setup by 8.1 ps
@@ -47,7 +47,7 @@ partition's last checks, the project's own checks and CI.
 
 Wall time: not known, since the top's sign-off had not ended. From the start
 to the partition's verdict took 2 h 45 min, and the top's sign-off had run
-over 2 h 10 min of its second start at 16:00. The fourth pass's top
+over 2 h 15 min of its second start at 16:05. The fourth pass's top
 sign-off alone had taken 4 h 51 min on the earlier machine.
 
 Partition: SIGNOFF PASS
@@ -66,14 +66,22 @@ timed endpoints. IR drop at the workload: VDD 1.35 mV (0.19%) and VSS
 Top
 ---
 
-When this record was written (16:00), the top's second sign-off run had
+When this record was written (16:05), the top's second sign-off run had
 passed lock, size, structure, design, bench, equiv, coverage, rtl, gatesim,
-placement, mutants (2 of 2), lvs, crossings (12 of 12) and grid, with
-antenna, rebuilt and frozen not applicable; drc, power, ir, slack, clocks,
-electrical and the rest were still running, and no verdict had been given.
+placement, mutants (2 of 2), lvs, crossings (12 of 12), grid, power,
+parasitics, electrical (19 of 19), corners and macros (11 of 11), with
+antenna, rebuilt and frozen not applicable. Its slack check ended OPEN, 71
+of 72 items passed::
 
-The slack check's timing sessions that had finished were read from their
-reports (``timing/MODE/CORNER/sta.tsv`` under the run's folder):
+    OPEN  slack        71 of 72 items passed, 7806 s
+            fail setup/func/SS: -0.003563 ns (at least 0), dp_ret_be[25] to u_return_port.ret_be[25]$_DFF_P_/D; 23 of 22240 endpoints miss, by 0.04451 ns in all
+
+ir, drc, clocks and the rest were still running, and no verdict had been
+given.
+
+Worst slack of each scene, read from the check's session reports
+(``timing/MODE/CORNER/sta.tsv`` under the run's folder) before the check
+ended; the capture TT and FF sessions ran later and passed with the rest:
 
 =========  ===================  ===================  ===================
 Mode       SS setup / hold      TT setup / hold      FF setup / hold
