@@ -146,11 +146,11 @@ Measured drop (percent of 0.7 V):
 Level          Functional VDD  Functional VSS  Shift, 1.25x       Run
 =============  ==============  ==============  =================  ===============================
 partition      0.19            0.17            0.028              Release 1.0
-top            not read        not read        0.137              Release 1.0
+top            1.52            not read        0.137              Release 1.0
 =============  ==============  ==============  =================  ===============================
 
-The top's functional drop on its present grid has not been read: its ir
-check had not reported when release 1.0 was recorded (see Open items). The
+The top's functional VDD drop is from the ir check's VDD solve; its VSS solve
+had not run when release 1.0 was recorded (see Open items). The
 shift figures are the worse net's, from the project's shift IR script. The
 IR maps of the hand-off are drawn from the same runs, with the colour scale
 and the worst point written on each.
@@ -335,8 +335,8 @@ Item                     Figure                                                 
 top setup at the return  func SS -3.6 ps at 23 of the return port's pin          Release 1.0
 port                     registers (``ret_be``, ``ret_data``); flat timing
                          -8.1 ps at ``ret_data[219]``
-top IR drop,             not read on the present grid; the fourth pass's grid    Release 1.0
-functional               read 4.53% against 2.0%
+top IR drop,             VDD 1.52% against 2.0%; VSS not read on the present     Release 1.0
+functional               grid
 top clocks check         not read on the present layout                          Release 1.0
 =======================  ======================================================  =========================
 

@@ -76,8 +76,10 @@ of 72 items passed::
     OPEN  slack        71 of 72 items passed, 7806 s
             fail setup/func/SS: -0.003563 ns (at least 0), dp_ret_be[25] to u_return_port.ret_be[25]$_DFF_P_/D; 23 of 22240 endpoints miss, by 0.04451 ns in all
 
-ir, drc, clocks and the rest were still running, and no verdict had been
-given.
+drc passed too (3 of 3, 7920 s). The ir check had solved VDD and not yet
+VSS: its VDD log reads a worst drop of 10.7 mV, 1.52% of 0.7 V, against the
+top's 2.0%, the first reading on the fifth-pass grid. clocks and the rest
+were still running, and no verdict had been given.
 
 Worst slack of each scene, read from the check's session reports
 (``timing/MODE/CORNER/sta.tsv`` under the run's folder) before the check
@@ -95,9 +97,7 @@ The func SS setup miss is at 23 endpoints, all pin registers of the return
 port (``u_return_port.ret_be[25]`` worst, then ``ret_data[215]``,
 ``ret_data[197]`` and others), by at most 3.6 ps. Its cause, found beside
 this run, is in Runs, Top trial: the return port's payload register behind a
-clock gate. That trial meets every timing item of the slack check. The
-top's ir check of the fifth-pass grid, the one figure that no run has read
-yet, had not reported either.
+clock gate. That trial meets every timing item of the slack check.
 
 The project's own checks
 ------------------------
