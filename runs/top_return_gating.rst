@@ -46,6 +46,62 @@ gated register enabled by ``dp_ret_valid``; ``pin_valid_q``, ``pin_ready_q``
 and ``pin_eu_q`` stay plain. Only a valid beat is decoded, so the ports
 behave as before; the bench's design and bench checks passed (17 of 17).
 
+The change, as ``git diff c8d9fb1 next-return-gating -- rtl/`` gives it, in
+case the branch is not kept::
+
+    diff --git a/rtl/top/return_port.sv b/rtl/top/return_port.sv
+    index fafb1fe..672a2de 100644
+    --- a/rtl/top/return_port.sv
+    +++ b/rtl/top/return_port.sv
+    @@ -3,6 +3,7 @@
+     module return_port (
+       input  logic         clk,
+       input  logic         rst_n,
+    +  input  logic         scan_en,
+       input  logic [3:0]   partition_rst_n,
+     
+       input  logic         dp_ret_valid,
+    @@ -50,16 +51,23 @@ module return_port (
+       // No logic stands between a pin and its register, so that hold buffers can
+       // go there. The ready that the port showed is sampled at the same edge, and
+       // the beat is accepted and decoded behind these registers.
+    +  // The beat's payload register is clock gated by dp_ret_valid, like the other wide registers, so
+    +  // that its clock passes a gate as the clocks of most registers do and its skew to them holds at
+    +  // every corner. It holds its last beat while no beat is offered; only a valid beat is decoded.
+       always_ff @(posedge clk) begin
+         pin_valid_q <= dp_ret_valid;
+         pin_ready_q <= dp_ret_ready;
+         pin_eu_q    <= dp_ret_eu;
+    -    ret_thread  <= dp_ret_thread;
+    -    ret_reg     <= dp_ret_reg;
+    -    ret_be      <= dp_ret_be;
+    -    ret_data    <= dp_ret_data;
+       end
+     
+    +  gated_register #(.WIDTH(298)) u_payload (
+    +    .clk      (clk),
+    +    .scan_en  (scan_en),
+    +    .enable   (dp_ret_valid),
+    +    .data_in  ({dp_ret_thread, dp_ret_reg, dp_ret_be, dp_ret_data}),
+    +    .data_out ({ret_thread, ret_reg, ret_be, ret_data})
+    +  );
+    +
+       // Decode the accepted beat for its EU
+       assign taken = pin_valid_q & pin_ready_q;
+       assign full  = &ret_be;
+    diff --git a/rtl/top/splitseq.sv b/rtl/top/splitseq.sv
+    index 331c81a..b7c8815 100644
+    --- a/rtl/top/splitseq.sv
+    +++ b/rtl/top/splitseq.sv
+    @@ -450,6 +450,7 @@ module splitseq (
+       return_port u_return_port (
+         .clk             (core_clock),
+         .rst_n           (rst_n),
+    +    .scan_en         (scan_en),
+         .partition_rst_n (eu_reset_n),
+         .dp_ret_valid    (dp_ret_valid),
+         .dp_ret_ready    (dp_ret_ready),
+
 The top's flow on the release's partition views:
 
 ========================  =================  =================
