@@ -3,6 +3,7 @@
 module return_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   partition_rst_n,
 
   input  logic         dp_ret_valid,
@@ -50,15 +51,22 @@ module return_port (
   // No logic stands between a pin and its register, so that hold buffers can
   // go there. The ready that the port showed is sampled at the same edge, and
   // the beat is accepted and decoded behind these registers.
+  // The beat's payload register is clock gated by dp_ret_valid, like the other wide registers, so
+  // that its clock passes a gate as the clocks of most registers do and its skew to them holds at
+  // every corner. It holds its last beat while no beat is offered; only a valid beat is decoded.
   always_ff @(posedge clk) begin
     pin_valid_q <= dp_ret_valid;
     pin_ready_q <= dp_ret_ready;
     pin_eu_q    <= dp_ret_eu;
-    ret_thread  <= dp_ret_thread;
-    ret_reg     <= dp_ret_reg;
-    ret_be      <= dp_ret_be;
-    ret_data    <= dp_ret_data;
   end
+
+  gated_register #(.WIDTH(298)) u_payload (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (dp_ret_valid),
+    .data_in  ({dp_ret_thread, dp_ret_reg, dp_ret_be, dp_ret_data}),
+    .data_out ({ret_thread, ret_reg, ret_be, ret_data})
+  );
 
   // Decode the accepted beat for its EU
   assign taken = pin_valid_q & pin_ready_q;

@@ -450,6 +450,7 @@ module splitseq (
   return_port u_return_port (
     .clk             (core_clock),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .partition_rst_n (eu_reset_n),
     .dp_ret_valid    (dp_ret_valid),
     .dp_ret_ready    (dp_ret_ready),
