@@ -311,7 +311,13 @@ after the pins. The data port uses 765 ps of the first cycle, so 376 ps
 (35% of the cycle, less the 35 ps uncertainty) are left to land in the pin
 register. The pin register takes each pin with no logic in front of it, so
 that hold buffers can be added there, and the accept, the per-EU
-``ret_valid`` and the charge are decoded behind it in cycle 2. The top counts
+``ret_valid`` and the charge are decoded behind it in cycle 2. The beat's
+payload (thread, register, byte enables and data, 298 bits) is clock gated by
+``dp_ret_valid``, like the other wide registers, so that its clock passes a
+gate as most registers' clocks do and its skew to them holds at every corner;
+it keeps its last beat while no beat is offered, and only a valid beat is
+decoded. ``dp_ret_valid``, ``dp_ret_ready`` and ``dp_ret_eu`` load at every
+edge. The top counts
 return credits beside the pin register, charging each partial beat as it
 enters, and the partitions send releases back.
 
