@@ -135,5 +135,23 @@ at 23 of the return port's pin registers (Runs, Release 1.0). The func SS
 setup of 0.0 ps is ``lockup_u_eu0_0/D``, a lockup latch that borrows up to
 its slack, and the capture FF hold of +0.4 ps is
 ``u_return_port.u_payload.group_loop[3].bits_q[8]``: the trial leaves little
-margin there. The trial's other checks were not run: it is a candidate for
-the next release, not a signed-off layout.
+margin there.
+
+Flat timing across the hierarchy on the trial's final netlists and
+parasitics (``scripts/flat_timing.tcl``, one mode and corner a session, the
+release's partition), run before the trial was merged. Worst slack (ps):
+
+==============  =======  ======  ===============  ==============
+Scene           setup    hold    boundary setup   boundary hold
+==============  =======  ======  ===============  ==============
+func SS         0.00     +30.52  0.00             +65.28
+func FF         +181.26  +10.08  +190.98          +16.90
+capture SS      +451.38  +25.49  +1,360.65        +25.49
+capture FF      +800.11  +4.81   +1,607.28        +12.20
+shift SS        +451.38  +9.83   +1,360.65        +9.83
+shift FF        +800.11  +10.07  +1,607.28        +12.69
+==============  =======  ======  ===============  ==============
+
+Every scene passes; the release layout missed func SS setup by 8.1 ps
+there. The trial's clocks and ir checks were started beside the closing
+run; its other checks were not run on the trial itself.
