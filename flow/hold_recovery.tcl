@@ -83,6 +83,34 @@ proc logic_cone { inst } {
   return [dict keys $seen]
 }
 
+# Whether a hold buffer is the only buffer between a port and logic
+# Sign-off wants a buffer between every port and the logic behind it. Setup repair may take the
+# port's own buffer out and hold repair then put a hold buffer there, so removing that hold buffer
+# would join the port to logic (the top's fill_valid in the closing run at 52ec3ac).
+proc buffer_cell { inst } {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc guards_port { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } { continue }
+    if { [llength [$net getBTerms]] == 0 } { continue }
+    # The port's net: what lies on the buffer's other side must be a buffer too
+    set other_side [expr { [$iterm isInputSignal] ? "output" : "input" }]
+    foreach far [$inst getITerms] {
+      set far_net [$far getNet]
+      if { $far_net eq "NULL" || [$far_net getSigType] in { POWER GROUND } } { continue }
+      if { $other_side eq "output" && ![$far isOutputSignal] } { continue }
+      if { $other_side eq "input" && ![$far isInputSignal] } { continue }
+      foreach next [$far_net getITerms] {
+        if { [$next getInst] eq $inst } { continue }
+        if { ![buffer_cell [$next getInst]] } { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
 # Note each cell's master, place and nets
 proc cell_states { } {
   set states {}
@@ -113,10 +141,12 @@ set order [lsort -integer -decreasing -index 1 [lmap inst $hold_buffers {
   list $inst [expr { [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] }] }]]
 set chosen {}
 set too_wide 0
+set guarding 0
 foreach entry $order {
   set inst [lindex $entry 0]
   set name [$inst getName]
   if { [dict get $rooms $name] < $recover_margin } { continue }
+  if { [guards_port $inst] } { incr guarding; continue }
   set cone [logic_cone $inst]
   if { [llength $cone] == 0 } { incr too_wide; continue }
   lappend chosen $name
@@ -127,7 +157,7 @@ foreach entry $order {
     }
   }
 }
-puts "recovery: [llength $chosen] of [llength $hold_buffers] hold buffers go, $too_wide kept for cones over $cone_limit cells"
+puts "recovery: [llength $chosen] of [llength $hold_buffers] hold buffers go, $too_wide kept for cones over $cone_limit cells, $guarding kept as a port's only buffer"
 
 # Size the kept hold buffers down where their room allows
 # A smaller cell keeps its hold slack less the step in delay, and the step goes to setup. The step is
