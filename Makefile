@@ -367,8 +367,10 @@ handoff-views: ir-maps
 # Every check runs, and the goal fails if any of them failed. Flat timing runs one session for each
 # mode and corner, because the six scenes in one session took 26 GB and 8.5 minutes, and one scene
 # takes 2.9 GB and 40 seconds.
-SIGNOFF_JOBS    ?= 8
-SIGNOFF_EU_JOBS ?= 4
+# The partition's sign-off shares the machine with the top's flow (8 threads), and the top's runs
+# alone once the partition's has ended; the top's took up to 15 GB at 10 jobs.
+SIGNOFF_JOBS    ?= 12
+SIGNOFF_EU_JOBS ?= 6
 SIGNOFF_FLAGS   ?= --record
 final_checks = \
 	echo "== shift simulation of the final netlists"; \
@@ -393,8 +395,11 @@ final_checks = \
 	done
 
 # The partition's sign-off runs beside the top's flow once the top's grid has given the
-# partition its feed points, and the committed feed points must match both grids. Only a
-# SIGNOFF PASS verdict counts.
+# partition its feed points, and the committed feed points must match both grids. The top's
+# sign-off waits for the partition's verdict: it counts each partition with the power of the
+# partition's own run, and started before that run had ended, it counted the partitions with no
+# power of their own (the closing run at 52ec3ac). The project's own checks need only the final
+# layouts, so they run while the partition's sign-off ends. Only a SIGNOFF PASS verdict counts.
 signoff: gds-eu views-eu
 	@start=$$(date +%s); failed=""; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory pdn-top || exit 1; \
@@ -406,16 +411,17 @@ signoff: gds-eu views-eu
 	( signoff run signoff/eu_partition.toml -j $(SIGNOFF_EU_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eu_partition \
 	    > $(BUILD)/signoff/eu_partition.log 2>&1 ) & \
 	$(MAKE) --no-print-directory gds-top views-top || failed="$$failed top_flow"; \
+	$(final_checks); \
+	echo "== signoff: waiting for eu_partition's verdict"; \
+	wait; \
 	echo "== signoff: splitseq"; \
 	signoff run signoff/splitseq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/splitseq \
 	  2>&1 | tee $(BUILD)/signoff/splitseq.log; \
-	wait; \
 	for level in eu_partition splitseq; do \
 	  verdict=$$(grep -o "SIGNOFF [A-Z]*" $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  echo "== signoff: $$level: $${verdict:-no verdict}"; \
 	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed $$level"; \
 	done; \
-	$(final_checks); \
 	$(MAKE) --no-print-directory ir-maps || failed="$$failed ir_maps"; \
 	echo "== signoff: wall time $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "== signoff: FAILED:$$failed"; exit 1; fi; \
