@@ -10,10 +10,12 @@ their budgets, the resets, the scan test and the limits of the current
 layout. The behaviour at the ports is specified in *Ibar-SplitSeq interface*,
 and the design behind it in *Ibar-SplitSeq specification*.
 
-This guide describes release 1.0 (Runs, Release 1.0). The partition is
-signed off there; the top is not, and misses the items listed under Open
-items. Every measured figure below stands in a table that names the run it
-came from.
+This guide describes release 1.0 (Runs, Release 1.0) and the closing run at
+52ec3ac after it (Runs, Closing run at 52ec3ac), which adds a clock gate to
+the return port's payload register and changes nothing at the ports. The
+partition is signed off at both; the top at neither, and its open items are
+listed under Open items. Every measured figure below stands in a table that
+names the run it came from.
 
 Hand-off files
 --------------
@@ -147,10 +149,14 @@ Level          Functional VDD  Functional VSS  Shift, 1.25x       Run
 =============  ==============  ==============  =================  ===============================
 partition      0.19            0.17            0.028              Release 1.0
 top            1.52            not read        0.137              Release 1.0
+top            not read        not read        0.132              Closing run at 52ec3ac
 =============  ==============  ==============  =================  ===============================
 
-The top's functional VDD drop is from the ir check's VDD solve; its VSS solve
-had not run when release 1.0 was recorded (see Open items). The
+The top's functional VDD drop is from release 1.0's ir check, VDD solve; its
+VSS solve had not run when release 1.0 was recorded. The closing run's ir
+check read 0.78% and 0.76%, but counted the partitions without their power,
+since the top's sign-off started before the partition's had ended, so those
+figures do not describe the design (see Open items). The
 shift figures are the worse net's, from the project's shift IR script. The
 IR maps of the hand-off are drawn from the same runs, with the colour scale
 and the worst point written on each.
@@ -332,19 +338,24 @@ Open items
 =======================  ======================================================  =========================
 Item                     Figure                                                  Run
 =======================  ======================================================  =========================
-top setup at the return  func SS -3.6 ps at 23 of the return port's pin          Release 1.0
-port                     registers (``ret_be``, ``ret_data``); flat timing
-                         -8.1 ps at ``ret_data[219]``
-top IR drop,             VDD 1.52% against 2.0%; VSS not read on the present     Release 1.0
-functional               grid
-top clocks check         not read on the present layout                          Release 1.0
+port buffer at           ``fill_valid`` meets logic with no buffer (sign-off's   Closing run at 52ec3ac
+``fill_valid``           electrical check); the flow now keeps that buffer
+top IR drop,             VDD 1.52% against 2.0% (release 1.0); VSS, and both     Release 1.0; closing run
+functional               nets on the present layout, not read with the           at 52ec3ac
+                         partitions' power
+top clocks check         not finished on any layout of the present design; the   Closing run at 52ec3ac
+                         closing run's was stopped for memory in its port audit
+top sign-off verdict     none since release 1.0's partial run; routing,          Closing run at 52ec3ac
+                         exceptions, constrained, sdc, goals and levels not
+                         reported on the present layout
 =======================  ======================================================  =========================
 
-The setup miss at the return port comes from the pin registers' clock: they
-hang on plain leaves of the tree, while the register that the port budgets
-count from sits behind a clock gate, so their skew to it changes sign
-between SS and FF. A trial that puts the payload part of the return pin
-register behind a clock gate enabled by ``dp_ret_valid`` meets every timing
-item of the sign-off's slack check (Runs, Top trial: the return port's
-payload register behind a clock gate). It changes nothing that you see at
-the ports: only a valid beat is decoded, as now.
+Release 1.0's setup miss at the return port (func SS -3.6 ps at 23 of its
+pin registers, flat timing -8.1 ps) came from the pin registers' clock: they
+hung on plain leaves of the tree, while the register that the port budgets
+count from sits behind a clock gate, so their skew to it changed sign
+between SS and FF. The payload part of the return pin register is now behind
+a clock gate enabled by ``dp_ret_valid``; the closing run's slack check meets
+every item and flat timing passes in every mode and corner (Runs, Closing
+run at 52ec3ac). It changes nothing that you see at the ports: only a valid
+beat is decoded, as before.

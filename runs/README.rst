@@ -220,3 +220,14 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - not taken
      - not taken
      - not taken
+   * - closing_52ec3ac
+     - both
+     - sign-off (commit 52ec3ac); the top's run killed for memory in its
+       clocks check
+     - partition +25.2; top 0.0 (sign-off)
+     - 0
+     - partition +13.1; top +0.4 (sign-off)
+     - not taken
+     - 0
+     - partition 46,572 (synthesis)
+     - not taken
