@@ -231,3 +231,13 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - partition 46,572 (synthesis)
      - not taken
+   * - closing_52ec3ac (the fix's checks)
+     - splitseq
+     - sign-off's electrical, slack and routing checks (commit 80dd5a1)
+     - 0.0
+     - 0
+     - +0.2
+     - not taken
+     - 0
+     - not taken
+     - not taken

@@ -144,4 +144,25 @@ current out.
 The fix's checks
 ----------------
 
-(Filled in below once the run had ended.)
+The top was rebuilt from its hold recovery onwards with the flow of commit
+80dd5a1, in a build whose earlier stages equal this run's byte for byte (the
+trial branch's, whose final netlist and routed DEF equal this run's). The
+recovery kept one hold buffer as a port's only buffer, ``fill_valid``'s, and
+removed the same others. Sign-off's ``--only electrical,slack,routing -j 6``
+on that layout (``runs/excerpts/splitseq_signoff_port_buffer_fix.txt``),
+from 20:22 to 21:52, beside this run's last checks:
+
+===========  ================  ================================================
+Check        Result            Figures
+===========  ================  ================================================
+electrical   19 of 19 passed   port_buffers passes
+slack        72 of 72 passed   func SS setup 0.0 ps; capture FF hold +0.2 ps
+                               (this run: +0.4 ps); the other scenes within
+                               0.2 ps of this run's
+routing      6 of 6 passed     1,345,600 um of wire
+===========  ================  ================================================
+
+The verdict is PARTIAL, as for any run with ``--only``: the top's other
+checks have not run on this layout, and clocks has not finished on any layout
+of the present design. CI passed on commit 459dac3 (11 checks, 0 failed, 13
+min 34 s, with SIGNOFF_CORES=4 beside this sign-off run).
