@@ -241,7 +241,12 @@ listed in the specification (RTL freeze).
        missed port skew at func SS (79.3 ps against 58.8 ps).
      - moderate
      - The partitions' synchronizers are cleared by the core reset
-       synchronizer, so they are no longer port registers, and the return
-       port's ready waits for all four partitions.
-     - Top sign-off, clocks (Runs, fifth pass); bench ``test=reset_core``
-       (readies within six cycles of the release).
+       synchronizer, and the return port's ready waits for all four
+       partitions. They are still port registers: the partition's
+       ``alu_result_ready`` is gated by its ``rst_n`` pin, so the
+       synchronizer that drives the pin is on an output port path. The miss
+       fell to 61.5 ps and stays open (``signoff/pending``); a ready without
+       the pin's reset is the fix at the cause, not yet made.
+     - Top sign-off, clocks (Runs, Closing run at 4f7b430: fails port skew
+       at func SS at ``u_queue3``'s synchronizer, 61.5 ps against 58.8 ps);
+       bench ``test=reset_core`` (readies within six cycles of the release).

@@ -11,10 +11,11 @@ layout. The behaviour at the ports is specified in *Ibar-SplitSeq interface*,
 and the design behind it in *Ibar-SplitSeq specification*.
 
 This guide describes release 1.0 (Runs, Release 1.0) and the closing run at
-52ec3ac after it (Runs, Closing run at 52ec3ac), which adds a clock gate to
+4f7b430 after it (Runs, Closing run at 4f7b430), which adds a clock gate to
 the return port's payload register and changes nothing at the ports. The
-partition is signed off at both; the top at neither, and its open items are
-listed under Open items. Every measured figure below stands in a table that
+partition is signed off at both; the top at neither: at 4f7b430 its sign-off
+fails one item of its clocks check and passes every other check. Its open
+items are listed under Open items. Every measured figure below stands in a table that
 names the run it came from.
 
 Hand-off files
@@ -147,16 +148,12 @@ Measured drop (percent of 0.7 V):
 =============  ==============  ==============  =================  ===============================
 Level          Functional VDD  Functional VSS  Shift, 1.25x       Run
 =============  ==============  ==============  =================  ===============================
-partition      0.19            0.17            0.028              Release 1.0
-top            1.52            not read        0.137              Release 1.0
-top            not read        not read        0.132              Closing run at 52ec3ac
+partition      0.19            0.17            0.028              Closing run at 4f7b430
+top            1.52            1.58            0.132              Closing run at 4f7b430
 =============  ==============  ==============  =================  ===============================
 
-The top's functional VDD drop is from release 1.0's ir check, VDD solve; its
-VSS solve had not run when release 1.0 was recorded. The closing run's ir
-check read 0.78% and 0.76%, but counted the partitions without their power,
-since the top's sign-off started before the partition's had ended, so those
-figures do not describe the design (see Open items). The
+The top's functional figures are from sign-off's ir check, which counted
+each partition with the 53.23 mW of the partition's own run. The
 shift figures are the worse net's, from the project's shift IR script. The
 IR maps of the hand-off are drawn from the same runs, with the colour scale
 and the worst point written on each.
@@ -338,17 +335,19 @@ Open items
 =======================  ======================================================  =========================
 Item                     Figure                                                  Run
 =======================  ======================================================  =========================
-port buffer at           ``fill_valid`` meets logic with no buffer (sign-off's   Closing run at 52ec3ac
-``fill_valid``           electrical check); the flow now keeps that buffer
-top IR drop,             VDD 1.52% against 2.0% (release 1.0); VSS, and both     Release 1.0; closing run
-functional               nets on the present layout, not read with the           at 52ec3ac
-                         partitions' power
-top clocks check         not finished on any layout of the present design; the   Closing run at 52ec3ac
-                         closing run's was stopped for memory in its port audit
-top sign-off verdict     none since release 1.0's partial run; routing,          Closing run at 52ec3ac
-                         exceptions, constrained, sdc, goals and levels not
-                         reported on the present layout
+top port skew            61.5 ps against 58.8 ps at func SS at ``u_queue3``'s    Closing run at 4f7b430
+                         reset synchronizer, which drives the partition's
+                         ``rst_n`` pin: the partition gates its
+                         ``alu_result_ready`` output with that pin, so the
+                         synchronizer is a register on an output port path
+top sign-off verdict     SIGNOFF FAIL at that item alone; 28 checks pass         Closing run at 4f7b430
+partition mutants        27 of 30 caught (limit 85%); survivors 3, 4, 6 and      Closing run at 4f7b430
+                         101 (``signoff/pending``)
 =======================  ======================================================  =========================
+
+The port-skew item is sign-off's limit on the clock arrival of registers on
+port paths. The slack check meets every path from that synchronizer, its
+path to ``aluN_result_ready`` included, at every mode and corner.
 
 Release 1.0's setup miss at the return port (func SS -3.6 ps at 23 of its
 pin registers, flat timing -8.1 ps) came from the pin registers' clock: they

@@ -241,3 +241,14 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - not taken
      - not taken
+   * - closing_4f7b430
+     - both
+     - sign-off (commit 4f7b430): partition SIGNOFF PASS; top SIGNOFF FAIL
+       at clocks alone (port skew 61.5 ps against 58.8 ps at func SS)
+     - partition +25.2; top 0.0 (sign-off)
+     - 0
+     - partition +13.1; top +0.2 (sign-off)
+     - not taken
+     - 0
+     - partition 46,572, top 21,588 (synthesis)
+     - partition 8,914, top 8,112 (sign-off)

@@ -253,3 +253,31 @@ destination as well. The consecutive writes of the mutant 29 case therefore
 issue one cycle apart. Under the rule as written the second write would wait
 for the first, the data would be the same, and mutant 29 could not be
 reached.
+
+Closing runs' draw
+------------------
+
+The partition's sign-off in the closing runs at 52ec3ac and 4f7b430 (Runs,
+Closing run at 4f7b430) drew its mutants from the present design and passed the check
+with 27 of 30 caught (90%, at least 85% needed) and 19 of 20 in control logic
+(95%). Mutants 2 and 92 were proved equivalent by the check itself. The
+survivors::
+
+    note: survivor 3 (all): rtl/eu/eu_region_shape.sv:23: 'size != 2'd0' stuck at 1, in the logic of g_shape[2].u_shape.wide
+    note: survivor 4 (all): rtl/eu/eu_decoder.sv:356: 'alu_held && 2'(pass) <= alu_last_held' stuck at 0, in the logic of u_decoder.region_bad
+    note: survivor 6 (all): rtl/eu/eu_partition.sv:445: 'pick_valid & !stall_pick' stuck at 0, in the logic of u_interlock.side_phase
+    note: survivor 101 (control): rtl/eu/eu_merge_buffer.sv:400: u_decoder.rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of u_merge.fill_pending
+
+Mutant 6 is new to this record and no test catches it. The interlock judges
+the pass that the pick stage presents next, and for an instruction split into
+two passes it is told the next pass's phase: the pick stage's phase, or phase
+two when the pick stage holds a valid first pass that leaves this cycle. The
+mutant leaves out the second term. By reasoning, not by a run, the second
+pass of a split ALU instruction is then judged as a first pass: the interlock
+skips its operand-credit and in-flight-count checks, which it makes only for a
+final pass, and compares the merge unit's bank claims with the first source's
+banks in place of the second's. A case that catches it would fill the operand
+queue or the in-flight table exactly as a split instruction's first pass
+leaves, or have a merge entry claim the bank of a split instruction's second
+source in that cycle. No such case was written before the closing run at 4f7b430, so
+the survivor stands in ``signoff/pending`` with the others.

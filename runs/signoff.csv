@@ -16,3 +16,21 @@ eu_partition,setup_slack_ns,0.025196
 eu_partition,synth_cells,46572
 eu_partition,timed_endpoints,61554
 eu_partition,wire_length_um,918111
+splitseq,bench_partial_write_rate_free_pct,50
+splitseq,bench_partial_write_rate_pct,40
+splitseq,bench_pass_rate_pct,100
+splitseq,bench_pass_rate_returns_pct,96.3
+splitseq,bench_thread_switch_rate_pct,100
+splitseq,cell_area_um2,8111.61
+splitseq,core_area_um2,228461
+splitseq,die_area_um2,238482
+splitseq,excepted_endpoints,252
+splitseq,exceptions,15
+splitseq,hold_slack_ns,0.000226
+splitseq,max_delays_ns,11.176
+splitseq,period_ns,1.176
+splitseq,power_mw,239.004
+splitseq,setup_slack_ns,0
+splitseq,synth_cells,21588
+splitseq,timed_endpoints,74455
+splitseq,wire_length_um,1.34562e+06
