@@ -4,7 +4,7 @@ module eu_interlock #(
   parameter int ALU_INFLIGHT = 16,
   parameter int ENTRIES = 6,
   parameter int OPERAND_DEPTH = 6,
-  parameter int SEND_DEPTH = 4
+  parameter int SEND_DEPTH = 8
 ) (
   input  logic       clk,
   input  logic       rst_n,

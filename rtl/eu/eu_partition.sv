@@ -6,7 +6,7 @@ module eu_partition #(
   parameter int ALU_INFLIGHT = 16,
   parameter int OPERAND_DEPTH = 6,
   parameter int MERGE_PATIENCE = 8,
-  parameter int SEND_DEPTH = 4
+  parameter int SEND_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

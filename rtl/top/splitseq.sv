@@ -493,10 +493,12 @@ module splitseq (
     );
   end
 
+  // Synchronize STATUS without reset
+  // The APB reset leaves the slots as they are, so the busy bits keep following them through it and a read
+  // right after presetn shows the busy slots.
   for (genvar slot = 0; slot < 32; slot++) begin : status_loop
-    sync_2ff u_status_sync (
+    sync_2ff_no_reset u_status_sync (
       .clk   (apb_clock),
-      .rst_n (apb_reset_n),
       .d     (busy[slot]),
       .q     (busy_apb[slot])
     );
