@@ -76,7 +76,7 @@ FLOW_COMMON := flow/common.tcl tools/tools.mk
 EU_SETTINGS  := flow/settings_eu_partition.tcl
 TOP_SETTINGS := flow/settings_splitseq.tcl
 
-.PHONY: FORCE all ci ci-flow check-floorplan-case check-floorplan check-floorplan-eu check-floorplan-top \
+.PHONY: FORCE all ci ci-flow check-floorplan-case check-cells-case check-floorplan check-floorplan-eu check-floorplan-top \
         synth-eu floorplan-eu pdn-eu scan-eu gpl-eu stitch-eu place-eu abstract-eu picture-eu equiv-eu \
         synth-top floorplan-top pdn-top scan-top gpl-top stitch-top place-top picture-top clean-eu clean-top ci \
         cts-eu repair-eu grt-eu route-eu eco-eu final-eu gds-eu views-eu \
@@ -371,7 +371,9 @@ handoff-views: ir-maps
 # alone once the partition's has ended; the top's took up to 15 GB at 10 jobs.
 SIGNOFF_JOBS    ?= 12
 SIGNOFF_EU_JOBS ?= 6
-SIGNOFF_FLAGS   ?= --record
+# Sign-off compares each level's main figures with runs/signoff.csv. After a change that moves them,
+# run it once with SIGNOFF_FLAGS=--record, which writes the file instead, and commit the file.
+SIGNOFF_FLAGS   ?=
 final_checks = \
 	echo "== shift simulation of the final netlists"; \
 	TOP_NETLIST=$(TOP)/12_final.v EU_NETLIST=$(EU)/12_final.v TOP_CHAINS=$(TOP)/chains.txt EU_CHAINS=$(EU)/chains.txt \
@@ -493,6 +495,10 @@ check-floorplan-top: $(TOP)/7_place.stamp
 check-floorplan-case:
 	LEVEL=eu_partition FLOORPLAN_DEF=$(CASE) DEF=$(CASE) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Cell-share check of a given netlist or layout, such as a bad case
+check-cells-case:
+	$(PYTHON) scripts/check_cells.py $(CASE)
 
 clean-eu:
 	rm -rf $(EU)

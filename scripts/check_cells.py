@@ -10,8 +10,11 @@ import sys
 SLVT_LIMIT_PCT = 25.0
 HOLD_LIMIT_PCT = 10.0
 
-# Hold repair names each buffer it inserts hold<N>, in the flow and in its ECOs.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Count every cell that a hold step inserts
+# The placer's hold repair names its buffers hold<N>, and the hold fix of the recovery and the ECOs
+# names its HB delay cells hold_fix. HB cells are barred from every other step, so each one counts.
+HOLD_NAME = re.compile(r"^hold(\d+|_fix.*)$")
+HOLD_MASTER = re.compile(r"^HB\d")
 SLVT_MASTER = re.compile(r"_SL$")
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP"}
 PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -115,7 +118,7 @@ def check(path, masters):
             cell_area += area
             if SLVT_MASTER.search(master):
                 slvt += 1
-            if HOLD_NAME.match(name):
+            if HOLD_NAME.match(name) or HOLD_MASTER.match(master):
                 hold += 1
                 hold_area += area
     if unknown:

@@ -73,6 +73,9 @@ flow_lane() {
     } &
     {
         check_fails floorplan-bad-input make check-floorplan-case CASE=tests/cases/floorplan_bad.def
+        check_fails cells-hold-bad-input make check-cells-case CASE=tests/cases/cells_hold.def
+        check_fails cells-hold-fix-bad-input make check-cells-case CASE=tests/cases/cells_hold_fix.def
+        check_fails cells-slvt-bad-input make check-cells-case CASE=tests/cases/cells_slvt.v
         check shift-ir-eu_partition make shift-ir-eu
         check_fails shift-ir-bad-input make shift-ir-eu SOURCES=tests/cases/shift_ir_one_feed.toml
     } &
@@ -89,7 +92,8 @@ echo "ci: all lanes done in $((SECONDS - start)) s"
 
 # Count the results
 expected=(function-splitseq lock function-eu_partition x-check flow-eu_partition early-eu_partition
-          synth-splitseq early-splitseq floorplan-bad-input shift-ir-eu_partition shift-ir-bad-input)
+          synth-splitseq early-splitseq floorplan-bad-input cells-hold-bad-input cells-hold-fix-bad-input
+          cells-slvt-bad-input shift-ir-eu_partition shift-ir-bad-input)
 passed=0
 failures=()
 for name in "${expected[@]}"; do
