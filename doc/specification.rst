@@ -1,5 +1,6 @@
 Ibar-SplitSeq specification
-====================
+===========================
+
 Ibar-SplitSeq is the instruction splitter and register-file sequencer of a
 four-EU GPU cluster. It is built in ASAP7 for 850 MHz at the slow corner (SS,
 0.63 V, 100 C) as a top level, ``splitseq``, that holds four hardened copies
@@ -50,14 +51,17 @@ clock multiplexers and synchronizers are used only through the wrappers
 Clocks and modes
 ----------------
 
-=================================  =========================  ========  ===================================Clock                              Source                     Period    Registers
-=================================  =========================  ========  ===================================``clk``                            port ``clk``               1.176 ns  core logic, partitions and SRAMs (func)
+=================================  =========================  ========  ===================================
+Clock                              Source                     Period    Registers
+=================================  =========================  ========  ===================================
+``clk``                            port ``clk``               1.176 ns  core logic, partitions and SRAMs (func)
 ``pclk``                           port ``pclk``              10 ns     APB registers (func)
 ``test_clk``                       port ``test_clk``          4 ns      shift ring and lockup latches; every scan
                                                                         flip-flop in capture
 ``shift_clk_eu0`` to ``_eu3``,     the top's group clock      20 ns     the five shift groups
 ``shift_clk_top``                  gates
 =================================  =========================  ========  ===================================
+
 The three port clocks are asynchronous to each other. The uncertainty is
 35 ps for setup and 10 ps for hold on every clock. The modes are ``func``
 (``test_mode`` 0, ``scan_en`` 0), ``shift`` (1, 1) and ``capture`` (1, 0).
@@ -137,8 +141,10 @@ cycle.
 Pipeline
 ~~~~~~~~
 
-=====  ========================  =======================================================Stage  Unit                      Work
-=====  ========================  =======================================================Q      instruction input         registers the next instruction from the EU's queue
+=====  ========================  =======================================================
+Stage  Unit                      Work
+=====  ========================  =======================================================
+Q      instruction input         registers the next instruction from the EU's queue
 D      decoder and splitter      splits the instruction into passes, rewrites each pass's
                                  register and subregister for src0, src1 and dst, flags illegal
                                  encodings, makes the hazard compare
@@ -156,6 +162,7 @@ W1     byte-enable scatter       the ALU result and its byte enables into the de
 W2     write stage               a whole-register write whose bank is free goes to the bank;
                                  any other goes to the merge buffer
 =====  ========================  =======================================================
+
 Every element is word or dword aligned, so the crossbars select 16-bit words,
 not bytes. Each output word of an operand picks one of the 32 words of the one
 or two registers that its region touches.
@@ -247,8 +254,10 @@ credit is released, and ``err_unmatched`` pulses.
 Sizes
 ~~~~~
 
-================  =====  ==============================================================Parameter         Value  Derivation
-================  =====  ==============================================================OPERAND_DEPTH     6      A pass that leaves A at cycle t is in R, M and G at t+1 to t+3 and
+================  =====  ==============================================================
+Parameter         Value  Derivation
+================  =====  ==============================================================
+OPERAND_DEPTH     6      A pass that leaves A at cycle t is in R, M and G at t+1 to t+3 and
                          in the FIFO from t+4. Issue must reserve room for the three passes
                          in R, M and G and the one being written. The pop of an always-ready
                          ALU is seen by A through a registered count one cycle late, and the
@@ -273,6 +282,7 @@ MERGE_DEPTH       2      The accepted depth nearest the 27,000 cells first estim
                          whole-register writes.
 SEND_DEPTH        4      The credit loop from A to the send buffer and back is four cycles.
 ================  =====  ==============================================================
+
 Top microarchitecture
 ---------------------
 
@@ -431,8 +441,10 @@ top (918.756 x 266.220 um).
 
 Changes since the freeze:
 
-=========  ===========================================================Commit     Change and reason
-=========  ===========================================================a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
+=========  ===========================================================
+Commit     Change and reason
+=========  ===========================================================
+a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
            reset. The top's gate-level simulation, which models the
            partitions by their RTL, failed every run from one random start:
            the arbiter's assertion was live on the first clock edge, since
