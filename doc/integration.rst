@@ -253,8 +253,10 @@ Reset                  First access                                     Source
 ``rst_n`` rises        the readies rise within 6 cycles of ``clk``      RTL of this commit;
                                                                         bench runs
                                                                         ``reset_core``
-``presetn`` rises      an APB access under way completes in the cycle   RTL of this commit
-                       after the second rising edge of ``pclk``
+``presetn`` rises      an APB access under way, or one whose setup      RTL of this commit
+                       phase comes at the first or second rising edge
+                       of ``pclk`` after the rise, completes at the
+                       fourth rising edge
 =====================  ===============================================  ==================
 
 Each partition's reset synchronizer is released by the core reset
@@ -285,7 +287,9 @@ In shift the block forms five groups, the four partitions and the top. Each
 group shifts on its own rising edge of ``test_clk``, so one shift cycle is
 five cycles of ``test_clk`` (20 ns at 250 MHz), and a downstream group always
 captures before its upstream group launches. The sequence restarts with
-``eu3`` whenever ``scan_en`` or ``test_mode`` has been low.
+``eu3`` after a rising edge of ``test_clk`` with ``scan_en`` or ``test_mode``
+low. The ring that steps it has no other reset, so after power-up it can
+hold any state until such an edge.
 
 =======  ===============  ===================  ====================
 Group    Edge in the      Takes ``scan_in``    Drives ``scan_out``
@@ -307,12 +311,13 @@ Run each pattern as follows:
 
 1. With every clock stopped, set ``test_mode`` to 1, and keep it there for
    the whole test.
-2. Set ``scan_en`` to 1 and give 5 x 6,164 cycles of ``test_clk`` to load
+2. Before the first load, give one ``test_clk`` pulse with ``scan_en`` at 0.
+3. Set ``scan_en`` to 1 and give 5 x 6,164 cycles of ``test_clk`` to load
    every channel. Channels 6 to 9 are shorter, so pad their patterns at the
    head.
-3. Set ``scan_en`` to 0 and give one ``test_clk`` pulse. Every group captures
+4. Set ``scan_en`` to 0 and give one ``test_clk`` pulse. Every group captures
    on it.
-4. Set ``scan_en`` to 1 and give another 5 x 6,164 cycles to unload, while
+5. Set ``scan_en`` to 1 and give another 5 x 6,164 cycles to unload, while
    the next pattern loads.
 
 Give each load or unload a multiple of five ``test_clk`` cycles, so that it

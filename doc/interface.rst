@@ -78,7 +78,9 @@ fill_data[127:0]  in     the instruction
 ================  =====  ======================================================
 
 A fill writes one instruction. Fill writes take priority over fetch, so a
-fill may delay fetch by a cycle but is never refused for it.
+fill may delay fetch by a cycle but is never refused for it. ``fill_ready``
+is low only while the core is in reset, from the fall of ``rst_n`` until the
+third rising edge of ``clk`` after it rises.
 
 Thread dispatch (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,11 +95,13 @@ dispatch_thread[2:0]  in     thread slot on that EU
 dispatch_ip[8:0]      in     address of the thread's first instruction
 ====================  =====  ==================================================
 
-A slot is busy from the dispatch that starts it until its EOT instruction has
-issued (see Threads). A dispatch into a busy slot is taken into a holding
-register and waits there until the slot is free. While it waits,
-``dispatch_ready`` is low, so later dispatches wait behind it, also those for
-free slots.
+Every dispatch is taken into a holding register, and it starts its thread
+at the next rising edge of ``clk`` if the slot is free. A slot is busy from
+that edge until its EOT instruction has issued (see Threads). A dispatch into
+a busy slot waits in the holding register until the slot is free. While it
+waits, ``dispatch_ready`` is low, so later dispatches wait behind it, also
+those for free slots. ``dispatch_ready`` is low for the cycle after each
+dispatch that it takes, so it takes at most one dispatch every two cycles.
 
 ALU pipe of EU n (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,6 +179,10 @@ written, and bit ``UNMATCHED`` of the EU is set in ``ERROR``. A beat with all
 block takes it only while it has room to merge it, which is why
 ``dp_ret_ready`` can fall under partial traffic.
 
+The data port may answer a SEND once it has taken the SEND's last beat. The
+response is outstanding from the SEND's last payload pass, which can issue
+after the SEND's first beats have left the block.
+
 The data port must discard every outstanding response while ``rst_n`` is low,
 because a return carries no tag that tells an old response from a new one.
 
@@ -196,10 +204,11 @@ apb_slverr        out    with ``apb_ready``: the address is not mapped
 
 Accesses are APB3. ``apb_ready`` rises in the first cycle of the access phase,
 so every access takes two cycles of ``pclk``. Only the word address counts
-(``apb_addr[1:0]`` is ignored). The exception is an access that is under way
-while ``presetn`` is low or while its release passes the synchronizer (the
-first two rising edges of ``pclk`` after ``presetn`` rises): ``apb_ready``
-stays low until that release, and rises in the cycle after it.
+(``apb_addr[1:0]`` is ignored). The exception is an access at the release of
+``presetn``. The registers leave reset at the second rising edge of ``pclk``
+after ``presetn`` rises and raise ``apb_ready`` at the third, so an access
+that is under way when ``presetn`` rises, or whose setup phase comes at the
+first or second rising edge after it, completes at the fourth rising edge.
 
 Instructions
 ------------
@@ -241,7 +250,11 @@ Bits        Field       Meaning
 For a SEND, ``src0.reg`` is the first payload register, and bits [2:0] of the
 src1 field give ``mlen``, the number of payload registers (1 to 4; other values
 are illegal). ``dst.reg`` is ``rreg`` and ``dst.sub[2:0]`` is ``rlen`` (0 to
-4, other values illegal). The other region fields of a SEND are ignored.
+4, other values illegal). A SEND uses only ``opcode``, ``size``, ``eot``,
+``src0.reg``, ``mlen``, ``dst.reg``, ``rlen`` and ``desc``. Only its size,
+``mlen`` and ``rlen`` codes, its payload and response ranges and ``eot`` with
+``rlen`` above 0 can make it illegal, and every other bit, ``dword`` and
+``dst.h`` included, is ignored.
 
 Channels and regions
 ~~~~~~~~~~~~~~~~~~~~
@@ -277,12 +290,15 @@ sets its place in the packed operands and the result.
 
 An instruction is illegal when any of these holds:
 
-- the opcode, size (for every opcode, SEND too), a stride, width or length
-  code is illegal;
-- ``sub`` or ``dst.sub`` is not a multiple of ``esize`` (ALU operations);
-- a region of any pass (the bytes of its ``P`` channels, for src0, src1 and
-  dst) reaches past byte 4095, touches more than two registers, or touches two
-  registers that are not consecutive;
+- the opcode or the size code is illegal (for every opcode, SEND too);
+- an ALU operation has an illegal stride or width code (``dst.h``, ``w`` or
+  ``v``);
+- an ALU operation has a ``sub`` or ``dst.sub`` that is not a multiple of
+  ``esize``;
+- a region of any pass of an ALU operation (the bytes of its ``P`` channels,
+  for src0, src1 and dst) reaches past byte 4095, touches more than two
+  registers, or touches two registers that are not consecutive;
+- a SEND has an illegal ``mlen`` or ``rlen``;
 - a SEND's payload or response range reaches past ``r127``;
 - a SEND has ``eot`` set and ``rlen`` above 0.
 
@@ -327,11 +343,13 @@ in which the fetch sequencer queued them, which interleaves threads; the
 order between threads is free.
 
 An instruction with ``eot`` set waits until its thread has no SEND response
-outstanding. When its last pass has been issued (at once, for an illegal one),
-the slot frees, and a dispatch held for it is taken by the edge at which the
-ALU pipe takes that last pass (two cycles after the pass leaves issue). Writes
-of the old thread that are still in flight land before any access of the new
-thread to the same register.
+outstanding. The slot frees one cycle of ``clk`` after its last pass leaves
+issue (after the instruction itself, for an illegal one). A dispatch held for
+the slot starts its thread one cycle later, two cycles after that last pass
+leaves issue, and ``dispatch_ready`` rises at the same edge. That edge comes
+before the ALU pipe can take the pass, or the data port the last beat of an
+EOT SEND. Writes of the old thread that are still in flight land before any
+access of the new thread to the same register.
 
 The fetch sequencer reads two consecutive instructions of one thread in each
 fetch and stops fetching that thread once it has read its EOT. Words after
@@ -353,11 +371,28 @@ Address  Name      Access  Reset       Description
 Every other address returns 0 with ``apb_slverr`` high and ignores writes.
 Bits of a register that the table does not name read 0.
 
-A cleared bit of ``CTRL`` [n] stops EU n from starting a new instruction;
-the passes of one already begun still issue. STATUS and ERROR follow the core
-through two-stage synchronizers, so they show a change about three cycles of
-``pclk`` after it. An ERROR bit that is written with 1 in the same cycle as a
-new event for it stays set.
+A cleared bit of ``CTRL`` [n] stops EU n from starting a new instruction,
+and the passes of one already begun still issue. An instruction has begun
+once the EU's decoder has taken it from the queue. The decoder takes none
+later than four cycles of ``clk`` after the write completes. At most two of
+the instructions that it has taken still have passes to issue then, the one
+in issue and the one decoded behind it.
+
+STATUS follows the slots through a two-stage synchronizer for each bit, and
+shows a slot's change within three cycles of ``pclk``.
+
+Each ERROR bit crosses from ``clk`` by a request and acknowledge handshake.
+An event enters the crossing three cycles of ``clk`` after its unmatched beat
+is taken at the return port (UNMATCHED), or one cycle after its illegal
+instruction has issued (ILLEGAL), and ERROR shows it within four cycles of
+``pclk`` after that. An event that comes while an earlier event of the same
+bit is still crossing waits until that handshake has ended, and events that
+wait together are shown together. Such an event shows in ERROR within ten
+cycles of ``pclk`` plus ten of ``clk`` after its beat is taken, or ten of
+``pclk`` plus eight of ``clk`` after its instruction has issued. Note that a
+write that clears the bit of the first of two close events can therefore be
+followed by the bit once more. An ERROR bit that is written with 1 in the
+same cycle as a new event for it stays set.
 
 Requests that meet
 ------------------
@@ -376,7 +411,8 @@ Full write to a register with a merge entry        Merged into the entry, newest
                                                    is written once, by the entry.
 Fill and fetch of one address                      The fill wins the cycle. A fetch after the fill's write sees the
                                                    new word; one before sees the old. Fill before you dispatch the
-                                                   thread that runs the word.
+                                                   thread that runs the word. A fill taken at the same edge as the
+                                                   dispatch of the thread that runs its word counts as before it.
 Return for a thread with no SEND outstanding       Dropped; ``ERROR`` UNMATCHED of that EU is set.
 Return beyond ``rlen`` beats                       Dropped in the same way once the response is complete.
 Dispatch into a busy slot                          Held until the slot frees; ``dispatch_ready`` stays low.
@@ -393,21 +429,23 @@ Resets
   every ``alu<n>_result_ready`` and ``dp_ret_ready`` are low. At the first
   rising edge of ``clk`` in reset every valid output falls. Every thread,
   queued instruction, pass in flight, merge-buffer entry, send beat and
-  outstanding response is dropped; the ALU pipes and the data port discard
-  theirs. Register-file and instruction-buffer contents are kept, except that
-  writes still in the merge buffer are lost. The APB side keeps running, and
-  ``STATUS`` reads 0 once the reset has passed its synchronizers. After
-  ``rst_n`` rises, the readies rise within 6 cycles, and the first transfer on
-  each port is taken normally.
+  outstanding response is dropped, and the ALU pipes and the data port
+  discard theirs. Register-file and instruction-buffer contents are kept,
+  except that writes still in the merge buffer are lost. The APB side keeps
+  running, and ``STATUS`` shows every slot free within three cycles of
+  ``pclk`` after that first edge. An error event that has not reached
+  ``ERROR`` when ``rst_n`` falls may be lost. After ``rst_n`` rises, the
+  readies rise within 6 cycles, and the first transfer on each port is taken
+  normally.
 
 ``presetn`` alone (with ``rst_n`` high)
   ``apb_ready`` is low from the falling edge, and ``CTRL`` and ``ERROR``
   return to their reset values. ``presetn`` must stay low for at least 4
   cycles of ``pclk``. The core keeps running, but an EU that had been disabled
-  is enabled again when ``CTRL`` returns to 0xF. An access started right after
-  ``presetn`` rises waits as described under APB and then completes normally;
-  one whose setup phase comes at the third rising edge of ``pclk`` or later
-  takes the usual two cycles.
+  is enabled again when ``CTRL`` returns to 0xF. An access at the release
+  waits as described under APB and then completes normally. An error event
+  that has not reached ``ERROR`` when ``presetn`` falls, or that reaches it
+  before the release of ``presetn`` has passed its synchronizer, may be lost.
 
 Test
 ----
@@ -416,10 +454,12 @@ Test
 every register. With ``scan_en`` high as well, the five groups (the four EUs
 and the top) shift in turn, one group on each rising edge of ``test_clk``, in
 the order EU3, EU2, EU1, EU0, top, so each group shifts at one fifth of the
-test clock. The group sequence starts with EU3 whenever ``scan_en`` or
-``test_mode`` has been low, so give each load or unload a multiple of five
-``test_clk`` cycles. With ``scan_en`` low and ``test_mode`` high, each
-``test_clk`` edge is a capture pulse for every group.
+test clock. The sequence restarts with EU3 after a rising edge of
+``test_clk`` with ``scan_en`` or ``test_mode`` low, and the ring that steps it
+has no other reset. After power-up, give one ``test_clk`` pulse with
+``scan_en`` low before the first load, and give each load or unload a
+multiple of five ``test_clk`` cycles. With ``scan_en`` low and ``test_mode``
+high, each ``test_clk`` edge is a capture pulse for every group.
 
 Scan channels 0 to 5 run from ``scan_in[c]`` through chain c of EU0, EU1, EU2
 and EU3 to ``scan_out[c]``. Channels 6 to 9 are the top's own chains.

@@ -78,9 +78,11 @@ group clock gate in each test-clock cycle, in the order ``eu3``, ``eu2``,
 ``eu1``, ``eu0``, ``top``. Each group therefore gets a 2 ns pulse every 20 ns
 on its own test-clock edge, and a downstream group always captures before its
 upstream group launches. In capture all five gates are enabled together. The
-ring is reset to its first phase and held there whenever ``scan_en`` or
-``test_mode`` is low, so a load always starts with ``eu3`` after a capture
-pulse.
+ring returns to its first phase at every rising edge of ``test_clk`` with
+``scan_en`` or ``test_mode`` low, and it has no other reset. A load therefore
+starts with ``eu3`` after a capture pulse, and the first load after power-up
+needs one ``test_clk`` pulse with ``scan_en`` low before it, because until
+then the ring can hold any state and pulse two groups on one edge or none.
 
 Resets
 ~~~~~~
@@ -110,6 +112,47 @@ low until all four partition synchronizers have released. It rises at the
 fifth edge, and the first beat taken reaches a partition that is out of
 reset. The outcome of each reset alone is given in *Ibar-SplitSeq interface*
 (Resets).
+
+Crossings
+~~~~~~~~~
+
+Each bit of ``CTRL`` enters the core through a ``sync_2ff``, and the partition
+registers the enable once more before its decoder uses it. STATUS leaves the
+core through a ``sync_2ff`` for each slot. Each ERROR bit crosses by a request
+and acknowledge handshake, and an event that comes while the handshake runs
+waits in a pending flip-flop, because a toggle would lose two events within
+one period of ``pclk``.
+
+The bounds in *Ibar-SplitSeq interface* (APB registers) count three edges of
+the receiving clock for each synchronizer, one for each stage and one more
+for a first stage that resolves late. After a write that clears a ``CTRL`` bit, the decoder can
+therefore take an instruction at the fourth edge of ``clk`` at the latest
+(three for the synchronizer and one for the partition's register), and a
+slot's change reaches STATUS within three cycles of ``pclk``. For ERROR the
+cycles are:
+
+=============================================  ==========  ==========
+Step                                           ``clk``     ``pclk``
+=============================================  ==========  ==========
+unmatched beat taken to its event pulse        2
+illegal instruction issued to its event pulse  0
+pulse to request                               1
+request seen in ``pclk``                                   3
+bit set in ERROR                                           1
+request seen back in ``clk`` (acknowledge)     3
+request falls                                  1
+fall seen in ``pclk``                                      3
+acknowledge falls                              3
+next request, for a waiting event              1
+=============================================  ==========  ==========
+
+An event that finds the crossing idle is in ERROR 4 cycles of ``pclk`` after
+its request, which is 3 cycles of ``clk`` after an unmatched beat and 1 after
+an illegal instruction. The whole handshake takes 6 cycles of ``pclk`` plus
+8 of ``clk`` from one request to the next. A waiting event's pulse starts
+at the earliest at the edge that raised the earlier request, so the waiting
+event is in ERROR within 10 cycles of ``pclk`` plus 10 of ``clk`` after its
+beat, or plus 8 after its illegal instruction.
 
 Scan
 ~~~~
@@ -300,6 +343,13 @@ pass per cycle is sustained with half the fetch bandwidth to spare for fills.
 SIMD32 word code (two passes) needs all of it. Code of one-pass instructions
 (SIMD8, SIMD16 word) is limited by fetch to half a pass per cycle for each EU.
 Fill writes take priority over fetch.
+
+A partition sustains one pass per cycle on conflict-free code, with an ALU
+pipe that is always ready and returns each result within 8 cycles.
+Conflict-free code has at least two passes an instruction, reads the
+registers of the two sources of each pass from different banks, writes whole
+registers (ALU results and SEND responses alike) in banks that no pass reads,
+and reads no register that an earlier pass still has in flight.
 
 The send path takes whole SENDs from the four EUs' send buffers round robin
 onto ``dp_send_*``, in two levels (one for each pair of partitions, then one
