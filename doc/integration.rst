@@ -230,9 +230,10 @@ low, asserted without a clock and released through a two-stage synchronizer
 in their own domain. You can assert either alone, in the middle of traffic.
 
 ``rst_n`` alone
-  Hold it low for at least 4 cycles of ``clk``. Every ready output of the
-  core falls as ``rst_n`` falls, without a clock edge, and every valid output
-  falls at the first rising edge of ``clk`` in reset. Every thread, queued
+  Hold it low for at least 4 cycles of ``clk``. ``fill_ready``,
+  ``dispatch_ready`` and ``dp_ret_ready`` fall as ``rst_n`` falls, without a
+  clock edge. Every valid output and every ``alu<n>_result_ready`` falls at
+  the first rising edge of ``clk`` in reset. Every thread, queued
   instruction, pass, merge entry, send beat and outstanding response is
   dropped, so your ALU pipes and data port must discard what they have taken
   while ``rst_n`` is low. The register file and the instruction buffer keep
@@ -240,8 +241,9 @@ in their own domain. You can assert either alone, in the middle of traffic.
 
 ``presetn`` alone
   Hold it low for at least 4 cycles of ``pclk``. ``apb_ready`` is low from the
-  falling edge, and ``CTRL`` and ``ERROR`` return to their reset values. The
-  core keeps running.
+  falling edge, and ``CTRL`` and ``ERROR`` return to their reset values.
+  ``STATUS`` has no reset and keeps showing the busy slots. The core keeps
+  running.
 
 The first access after a reset needs no wait beyond the ready: offer the
 transfer when you like, and it is taken at the first edge at which the ready
@@ -342,9 +344,11 @@ Item                     Figure                                                 
 =======================  ======================================================  =========================
 top port skew            61.5 ps against 58.8 ps at func SS at ``u_queue3``'s    Closing run at 4f7b430
                          reset synchronizer, which drives the partition's
-                         ``rst_n`` pin: the partition gates its
-                         ``alu_result_ready`` output with that pin, so the
-                         synchronizer is a register on an output port path
+                         ``rst_n`` pin. In that run the partition gated its
+                         ``alu_result_ready`` output with the pin, which made
+                         the synchronizer a register on an output port path.
+                         The ready now comes from a flip-flop alone, and no
+                         later run has measured the item.
 top sign-off verdict     SIGNOFF FAIL at that item alone; 28 checks pass         Closing run at 4f7b430
 partition mutants        27 of 30 caught (limit 85%); survivors 3, 4, 6 and      Closing run at 4f7b430
                          101 (``signoff/pending``)

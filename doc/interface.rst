@@ -19,9 +19,11 @@ Conventions
 Every interface is valid/ready. A transfer takes place on a rising edge of
 its clock at which valid and ready are both high. A sender that raises valid
 keeps valid and the payload steady until the transfer. Every ready and valid
-output of the block comes from a flip-flop. A ready output of the core clock
-domain is also forced low, without a clock edge, while ``rst_n`` is low
-(and ``apb_ready`` while ``presetn`` is low).
+output of the block comes from a flip-flop. ``fill_ready``,
+``dispatch_ready`` and ``dp_ret_ready`` are also forced low, without a clock
+edge, while ``rst_n`` is low, and ``apb_ready`` while ``presetn`` is low.
+``alu<n>_result_ready`` falls at the first rising edge of ``clk`` in reset
+(see Resets).
 
 Registers are 256 bits (32 bytes). A thread has 128 of them (``r0`` to
 ``r127``), so its register space is 4096 bytes, and byte address ``a`` is
@@ -42,7 +44,7 @@ Parameter              Value    Meaning
 ``MERGE_PATIENCE``     8        cycles after which a waiting merge entry takes
                                 its bank ahead of issue reads
 ``QUEUE_DEPTH``        4        instruction queue entries, per EU
-``SEND_DEPTH``         4        send buffer entries (beats), per EU
+``SEND_DEPTH``         8        send buffer entries (beats), per EU
 =====================  =======  ================================================
 
 Ports
@@ -363,7 +365,7 @@ Address  Name      Access  Reset       Description
 =======  ========  ======  ==========  ========================================
 0x000    ID        RO      0x53510001  identification
 0x004    CTRL      RW      0x0000000F  [3:0] EU n issue enable
-0x008    STATUS    RO      0x00000000  bit ``8*n + t``: slot t of EU n is busy
+0x008    STATUS    RO      none        bit ``8*n + t``: slot t of EU n is busy
 0x00C    ERROR     W1C     0x00000000  [3:0] ILLEGAL of EU n,
                                        [7:4] UNMATCHED of EU n
 =======  ========  ======  ==========  ========================================
@@ -378,8 +380,8 @@ later than four cycles of ``clk`` after the write completes. At most two of
 the instructions that it has taken still have passes to issue then, the one
 in issue and the one decoded behind it.
 
-STATUS follows the slots through a two-stage synchronizer for each bit, and
-shows a slot's change within three cycles of ``pclk``.
+STATUS follows the slots through a two-stage synchronizer for each bit, which
+has no reset, and shows a slot's change within three cycles of ``pclk``.
 
 Each ERROR bit crosses from ``clk`` by a request and acknowledge handshake.
 An event enters the crossing three cycles of ``clk`` after its unmatched beat
@@ -425,27 +427,30 @@ Resets
 ------
 
 ``rst_n`` alone (with ``presetn`` high)
-  From the edge at which ``rst_n`` falls, ``fill_ready``, ``dispatch_ready``,
-  every ``alu<n>_result_ready`` and ``dp_ret_ready`` are low. At the first
-  rising edge of ``clk`` in reset every valid output falls. Every thread,
-  queued instruction, pass in flight, merge-buffer entry, send beat and
-  outstanding response is dropped, and the ALU pipes and the data port
-  discard theirs. Register-file and instruction-buffer contents are kept,
-  except that writes still in the merge buffer are lost. The APB side keeps
-  running, and ``STATUS`` shows every slot free within three cycles of
-  ``pclk`` after that first edge. An error event that has not reached
-  ``ERROR`` when ``rst_n`` falls may be lost. After ``rst_n`` rises, the
-  readies rise within 6 cycles, and the first transfer on each port is taken
-  normally.
+  From the edge at which ``rst_n`` falls, ``fill_ready``, ``dispatch_ready``
+  and ``dp_ret_ready`` are low. At the first rising edge of ``clk`` in reset
+  every valid output falls, and so does every ``alu<n>_result_ready``. A
+  result offered at that edge is taken, and is dropped with the passes in
+  flight. Every thread, queued instruction, pass in flight, merge-buffer
+  entry, send beat and outstanding response is dropped, and the ALU pipes and
+  the data port discard theirs. Register-file and instruction-buffer contents
+  are kept, except that writes still in the merge buffer are lost. The APB
+  side keeps running, and ``STATUS`` shows every slot free within three
+  cycles of ``pclk`` after that first edge. An error event that has not
+  reached ``ERROR`` when ``rst_n`` falls may be lost. After ``rst_n`` rises,
+  the readies rise within 6 cycles, and the first transfer on each port is
+  taken normally.
 
 ``presetn`` alone (with ``rst_n`` high)
   ``apb_ready`` is low from the falling edge, and ``CTRL`` and ``ERROR``
   return to their reset values. ``presetn`` must stay low for at least 4
   cycles of ``pclk``. The core keeps running, but an EU that had been disabled
-  is enabled again when ``CTRL`` returns to 0xF. An access at the release
-  waits as described under APB and then completes normally. An error event
-  that has not reached ``ERROR`` when ``presetn`` falls, or that reaches it
-  before the release of ``presetn`` has passed its synchronizer, may be lost.
+  is enabled again when ``CTRL`` returns to 0xF. ``STATUS`` shows the busy
+  slots from the first access that completes after ``presetn`` rises. An
+  access at the release waits as described under APB and then completes
+  normally. An error event that has not reached ``ERROR`` when ``presetn``
+  falls, or that reaches it before the release of ``presetn`` has passed its
+  synchronizer, may be lost.
 
 Test
 ----

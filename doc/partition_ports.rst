@@ -3,7 +3,7 @@ Partition ports
 
 Every copy of ``eu_partition`` (``u_eu0`` to ``u_eu3``) has the ports below.
 They are instantiated with no parameter override. Every output comes from a
-flip-flop (a ready output also passes an AND with ``rst_n``), and every input
+flip-flop (``inst_ready`` also passes an AND with ``rst_n``), and every input
 lands in a flip-flop, so no path crosses the partition combinationally.
 
 =========================  =====  ============================================================
@@ -28,7 +28,8 @@ alu_src0[255:0]            out
 alu_src1[255:0]            out
 alu_ctrl[13:0]             out
 alu_result_valid           in
-alu_result_ready           out
+alu_result_ready           out    from a flip-flop alone, cleared at the first ``clk`` edge at which
+                                  ``rst_n`` is low
 alu_result_data[255:0]     in
 alu_result_be[31:0]        in
 send_valid                 out    one payload beat into the EU's send buffer at the top

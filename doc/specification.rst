@@ -24,14 +24,17 @@ partition  ``eu_partition``  ``u_eu0`` to ``u_eu3``,     45,800 each     8
                              west to east
 =========  ================  ==========================  ==============  ======
 
-The cell counts are those of the first synthesis (Runs, first synthesis).
+The cell counts are those of the first synthesis (Runs, first synthesis),
+which had send buffers of four entries.
 The requirements estimated 27,000 cells for a partition and 16,000 for the
 top. Both were low, and the estimate is corrected here rather than the
 function padded or cut. Most of the difference is storage that the function
 needs: each partition holds about 9,200 flip-flops (the six-entry operand
 FIFO alone is 3,200), the top about 8,900 (send buffers, queues and pin
 registers), and an ASAP7 flip-flop has only an inverted output, so a
-same-polarity netlist adds an inverter to many of them.
+same-polarity netlist adds an inverter to many of them. Send buffers of eight
+entries (``SEND_DEPTH``, Sizes) add 16 entries of 302 bits to the top, which
+is 4,832 flip-flops more.
 
 ``MERGE_DEPTH`` is the parameter that sets the partition's size. It moves
 the partition by about 1,500 cells an entry (45,800 at 2, 49,400 at 4 and
@@ -90,9 +93,14 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
 asynchronously and released through a ``sync_2ff`` in their own domain. Core
 flip-flops use the synchronized reset as a synchronous reset, because no ASAP7
-scan flip-flop has an asynchronous reset. Every ready output is its flip-flop
-ANDed with the synchronized reset, whose assertion is asynchronous, so no
-transfer is accepted from the reset edge on.
+scan flip-flop has an asynchronous reset. Every ready output of the top's
+own blocks (``fill_ready``, ``dispatch_ready``, ``dp_ret_ready`` and
+``apb_ready``) is its flip-flop ANDed with the synchronized reset, whose
+assertion is asynchronous, so no transfer is accepted on those ports from the
+reset edge on. ``alu_result_ready`` comes from a flip-flop alone, which is
+cleared at the first edge of ``clk`` at which the partition's ``rst_n`` pin is
+low. A result taken at that edge is dropped with the partition's state,
+which is reset a cycle later.
 
 The top releases each port block from a synchronizer of its own, placed by
 the block's pins, so that no reset net runs the length of the spine. Each
@@ -100,10 +108,13 @@ partition is released by a synchronizer placed under it, in its instruction
 queue, whose asynchronous clear is the output of the core synchronizer rather
 than ``rst_n``. It is therefore not a port register and can be clocked late,
 with the partition's registers, and it releases the partition two cycles
-after the ports. Assertion still reaches every ready gate without a clock
-edge, through the clears of both synchronizers. Inside a partition the reset
-port drives only the two ready gates, the operand FIFO's head valid and one
-local reset flip-flop, which resets everything else a cycle later.
+after the ports. Assertion still reaches the partition's pin without a
+clock edge, through the clears of both synchronizers. Inside a partition the
+reset port drives only the ready gate of the instruction input, the clears
+of the operand FIFO's head valid and of ``alu_result_ready``, and one
+local reset flip-flop, which resets everything else a cycle later. No path
+runs from the partition's synchronizer to an output of the block without a
+partition flip-flop on it.
 
 After ``rst_n`` rises, ``fill_ready`` and ``dispatch_ready`` rise at the
 third edge of ``clk`` and the partitions' readies at the sixth. Returns enter
@@ -118,10 +129,12 @@ Crossings
 
 Each bit of ``CTRL`` enters the core through a ``sync_2ff``, and the partition
 registers the enable once more before its decoder uses it. STATUS leaves the
-core through a ``sync_2ff`` for each slot. Each ERROR bit crosses by a request
-and acknowledge handshake, and an event that comes while the handshake runs
-waits in a pending flip-flop, because a toggle would lose two events within
-one period of ``pclk``.
+core through a ``sync_2ff`` for each slot. These 32 synchronizers have no
+reset, so that they follow the slots through a reset of the APB side and the
+first access after ``presetn`` shows the busy slots. Each ERROR bit crosses
+by a request and acknowledge handshake, and an event that comes while the
+handshake runs waits in a pending flip-flop, because a toggle would lose two
+events within one period of ``pclk``.
 
 The bounds in *Ibar-SplitSeq interface* (APB registers) count three edges of
 the receiving clock for each synchronizer, one for each stage and one more
@@ -323,7 +336,15 @@ MERGE_DEPTH       2      The accepted depth nearest the 27,000 cells first estim
                          0.5 holds while no partial return uses the merge unit and the
                          entries' banks are free of pass reads, return writes and
                          whole-register writes.
-SEND_DEPTH        4      The credit loop from A to the send buffer and back is four cycles.
+SEND_DEPTH        8      A payload pass takes its credit in the cycle t in which it leaves A.
+                         Its register is read in t+1 and gathered in t+2, its beat stands in
+                         the partition's output register in t+3 and is written into the send
+                         buffer at the end of t+3. The pair arbiter pops it at the end of
+                         t+4 at the earliest, the send buffer registers the freed credit
+                         (``send_credit_q``, t+5), and the partition's interlock registers
+                         it again (t+6) before its registered stall lets the next pass leave
+                         A with it in t+7. The loop is seven cycles, so one beat a cycle
+                         from one EU needs at least seven credits, rounded up to 8.
 ================  =====  ==============================================================
 
 Top microarchitecture
