@@ -230,9 +230,10 @@ low, asserted without a clock and released through a two-stage synchronizer
 in their own domain. You can assert either alone, in the middle of traffic.
 
 ``rst_n`` alone
-  Hold it low for at least 4 cycles of ``clk``. Every ready output of the
-  core falls as ``rst_n`` falls, without a clock edge, and every valid output
-  falls at the first rising edge of ``clk`` in reset. Every thread, queued
+  Hold it low for at least 4 cycles of ``clk``. ``fill_ready``,
+  ``dispatch_ready`` and ``dp_ret_ready`` fall as ``rst_n`` falls, without a
+  clock edge. Every valid output and every ``alu<n>_result_ready`` falls at
+  the first rising edge of ``clk`` in reset. Every thread, queued
   instruction, pass, merge entry, send beat and outstanding response is
   dropped, so your ALU pipes and data port must discard what they have taken
   while ``rst_n`` is low. The register file and the instruction buffer keep
@@ -240,8 +241,9 @@ in their own domain. You can assert either alone, in the middle of traffic.
 
 ``presetn`` alone
   Hold it low for at least 4 cycles of ``pclk``. ``apb_ready`` is low from the
-  falling edge, and ``CTRL`` and ``ERROR`` return to their reset values. The
-  core keeps running.
+  falling edge, and ``CTRL`` and ``ERROR`` return to their reset values.
+  ``STATUS`` has no reset and keeps showing the busy slots. The core keeps
+  running.
 
 The first access after a reset needs no wait beyond the ready: offer the
 transfer when you like, and it is taken at the first edge at which the ready
@@ -253,8 +255,10 @@ Reset                  First access                                     Source
 ``rst_n`` rises        the readies rise within 6 cycles of ``clk``      RTL of this commit;
                                                                         bench runs
                                                                         ``reset_core``
-``presetn`` rises      an APB access under way completes in the cycle   RTL of this commit
-                       after the second rising edge of ``pclk``
+``presetn`` rises      an APB access under way, or one whose setup      RTL of this commit
+                       phase comes at the first or second rising edge
+                       of ``pclk`` after the rise, completes at the
+                       fourth rising edge
 =====================  ===============================================  ==================
 
 Each partition's reset synchronizer is released by the core reset
@@ -285,7 +289,9 @@ In shift the block forms five groups, the four partitions and the top. Each
 group shifts on its own rising edge of ``test_clk``, so one shift cycle is
 five cycles of ``test_clk`` (20 ns at 250 MHz), and a downstream group always
 captures before its upstream group launches. The sequence restarts with
-``eu3`` whenever ``scan_en`` or ``test_mode`` has been low.
+``eu3`` after a rising edge of ``test_clk`` with ``scan_en`` or ``test_mode``
+low. The ring that steps it has no other reset, so after power-up it can
+hold any state until such an edge.
 
 =======  ===============  ===================  ====================
 Group    Edge in the      Takes ``scan_in``    Drives ``scan_out``
@@ -307,12 +313,13 @@ Run each pattern as follows:
 
 1. With every clock stopped, set ``test_mode`` to 1, and keep it there for
    the whole test.
-2. Set ``scan_en`` to 1 and give 5 x 6,164 cycles of ``test_clk`` to load
+2. Before the first load, give one ``test_clk`` pulse with ``scan_en`` at 0.
+3. Set ``scan_en`` to 1 and give 5 x 6,164 cycles of ``test_clk`` to load
    every channel. Channels 6 to 9 are shorter, so pad their patterns at the
    head.
-3. Set ``scan_en`` to 0 and give one ``test_clk`` pulse. Every group captures
+4. Set ``scan_en`` to 0 and give one ``test_clk`` pulse. Every group captures
    on it.
-4. Set ``scan_en`` to 1 and give another 5 x 6,164 cycles to unload, while
+5. Set ``scan_en`` to 1 and give another 5 x 6,164 cycles to unload, while
    the next pattern loads.
 
 Give each load or unload a multiple of five ``test_clk`` cycles, so that it
@@ -337,9 +344,11 @@ Item                     Figure                                                 
 =======================  ======================================================  =========================
 top port skew            61.5 ps against 58.8 ps at func SS at ``u_queue3``'s    Closing run at 4f7b430
                          reset synchronizer, which drives the partition's
-                         ``rst_n`` pin: the partition gates its
-                         ``alu_result_ready`` output with that pin, so the
-                         synchronizer is a register on an output port path
+                         ``rst_n`` pin. In that run the partition gated its
+                         ``alu_result_ready`` output with the pin, which made
+                         the synchronizer a register on an output port path.
+                         The ready now comes from a flip-flop alone, and no
+                         later run has measured the item.
 top sign-off verdict     SIGNOFF FAIL at that item alone; 28 checks pass         Closing run at 4f7b430
 partition mutants        27 of 30 caught (limit 85%); survivors 3, 4, 6 and      Closing run at 4f7b430
                          101 (``signoff/pending``)

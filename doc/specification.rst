@@ -1,5 +1,6 @@
 Ibar-SplitSeq specification
-====================
+===========================
+
 Ibar-SplitSeq is the instruction splitter and register-file sequencer of a
 four-EU GPU cluster. It is built in ASAP7 for 850 MHz at the slow corner (SS,
 0.63 V, 100 C) as a top level, ``splitseq``, that holds four hardened copies
@@ -23,14 +24,17 @@ partition  ``eu_partition``  ``u_eu0`` to ``u_eu3``,     45,800 each     8
                              west to east
 =========  ================  ==========================  ==============  ======
 
-The cell counts are those of the first synthesis (Runs, first synthesis).
+The cell counts are those of the first synthesis (Runs, first synthesis),
+which had send buffers of four entries.
 The requirements estimated 27,000 cells for a partition and 16,000 for the
 top. Both were low, and the estimate is corrected here rather than the
 function padded or cut. Most of the difference is storage that the function
 needs: each partition holds about 9,200 flip-flops (the six-entry operand
 FIFO alone is 3,200), the top about 8,900 (send buffers, queues and pin
 registers), and an ASAP7 flip-flop has only an inverted output, so a
-same-polarity netlist adds an inverter to many of them.
+same-polarity netlist adds an inverter to many of them. Send buffers of eight
+entries (``SEND_DEPTH``, Sizes) add 16 entries of 302 bits to the top, which
+is 4,832 flip-flops more.
 
 ``MERGE_DEPTH`` is the parameter that sets the partition's size. It moves
 the partition by about 1,500 cells an entry (45,800 at 2, 49,400 at 4 and
@@ -50,14 +54,17 @@ clock multiplexers and synchronizers are used only through the wrappers
 Clocks and modes
 ----------------
 
-=================================  =========================  ========  ===================================Clock                              Source                     Period    Registers
-=================================  =========================  ========  ===================================``clk``                            port ``clk``               1.176 ns  core logic, partitions and SRAMs (func)
+=================================  =========================  ========  ===================================
+Clock                              Source                     Period    Registers
+=================================  =========================  ========  ===================================
+``clk``                            port ``clk``               1.176 ns  core logic, partitions and SRAMs (func)
 ``pclk``                           port ``pclk``              10 ns     APB registers (func)
 ``test_clk``                       port ``test_clk``          4 ns      shift ring and lockup latches; every scan
                                                                         flip-flop in capture
 ``shift_clk_eu0`` to ``_eu3``,     the top's group clock      20 ns     the five shift groups
 ``shift_clk_top``                  gates
 =================================  =========================  ========  ===================================
+
 The three port clocks are asynchronous to each other. The uncertainty is
 35 ps for setup and 10 ps for hold on every clock. The modes are ``func``
 (``test_mode`` 0, ``scan_en`` 0), ``shift`` (1, 1) and ``capture`` (1, 0).
@@ -74,9 +81,11 @@ group clock gate in each test-clock cycle, in the order ``eu3``, ``eu2``,
 ``eu1``, ``eu0``, ``top``. Each group therefore gets a 2 ns pulse every 20 ns
 on its own test-clock edge, and a downstream group always captures before its
 upstream group launches. In capture all five gates are enabled together. The
-ring is reset to its first phase and held there whenever ``scan_en`` or
-``test_mode`` is low, so a load always starts with ``eu3`` after a capture
-pulse.
+ring returns to its first phase at every rising edge of ``test_clk`` with
+``scan_en`` or ``test_mode`` low, and it has no other reset. A load therefore
+starts with ``eu3`` after a capture pulse, and the first load after power-up
+needs one ``test_clk`` pulse with ``scan_en`` low before it, because until
+then the ring can hold any state and pulse two groups on one edge or none.
 
 Resets
 ~~~~~~
@@ -84,9 +93,14 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
 asynchronously and released through a ``sync_2ff`` in their own domain. Core
 flip-flops use the synchronized reset as a synchronous reset, because no ASAP7
-scan flip-flop has an asynchronous reset. Every ready output is its flip-flop
-ANDed with the synchronized reset, whose assertion is asynchronous, so no
-transfer is accepted from the reset edge on.
+scan flip-flop has an asynchronous reset. Every ready output of the top's
+own blocks (``fill_ready``, ``dispatch_ready``, ``dp_ret_ready`` and
+``apb_ready``) is its flip-flop ANDed with the synchronized reset, whose
+assertion is asynchronous, so no transfer is accepted on those ports from the
+reset edge on. ``alu_result_ready`` comes from a flip-flop alone, which is
+cleared at the first edge of ``clk`` at which the partition's ``rst_n`` pin is
+low. A result taken at that edge is dropped with the partition's state,
+which is reset a cycle later.
 
 The top releases each port block from a synchronizer of its own, placed by
 the block's pins, so that no reset net runs the length of the spine. Each
@@ -94,10 +108,13 @@ partition is released by a synchronizer placed under it, in its instruction
 queue, whose asynchronous clear is the output of the core synchronizer rather
 than ``rst_n``. It is therefore not a port register and can be clocked late,
 with the partition's registers, and it releases the partition two cycles
-after the ports. Assertion still reaches every ready gate without a clock
-edge, through the clears of both synchronizers. Inside a partition the reset
-port drives only the two ready gates, the operand FIFO's head valid and one
-local reset flip-flop, which resets everything else a cycle later.
+after the ports. Assertion still reaches the partition's pin without a
+clock edge, through the clears of both synchronizers. Inside a partition the
+reset port drives only the ready gate of the instruction input, the clears
+of the operand FIFO's head valid and of ``alu_result_ready``, and one
+local reset flip-flop, which resets everything else a cycle later. No path
+runs from the partition's synchronizer to an output of the block without a
+partition flip-flop on it.
 
 After ``rst_n`` rises, ``fill_ready`` and ``dispatch_ready`` rise at the
 third edge of ``clk`` and the partitions' readies at the sixth. Returns enter
@@ -106,6 +123,49 @@ low until all four partition synchronizers have released. It rises at the
 fifth edge, and the first beat taken reaches a partition that is out of
 reset. The outcome of each reset alone is given in *Ibar-SplitSeq interface*
 (Resets).
+
+Crossings
+~~~~~~~~~
+
+Each bit of ``CTRL`` enters the core through a ``sync_2ff``, and the partition
+registers the enable once more before its decoder uses it. STATUS leaves the
+core through a ``sync_2ff`` for each slot. These 32 synchronizers have no
+reset, so that they follow the slots through a reset of the APB side and the
+first access after ``presetn`` shows the busy slots. Each ERROR bit crosses
+by a request and acknowledge handshake, and an event that comes while the
+handshake runs waits in a pending flip-flop, because a toggle would lose two
+events within one period of ``pclk``.
+
+The bounds in *Ibar-SplitSeq interface* (APB registers) count three edges of
+the receiving clock for each synchronizer, one for each stage and one more
+for a first stage that resolves late. After a write that clears a ``CTRL`` bit, the decoder can
+therefore take an instruction at the fourth edge of ``clk`` at the latest
+(three for the synchronizer and one for the partition's register), and a
+slot's change reaches STATUS within three cycles of ``pclk``. For ERROR the
+cycles are:
+
+=============================================  ==========  ==========
+Step                                           ``clk``     ``pclk``
+=============================================  ==========  ==========
+unmatched beat taken to its event pulse        2
+illegal instruction issued to its event pulse  0
+pulse to request                               1
+request seen in ``pclk``                                   3
+bit set in ERROR                                           1
+request seen back in ``clk`` (acknowledge)     3
+request falls                                  1
+fall seen in ``pclk``                                      3
+acknowledge falls                              3
+next request, for a waiting event              1
+=============================================  ==========  ==========
+
+An event that finds the crossing idle is in ERROR 4 cycles of ``pclk`` after
+its request, which is 3 cycles of ``clk`` after an unmatched beat and 1 after
+an illegal instruction. The whole handshake takes 6 cycles of ``pclk`` plus
+8 of ``clk`` from one request to the next. A waiting event's pulse starts
+at the earliest at the edge that raised the earlier request, so the waiting
+event is in ERROR within 10 cycles of ``pclk`` plus 10 of ``clk`` after its
+beat, or plus 8 after its illegal instruction.
 
 Scan
 ~~~~
@@ -137,8 +197,10 @@ cycle.
 Pipeline
 ~~~~~~~~
 
-=====  ========================  =======================================================Stage  Unit                      Work
-=====  ========================  =======================================================Q      instruction input         registers the next instruction from the EU's queue
+=====  ========================  =======================================================
+Stage  Unit                      Work
+=====  ========================  =======================================================
+Q      instruction input         registers the next instruction from the EU's queue
 D      decoder and splitter      splits the instruction into passes, rewrites each pass's
                                  register and subregister for src0, src1 and dst, flags illegal
                                  encodings, makes the hazard compare
@@ -156,6 +218,7 @@ W1     byte-enable scatter       the ALU result and its byte enables into the de
 W2     write stage               a whole-register write whose bank is free goes to the bank;
                                  any other goes to the merge buffer
 =====  ========================  =======================================================
+
 Every element is word or dword aligned, so the crossbars select 16-bit words,
 not bytes. Each output word of an operand picks one of the 32 words of the one
 or two registers that its region touches.
@@ -247,8 +310,10 @@ credit is released, and ``err_unmatched`` pulses.
 Sizes
 ~~~~~
 
-================  =====  ==============================================================Parameter         Value  Derivation
-================  =====  ==============================================================OPERAND_DEPTH     6      A pass that leaves A at cycle t is in R, M and G at t+1 to t+3 and
+================  =====  ==============================================================
+Parameter         Value  Derivation
+================  =====  ==============================================================
+OPERAND_DEPTH     6      A pass that leaves A at cycle t is in R, M and G at t+1 to t+3 and
                          in the FIFO from t+4. Issue must reserve room for the three passes
                          in R, M and G and the one being written. The pop of an always-ready
                          ALU is seen by A through a registered count one cycle late, and the
@@ -271,8 +336,17 @@ MERGE_DEPTH       2      The accepted depth nearest the 27,000 cells first estim
                          0.5 holds while no partial return uses the merge unit and the
                          entries' banks are free of pass reads, return writes and
                          whole-register writes.
-SEND_DEPTH        4      The credit loop from A to the send buffer and back is four cycles.
+SEND_DEPTH        8      A payload pass takes its credit in the cycle t in which it leaves A.
+                         Its register is read in t+1 and gathered in t+2, its beat stands in
+                         the partition's output register in t+3 and is written into the send
+                         buffer at the end of t+3. The pair arbiter pops it at the end of
+                         t+4 at the earliest, the send buffer registers the freed credit
+                         (``send_credit_q``, t+5), and the partition's interlock registers
+                         it again (t+6) before its registered stall lets the next pass leave
+                         A with it in t+7. The loop is seven cycles, so one beat a cycle
+                         from one EU needs at least seven credits, rounded up to 8.
 ================  =====  ==============================================================
+
 Top microarchitecture
 ---------------------
 
@@ -290,6 +364,13 @@ pass per cycle is sustained with half the fetch bandwidth to spare for fills.
 SIMD32 word code (two passes) needs all of it. Code of one-pass instructions
 (SIMD8, SIMD16 word) is limited by fetch to half a pass per cycle for each EU.
 Fill writes take priority over fetch.
+
+A partition sustains one pass per cycle on conflict-free code, with an ALU
+pipe that is always ready and returns each result within 8 cycles.
+Conflict-free code has at least two passes an instruction, reads the
+registers of the two sources of each pass from different banks, writes whole
+registers (ALU results and SEND responses alike) in banks that no pass reads,
+and reads no register that an earlier pass still has in flight.
 
 The send path takes whole SENDs from the four EUs' send buffers round robin
 onto ``dp_send_*``, in two levels (one for each pair of partitions, then one
@@ -431,8 +512,10 @@ top (918.756 x 266.220 um).
 
 Changes since the freeze:
 
-=========  ===========================================================Commit     Change and reason
-=========  ===========================================================a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
+=========  ===========================================================
+Commit     Change and reason
+=========  ===========================================================
+a6b81e8    The partition's bank arbiter takes ``reset_n && rst_n`` as its
            reset. The top's gate-level simulation, which models the
            partitions by their RTL, failed every run from one random start:
            the arbiter's assertion was live on the first clock edge, since
