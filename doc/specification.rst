@@ -84,9 +84,13 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
 asynchronously and released through a ``sync_2ff`` in their own domain. Core
 flip-flops use the synchronized reset as a synchronous reset, because no ASAP7
-scan flip-flop has an asynchronous reset. Every ready output is its flip-flop
-ANDed with the synchronized reset, whose assertion is asynchronous, so no
-transfer is accepted from the reset edge on.
+scan flip-flop has an asynchronous reset. Every ready output but
+``alu_result_ready`` is its flip-flop ANDed with the synchronized reset, whose
+assertion is asynchronous, so no transfer is accepted from the reset edge on.
+A partition clears its ``alu_result_ready`` flip-flop at the first edge of
+``clk`` in reset instead, as it does ``alu_issue_valid``, to keep its reset
+pin off every path to a top port. A result taken at that edge is dropped with
+the rest of the partition's state a cycle later.
 
 The top releases each port block from a synchronizer of its own, placed by
 the block's pins, so that no reset net runs the length of the spine. Each
@@ -96,8 +100,9 @@ than ``rst_n``. It is therefore not a port register and can be clocked late,
 with the partition's registers, and it releases the partition two cycles
 after the ports. Assertion still reaches every ready gate without a clock
 edge, through the clears of both synchronizers. Inside a partition the reset
-port drives only the two ready gates, the operand FIFO's head valid and one
-local reset flip-flop, which resets everything else a cycle later.
+port drives only the ``inst_ready`` gate, the clears of ``alu_result_ready``
+and the operand FIFO's head valid, and one local reset flip-flop, which resets
+everything else a cycle later.
 
 After ``rst_n`` rises, ``fill_ready`` and ``dispatch_ready`` rise at the
 third edge of ``clk`` and the partitions' readies at the sixth. Returns enter

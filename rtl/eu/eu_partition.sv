@@ -64,7 +64,8 @@ module eu_partition #(
   endfunction
 
   // Register the reset
-  // The port drives only this flop, the two ready gates and the ALU issue valid, so it stays a short branch. The
+  // The port drives only this flop, the inst_ready gate and the clears of the ALU result ready and issue valid, so
+  // it stays a short branch. inst_ready is not a top port, so its gate is the one arc from rst_n to an output. The
   // rest of the partition enters and leaves reset a cycle after rst_n, while the readies are already held low.
   logic reset_n;
 

@@ -68,7 +68,7 @@ module eu_write_stage (
   logic         w1_load;
   logic         done;
 
-  assign alu_result_ready = ready_flop & port_rst_n;
+  assign alu_result_ready = ready_flop;
   assign result_take = alu_result_valid & alu_result_ready;
 
   gated_register #(.WIDTH(288)) u_result (
@@ -150,10 +150,19 @@ module eu_write_stage (
     if (!rst_n) begin
       result_valid <= 1'b0;
       w1_valid <= 1'b0;
-      ready_flop <= 1'b0;
     end else begin
       result_valid <= result_valid_next;
       w1_valid <= w1_valid_next;
+    end
+  end
+
+  // Drop the ready at the first edge in reset
+  // The rest of the partition enters reset a cycle later, but alu_result_ready must fall at once. A pin gate
+  // here would give the partition a combinational path from rst_n to a port.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      ready_flop <= 1'b0;
+    end else begin
       ready_flop <= !(result_valid_next & w1_valid_next) | free_two_after;
     end
   end
