@@ -177,7 +177,8 @@ A pass leaves stage A when none of these holds:
   has been written);
 - a source or destination register lies in its thread's outstanding SEND
   response range;
-- the merge buffer is full;
+- every ALU entry of the merge buffer is taken and the pass reads the bank of
+  one of them;
 - the operand FIFO has no room for the pass and every pass ahead of it;
 - the pass is a SEND payload pass and holds no send credit;
 - the pass is the first of a SEND with a response and its thread still has a
@@ -211,8 +212,10 @@ In each cycle a bank serves, in this order: a return write that is due, a
 merge entry that has waited ``MERGE_PATIENCE`` cycles, the issuing pass's
 reads, and other merge-buffer reads and write-backs. The first two are known
 from flip-flops one cycle ahead, so a pass whose banks they claim waits one
-cycle in A. When the merge buffer is full, issue stalls so that write-backs
-get their banks.
+cycle in A. While every ALU entry is taken, a pass that reads the bank of one
+of them waits in A, so that the entries get their banks for the read and the
+write-back. The merge buffer gives that flag and the entries' banks from
+flip-flops. Passes that read other banks still issue.
 
 A claim takes its bank for one cycle, and costs a pass at most that cycle:
 the pass loses one cycle in A for each claim on a bank that it would read in
@@ -234,9 +237,14 @@ entry is merged into it, newer bytes over older. An entry whose mask is not
 full reads the old register when its bank is free, fills the unmasked bytes,
 and writes the register back when its bank is free. A whole-register write,
 from the ALU or a return, to a register that has an entry is merged into the
-entry and never written past it. ``alu_result_ready`` falls when the buffer
-could not take the writes of the results already accepted, so a result is
-never lost.
+entry and never written past it.
+
+``alu_result_ready`` is a flip-flop. While both write stages hold a result,
+it stays high only if the write that reaches W2 next can retire in that
+cycle, so a result is never lost. That write needs a free ALU entry for each
+register write that matches no entry, except a whole-register write whose
+bank no return write, patient entry or pass in A or D can take. A write that
+merges into a live entry needs none.
 
 SEND and returns
 ~~~~~~~~~~~~~~~~
@@ -273,9 +281,12 @@ MERGE_DEPTH       2      The accepted depth nearest the 27,000 cells first estim
                          of each write (read, fill, write-back) and takes its next write in
                          the write-back cycle, so two entries could carry 2 / 3 = 0.67 writes
                          a cycle and do not set the limit. One entry would give 1 / 3. The
-                         0.5 holds while no partial return uses the merge unit and the
-                         entries' banks are free of pass reads, return writes and
-                         whole-register writes.
+                         result ready and issue wait only for an entry that the next write
+                         needs, so two entries reach the 0.5. A write to a register that
+                         has a live entry merges into it without an operation of its own,
+                         so such writes can come at one a cycle. The 0.5 holds while no
+                         partial return uses the merge unit and the entries' banks are free
+                         of pass reads, return writes and whole-register writes.
 SEND_DEPTH        4      The credit loop from A to the send buffer and back is four cycles.
 ================  =====  ==============================================================
 Top microarchitecture

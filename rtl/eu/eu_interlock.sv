@@ -52,6 +52,7 @@ module eu_interlock #(
   input  logic [2:0] merge_thread [ENTRIES],
   input  logic [6:0] merge_reg [ENTRIES],
   input  logic       merge_alu_full,
+  input  logic [3:0] merge_alu_banks,
 
   // Outstanding responses as of the next cycle
   input  logic [7:0] response_outstanding_next,
@@ -185,6 +186,7 @@ module eu_interlock #(
   // Decide the stall of each side
   logic       side_stall [2];
   logic       claimed_banks [2];
+  logic       merge_banks [2];
   logic [3:0] claims;
 
   assign claims = return_claim | patience_claim;
@@ -287,6 +289,10 @@ module eu_interlock #(
     end
 
     assign claimed_banks[side] = (read_banks & claims) != '0;
+
+    // Hold only the reads that would keep a full merge buffer from its banks
+    assign merge_banks[side] = merge_alu_full && (read_banks & merge_alu_banks) != '0;
+
     assign final_phase = !side_split[side] || side_phase[side];
 
     always_comb begin
@@ -295,13 +301,13 @@ module eu_interlock #(
       end else if (side_illegal[side]) begin
         side_stall[side] = side_eot[side] && outstanding;
       end else if (side_send[side]) begin
-        side_stall[side] = source_hazard || response_hazard || merge_alu_full
+        side_stall[side] = source_hazard || response_hazard || merge_banks[side]
                         || send_credits_next == '0
                         || (side_rlen[side] != 3'd0 && send_wait)
                         || (side_eot[side] && outstanding)
                         || claimed_banks[side];
       end else begin
-        side_stall[side] = source_hazard || response_hazard || merge_alu_full
+        side_stall[side] = source_hazard || response_hazard || merge_banks[side]
                         || (final_phase && operand_credits_next == '0)
                         || (final_phase && table_count_next >= COUNT_BITS'(ALU_INFLIGHT))
                         || (side_eot[side] && outstanding)

@@ -24,9 +24,10 @@ module eu_merge_buffer #(
   output logic                  high_hit,
   output logic                  free_one,
   output logic                  free_two,
-  output logic                  spare_two,
-  output logic                  spare_three,
-  output logic                  spare_four,
+  output logic                  low_hit_next,
+  output logic                  high_hit_next,
+  output logic                  free_one_next,
+  output logic                  free_two_next,
   input  logic                  low_request,
   input  logic [255:0]          low_data,
   input  logic [31:0]           low_mask,
@@ -71,7 +72,8 @@ module eu_merge_buffer #(
   output logic                  entry_valid [ENTRIES],
   output logic [2:0]            entry_thread [ENTRIES],
   output logic [6:0]            entry_reg [ENTRIES],
-  output logic                  alu_full
+  output logic                  alu_full,
+  output logic [3:0]            alu_banks
 );
 
   localparam int AGE_BITS = $clog2(MERGE_PATIENCE + 1);
@@ -114,12 +116,18 @@ module eu_merge_buffer #(
   // W2 matches come from flops, made a cycle ahead below
   logic [ENTRIES-1:0] low_match;
   logic [ENTRIES-1:0] high_match;
+  logic [ENTRIES-1:0] low_match_next;
+  logic [ENTRIES-1:0] high_match_next;
 
   assign low_hit = low_match != '0;
   assign high_hit = high_match != '0;
+  assign low_hit_next = low_match_next != '0;
+  assign high_hit_next = high_match_next != '0;
 
-  // Track the free ALU entries in flops, from the entries as they will be after each edge
+  // Track the free ALU entries and their banks in flops, from the entries as they will be after each edge
   logic [MERGE_DEPTH-1:0] valid_next;
+  logic [3:0]             bank_next [MERGE_DEPTH];
+  logic [3:0]             alu_banks_next;
   logic [MERGE_DEPTH-1:0] free_next;
   logic [MERGE_DEPTH-1:0] first_free_next;
   logic [MERGE_DEPTH-1:0] other_free_next;
@@ -131,6 +139,18 @@ module eu_merge_buffer #(
   assign first_free_next = free_next & (~free_next + MERGE_DEPTH'(1));
   assign other_free_next = free_next & ~first_free_next;
   assign second_free_next = other_free_next & (~other_free_next + MERGE_DEPTH'(1));
+  assign free_one_next = first_free_next != '0;
+  assign free_two_next = second_free_next != '0;
+
+  // Collect the banks of the live ALU entries
+  always_comb begin
+    alu_banks_next = '0;
+    for (int entry = 0; entry < MERGE_DEPTH; entry++) begin
+      if (valid_next[entry]) begin
+        alu_banks_next |= bank_next[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,11 +158,13 @@ module eu_merge_buffer #(
       second_free <= MERGE_DEPTH'(2);
       free_one <= 1'b1;
       free_two <= 1'b1;
+      alu_banks <= '0;
     end else begin
       first_free <= first_free_next;
       second_free <= second_free_next;
-      free_one <= first_free_next != '0;
-      free_two <= second_free_next != '0;
+      free_one <= free_one_next;
+      free_two <= free_two_next;
+      alu_banks <= alu_banks_next;
     end
   end
 
@@ -337,6 +359,7 @@ module eu_merge_buffer #(
     logic         next_high_now;
     logic         next_low_taken;
     logic         next_high_taken;
+    logic [3:0]   claimed_bank;
 
     assign fill_now = fill_valid && fill_entry[entry];
     assign done_now = pick[entry] && entry_full[entry];
@@ -345,8 +368,12 @@ module eu_merge_buffer #(
     assign kept = entry_valid[entry] && !done_now;
     assign credit_freed[entry] = done_now && owes_credit;
 
+    assign claimed_bank = return_target[entry] ? return_bank_onehot
+                        : (low_target[entry] ? low_bank_onehot : high_bank_onehot);
+
     if (entry < MERGE_DEPTH) begin : g_valid_next
       assign valid_next[entry] = claimed || kept;
+      assign bank_next[entry] = claimed ? claimed_bank : entry_bank[entry];
     end
     assign return_merged[entry] = return_target[entry] && !allocate;
 
@@ -379,20 +406,27 @@ module eu_merge_buffer #(
     assign next_high_taken = return_target[entry] ? return_high_match
                            : (low_target[entry] ? alloc_high_match[0] : alloc_high_match[1]);
 
+    always_comb begin
+      if (claimed) begin
+        low_match_next[entry] = next_load ? next_low_taken
+                              : low_target[entry] || (return_target[entry] && return_thread == write_thread
+                                                      && return_reg == low_reg);
+        high_match_next[entry] = next_load ? next_high_taken
+                               : high_target[entry] || (return_target[entry] && return_thread == write_thread
+                                                        && return_reg == high_reg);
+      end else begin
+        low_match_next[entry] = next_load ? kept && next_low_now : low_match[entry] && kept;
+        high_match_next[entry] = next_load ? kept && next_high_now : high_match[entry] && kept;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         low_match[entry] <= 1'b0;
         high_match[entry] <= 1'b0;
-      end else if (claimed) begin
-        low_match[entry] <= next_load ? next_low_taken
-                          : low_target[entry] || (return_target[entry] && return_thread == write_thread
-                                                  && return_reg == low_reg);
-        high_match[entry] <= next_load ? next_high_taken
-                           : high_target[entry] || (return_target[entry] && return_thread == write_thread
-                                                    && return_reg == high_reg);
       end else begin
-        low_match[entry] <= next_load ? kept && next_low_now : low_match[entry] && kept;
-        high_match[entry] <= next_load ? kept && next_high_now : high_match[entry] && kept;
+        low_match[entry] <= low_match_next[entry];
+        high_match[entry] <= high_match_next[entry];
       end
     end
 
@@ -430,8 +464,7 @@ module eu_merge_buffer #(
       if (claimed) begin
         entry_thread[entry] <= return_target[entry] ? return_thread : write_thread;
         entry_reg[entry] <= return_target[entry] ? return_reg : (low_target[entry] ? low_reg : high_reg);
-        entry_bank[entry] <= return_target[entry] ? return_bank_onehot
-                           : (low_target[entry] ? low_bank_onehot : high_bank_onehot);
+        entry_bank[entry] <= claimed_bank;
         entry_mask[entry] <= write_mask;
       end else if (write_now || fill_now) begin
         entry_mask[entry] <= entry_mask[entry] | write_mask | {32{fill_now}};
@@ -445,20 +478,6 @@ module eu_merge_buffer #(
       end
     end
   end
-
-  // Count the ALU entries that stay free through this cycle's return write, for the result ready
-  logic [3:0] spare_count;
-
-  always_comb begin
-    spare_count = '0;
-    for (int entry = 0; entry < MERGE_DEPTH; entry++) begin
-      spare_count += 4'(!entry_valid[entry] && !return_target[entry]);
-    end
-  end
-
-  assign spare_two = spare_count >= 4'd2;
-  assign spare_three = spare_count >= 4'd3;
-  assign spare_four = spare_count >= 4'd4;
 
   assign return_written = credit_freed != '0;
   assign return_merge_done = return_merged != '0;

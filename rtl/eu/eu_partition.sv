@@ -374,6 +374,7 @@ module eu_partition #(
   logic [2:0]       merge_thread [ENTRIES];
   logic [6:0]       merge_reg [ENTRIES];
   logic             merge_alu_full;
+  logic [3:0]       merge_alu_banks;
   logic [7:0]       response_outstanding_next;
   logic [6:0]       response_rreg_next [8];
   logic [2:0]       response_rlen_next [8];
@@ -472,6 +473,7 @@ module eu_partition #(
     .merge_thread         (merge_thread),
     .merge_reg            (merge_reg),
     .merge_alu_full       (merge_alu_full),
+    .merge_alu_banks      (merge_alu_banks),
     .response_outstanding_next (response_outstanding_next),
     .response_rreg_next   (response_rreg_next),
     .response_rlen_next   (response_rlen_next),
@@ -912,9 +914,10 @@ module eu_partition #(
   logic         high_hit;
   logic         free_one;
   logic         free_two;
-  logic         spare_two;
-  logic         spare_three;
-  logic         spare_four;
+  logic         low_hit_next;
+  logic         high_hit_next;
+  logic         free_one_next;
+  logic         free_two_next;
   logic         low_request;
   logic         high_request;
   logic [255:0] low_data;
@@ -933,6 +936,18 @@ module eu_partition #(
 
   // Full ALU writes take a bank after return writes, a patient entry and issue reads
   assign w2_busy = return_busy | patience_busy | read_enable;
+
+  // Bound the banks that these can take in the next cycle
+  // The pass in A then is the one in A or in D now, and the return and patience claims are made a cycle ahead.
+  logic [3:0] a_read_banks;
+  logic [3:0] d_read_banks;
+  logic [3:0] issue_banks_next;
+  logic [3:0] w2_busy_next;
+
+  assign a_read_banks = a_read_onehot[0] | a_read_onehot[1] | a_read_onehot[2] | a_read_onehot[3];
+  assign d_read_banks = d_read_onehot[0] | d_read_onehot[1] | d_read_onehot[2] | d_read_onehot[3];
+  assign issue_banks_next = (a_valid ? a_read_banks : 4'd0) | (d_valid ? d_read_banks : 4'd0);
+  assign w2_busy_next = return_claim | patience_claim | issue_banks_next;
 
   eu_write_stage u_write (
     .clk               (clk),
@@ -953,6 +968,7 @@ module eu_partition #(
     .result_word8      (result_word8),
     .retire            (retire),
     .bank_busy         (w2_busy),
+    .bank_busy_next    (w2_busy_next),
     .candidate_busy    (candidate_busy),
     .low_bank_write    (low_bank_write),
     .low_bank_select   (low_bank_select),
@@ -969,9 +985,10 @@ module eu_partition #(
     .high_hit          (high_hit),
     .free_one          (free_one),
     .free_two          (free_two),
-    .spare_two         (spare_two),
-    .spare_three       (spare_three),
-    .spare_four        (spare_four),
+    .low_hit_next      (low_hit_next),
+    .high_hit_next     (high_hit_next),
+    .free_one_next     (free_one_next),
+    .free_two_next     (free_two_next),
     .low_request       (low_request),
     .high_request      (high_request),
     .low_data          (low_data),
@@ -1002,9 +1019,10 @@ module eu_partition #(
     .high_hit              (high_hit),
     .free_one              (free_one),
     .free_two              (free_two),
-    .spare_two             (spare_two),
-    .spare_three           (spare_three),
-    .spare_four            (spare_four),
+    .low_hit_next          (low_hit_next),
+    .high_hit_next         (high_hit_next),
+    .free_one_next         (free_one_next),
+    .free_two_next         (free_two_next),
     .low_request           (low_request),
     .low_data              (low_data),
     .low_mask              (low_mask),
@@ -1041,7 +1059,8 @@ module eu_partition #(
     .entry_valid           (merge_valid),
     .entry_thread          (merge_thread),
     .entry_reg             (merge_reg),
-    .alu_full              (merge_alu_full)
+    .alu_full              (merge_alu_full),
+    .alu_banks             (merge_alu_banks)
   );
 
   // Bank arbiter

@@ -24,6 +24,7 @@ module eu_write_stage (
 
   // Bank writes in W2
   input  logic [3:0]   bank_busy,
+  input  logic [3:0]   bank_busy_next,
   output logic [3:0]   candidate_busy,
   output logic         low_bank_write,
   output logic         low_bank_select,
@@ -42,9 +43,10 @@ module eu_write_stage (
   input  logic         high_hit,
   input  logic         free_one,
   input  logic         free_two,
-  input  logic         spare_two,
-  input  logic         spare_three,
-  input  logic         spare_four,
+  input  logic         low_hit_next,
+  input  logic         high_hit_next,
+  input  logic         free_one_next,
+  input  logic         free_two_next,
   output logic         low_request,
   output logic         high_request,
   output logic [255:0] low_data,
@@ -120,31 +122,57 @@ module eu_write_stage (
   // at the register start, 32 bytes in the pass and every enable set.
   logic [3:0] low_bank_onehot;
   logic       low_full;
+  logic [3:0] next_bank_onehot;
+  logic       next_full;
 
   assign next_load = w1_load;
   assign next_thread = held_thread;
   assign next_low_reg = held_reg;
   assign next_high_reg = held_reg + 7'd1;
+  assign next_bank_onehot = 4'b0001 << (next_low_reg[1:0] + next_low_reg[3:2]);
+  assign next_full = held_horizontal == 2'd1 && held_start[4:1] == 4'd0 && !held_word8 && &result_be;
 
   always_ff @(posedge clk) begin
     if (w1_load) begin
       write_thread <= next_thread;
       low_reg <= next_low_reg;
       high_reg <= next_high_reg;
-      low_bank_onehot <= 4'b0001 << (next_low_reg[1:0] + next_low_reg[3:2]);
-      low_full <= held_horizontal == 2'd1 && held_start[4:1] == 4'd0 && !held_word8 && &result_be;
+      low_bank_onehot <= next_bank_onehot;
+      low_full <= next_full;
     end
   end
 
   // Move results along and keep room for one more
-  // With both stages full, ready stays high while two merge entries are sure to be free after this edge, so
-  // that W2 retires in the next cycle whatever it holds and the stages move at one result per cycle.
+  // With both stages full, ready stays high only if W2 is sure to retire in the next cycle. That needs a free
+  // merge entry for each write of the next W2 that hits no entry, except a whole low register whose bank no
+  // return, patient entry or issue read can take.
   logic result_valid_next;
   logic w1_valid_next;
-  logic free_two_after;
+  logic low_valid;
+  logic high_valid;
+  logic next_low_valid;
+  logic next_high_valid;
+  logic next_low_whole;
+  logic [3:0] next_low_bank;
+  logic next_low_direct;
+  logic next_low_needs;
+  logic next_high_needs;
+  logic next_retires;
 
   assign result_valid_next = result_take | (result_valid & !w1_load);
   assign w1_valid_next = w1_load | (w1_valid & !done);
+
+  // Count the entries that the next W2 needs
+  assign next_low_valid = w1_load ? window_mask[31:0] != '0 : low_valid;
+  assign next_high_valid = w1_load ? window_mask[63:32] != '0 : high_valid;
+  assign next_low_whole = w1_load ? next_full : low_full;
+  assign next_low_bank = w1_load ? next_bank_onehot : low_bank_onehot;
+  assign next_low_direct = next_low_whole && (bank_busy_next & next_low_bank) == '0;
+  assign next_low_needs = next_low_valid && !low_hit_next && !next_low_direct;
+  assign next_high_needs = next_high_valid && !high_hit_next;
+  assign next_retires = !(next_low_needs || next_high_needs)
+                     || (free_one_next && !(next_low_needs && next_high_needs))
+                     || free_two_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,14 +191,12 @@ module eu_write_stage (
     if (!rst_n || !port_rst_n) begin
       ready_flop <= 1'b0;
     end else begin
-      ready_flop <= !(result_valid_next & w1_valid_next) | free_two_after;
+      ready_flop <= !(result_valid_next & w1_valid_next) | next_retires;
     end
   end
 
   // Route each register write to its bank or the merge buffer
   // The merge buffer keeps its operations off a candidate's bank, so this choice does not wait for its pick.
-  logic low_valid;
-  logic high_valid;
   logic low_candidate;
   logic low_direct;
   logic low_merge;
@@ -198,14 +224,5 @@ module eu_write_stage (
   assign low_bank_select = low_candidate;
   assign low_request = done && low_merge;
   assign high_request = done && high_valid;
-
-  // Count the entries that this cycle's writes can still take
-  always_comb begin
-    case ({low_allocates, high_allocates})
-      2'b00:   free_two_after = spare_two;
-      2'b11:   free_two_after = spare_four;
-      default: free_two_after = spare_three;
-    endcase
-  end
 
 endmodule
