@@ -23,6 +23,7 @@ module alu_model
   input  int           ready_pct,
   input  int           result_pct,
   input  int           partial_pct,
+  input  logic         be_by_opcode,
   input  int           seed,
   input  logic         hold,
   output int           in_flight
@@ -72,7 +73,7 @@ module alu_model
         thread = ctrl[13:11];
         latency = latency_min + ($urandom % (latency_max - latency_min + 1));
         entry.data = alu_result(ctrl[7:0], ctrl[8], src0, src1);
-        entry.be = alu_be(seed, EU, thread, count[thread], partial_pct);
+        entry.be = be_by_opcode ? opcode_be(ctrl[7:0]) : alu_be(seed, EU, thread, count[thread], partial_pct);
         count[thread]++;
         entry.due = cycle + latency;
         if (entry.due < last_due)

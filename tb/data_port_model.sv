@@ -32,6 +32,9 @@ module data_port_model
   input  logic         align,
   input  int           align_phase,
   input  logic [7:0]   read_bank,
+  input  logic         hold_returns,
+  input  int           burst_beats,
+  input  int           burst_period,
   output int           outstanding
 );
 
@@ -48,6 +51,9 @@ module data_port_model
   beat_t  waiting [$];
   beat_t  injected [$];
   longint cycle;
+  longint burst_start;
+  int     burst_count;
+  int     last_eu;
 
   initial begin
     send_ready = 0;
@@ -59,6 +65,9 @@ module data_port_model
     ret_data = 0;
     cycle = 0;
     outstanding = 0;
+    burst_start = 0;
+    burst_count = 0;
+    last_eu = 3;
   end
 
   // Queue a beat that matches nothing, at once or among the responses after a delay
@@ -126,6 +135,12 @@ module data_port_model
         end
       end
 
+      // Start a new burst window
+      if (burst_period > 0 && cycle >= burst_start + burst_period) begin
+        burst_start = cycle;
+        burst_count = 0;
+      end
+
       // Offer the next beat
       if (!ret_valid || ret_ready) begin
         int pick;
@@ -140,7 +155,9 @@ module data_port_model
           void'(injected.pop_front());
         end else begin
           for (int i = 0; i < waiting.size(); i++) begin
-            if (waiting[i].due > cycle)
+            if (waiting[i].due > cycle || hold_returns)
+              continue;
+            if (burst_period > 0 && burst_count >= burst_beats)
               continue;
 
             // Hold an extra beat until its response is complete
@@ -153,7 +170,23 @@ module data_port_model
             if (!shuffle || ($urandom % 2) == 0)
               break;
           end
+
+          // Turn to the next EU in burst mode
+          if (burst_period > 0 && pick >= 0)
+            for (int step = 1; step <= 4; step++) begin
+              int found;
+              found = -1;
+              for (int i = 0; i < waiting.size() && found < 0; i++)
+                if (waiting[i].eu == (last_eu + step) % 4 && waiting[i].due <= cycle && !waiting[i].extra)
+                  found = i;
+              if (found >= 0) begin
+                pick = found;
+                break;
+              end
+            end
           if (pick >= 0 && ($urandom % 100) < ret_pct) begin
+            burst_count++;
+            last_eu = waiting[pick].eu;
             ret_valid <= 1;
             ret_eu <= waiting[pick].eu;
             ret_thread <= waiting[pick].thread;

@@ -143,6 +143,15 @@ package splitseq_ref_pkg;
     endcase
   endfunction
 
+  // Result byte enables chosen by opcode bits 6 and 5, for runs that set the mask of each instruction
+  function automatic bit [31:0] opcode_be(bit [7:0] opcode);
+    case (opcode[6:5])
+      2'b01: return 32'h0000ffff;
+      2'b10: return 32'hffff0000;
+      default: return '1;
+    endcase
+  endfunction
+
   // Source region byte address of instruction channel c
   function automatic int source_address(decoded_t d, int s, int c);
     return 32 * d.src_reg[s] + d.src_sub[s]
@@ -371,10 +380,12 @@ package splitseq_ref_pkg;
     bit [127:0] imem [IMEM_WORDS];
     int seed;
     int partial_pct;
+    bit be_by_opcode;
 
     function new();
       seed = 1;
       partial_pct = 0;
+      be_by_opcode = 0;
       illegal_seen = 0;
       forget_all();
     endfunction
@@ -517,7 +528,7 @@ package splitseq_ref_pkg;
 
       // Result and known elements
       result = alu_result(d.opcode, d.dword, item.src0, item.src1);
-      enables = alu_be(seed, eu, slot, alu_count[eu][slot], partial_pct);
+      enables = be_by_opcode ? opcode_be(d.opcode) : alu_be(seed, eu, slot, alu_count[eu][slot], partial_pct);
       alu_count[eu][slot]++;
       for (int i = 0; i < 32 / d.esize; i++) begin
         bit lane_known;

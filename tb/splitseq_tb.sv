@@ -155,6 +155,7 @@ module splitseq_tb;
   int   alu_ready_pct [EUS] = '{100, 100, 100, 100};
   int   alu_result_pct = 100;
   int   alu_partial_pct = 0;
+  logic be_by_opcode = 0;
   logic alu_hold [EUS] = '{0, 0, 0, 0};
   int   alu_in_flight [EUS];
   int   send_ready_pct = 100;
@@ -166,6 +167,10 @@ module splitseq_tb;
   logic ret_align = 0;
   int   ret_align_phase = 0;
   logic [7:0] read_bank = '0;
+  logic hold_returns = 0;
+  int   burst_beats = 0;
+  int   burst_period = 0;
+  int   merge_depth = 2;
   int   next_bank [EUS];
   int   dp_outstanding;
 
@@ -187,6 +192,7 @@ module splitseq_tb;
       .ready_pct    (alu_ready_pct[n]),
       .result_pct   (alu_result_pct),
       .partial_pct  (alu_partial_pct),
+      .be_by_opcode (be_by_opcode),
       .seed         (seed),
       .hold         (alu_hold[n]),
       .in_flight    (alu_in_flight[n])
@@ -221,6 +227,9 @@ module splitseq_tb;
     .align          (ret_align),
     .align_phase    (ret_align_phase),
     .read_bank      (read_bank),
+    .hold_returns   (hold_returns),
+    .burst_beats    (burst_beats),
+    .burst_period   (burst_period),
     .outstanding    (dp_outstanding)
   );
 
@@ -2207,9 +2216,246 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Issue cycles lost
+  // A cycle is lost for an EU when its ALU shows alu<n>_issue_ready, the EU has ALU passes still due by
+  // the reference model, and no pass is taken. Beats that write a bank in pass_banks are counted too.
+  bit       count_lost = 0;
+  int       lost_cycles [EUS];
+  int       claim_beats [EUS];
+  bit [3:0] pass_banks = 4'b0011;
+
+  function automatic int passes_due(int eu);
+    int total;
+    total = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      total += model.alu_queue[eu][slot].size();
+    return total;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && count_lost) begin
+      for (int n = 0; n < EUS; n++)
+        if (alu_issue_ready[n] && alu_issue_valid[n] !== 1'b1 && passes_due(n) > 0)
+          lost_cycles[n]++;
+      if (dp_ret_valid && dp_ret_ready === 1'b1 && pass_banks[register_bank(dp_ret_reg)])
+        claim_beats[dp_ret_eu]++;
+    end
+  end
+
+  task automatic clear_lost();
+    foreach (lost_cycles[n]) begin
+      lost_cycles[n] = 0;
+      claim_beats[n] = 0;
+    end
+  endtask
+
+  // Partial rewrites of one register pair
+  //
+  // Every EU runs one thread of SIMD32 word instructions that read r0 and r1 as scalars (banks 0 and 1)
+  // and write r2 and r3 (banks 2 and 3) with half-register byte enables. Every pass is a partial register
+  // write whose banks are free of pass reads, return writes and whole-register writes, so the merge unit
+  // must take one every two cycles at least. At MERGE_DEPTH 6 the stream must issue in every cycle of the
+  // window. The window leaves out 64 cycles after the first pass and before the last.
+  localparam int REWRITE_IP = 0;
+  localparam int REWRITE_LENGTH = 400;
+  localparam int REWRITE_EDGE = 64;
+
+  task automatic test_partial_rewrite();
+    bit [127:0] words [$];
+    real lowest;
+    string line;
+
+    // Load, stream and dump
+    for (int i = 0; i < REWRITE_LENGTH; i++)
+      words.push_back(isa::alu((1 + i % 3) | ((1 + i % 2) << 5), 2, 0, 2, isa::region(0, 0, 0, 0, 0),
+                               isa::region(1, 0, 0, 0, 0), i == REWRITE_LENGTH - 1));
+    load(REWRITE_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 1);
+
+    // Run one thread on every EU
+    $display("partial rewrites of r2 and r3, MERGE_DEPTH %0d", merge_depth);
+    be_by_opcode = 1;
+    model.be_by_opcode = 1;
+    alu_latency_min = 8;
+    alu_latency_max = 8;
+    foreach (issue_log[eu])
+      issue_log[eu].delete();
+    log_issues = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, REWRITE_IP);
+    wait_idle();
+    log_issues = 0;
+
+    // Count passes inside the window
+    lowest = 10;
+    line = "passes per cycle:";
+    for (int eu = 0; eu < EUS; eu++) begin
+      longint first;
+      longint last;
+      int passes;
+      int length;
+      real rate;
+      if (issue_log[eu].size() != 2 * REWRITE_LENGTH) begin
+        fail($sformatf("EU%0d: %0d passes seen, expected %0d", eu, issue_log[eu].size(), 2 * REWRITE_LENGTH));
+        continue;
+      end
+      first = issue_log[eu][0].cycle + REWRITE_EDGE;
+      last = issue_log[eu][$].cycle - REWRITE_EDGE;
+      length = int'(last - first);
+      passes = 0;
+      foreach (issue_log[eu][i])
+        if (issue_log[eu][i].cycle >= first && issue_log[eu][i].cycle < last)
+          passes++;
+      rate = real'(passes) / real'(length);
+      line = {line, $sformatf(" %0.3f", rate)};
+      if (rate < lowest)
+        lowest = rate;
+      if (merge_depth >= 6 && passes != length)
+        fail($sformatf("EU%0d issued %0d passes in %0d cycles at MERGE_DEPTH %0d, expected one a cycle", eu,
+                       passes, length, merge_depth));
+      else if (passes < length / 2 - 1)
+        fail($sformatf("EU%0d issued %0d partial writes in %0d cycles, below one every two cycles", eu,
+                       passes, length));
+    end
+    $display("%s", line);
+    $display("FIGURE partial_rewrite_rate_pct %0.1f", 100.0 * lowest);
+
+    be_by_opcode = 0;
+    model.be_by_opcode = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 1);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Bank claims of return writes and partial writes against a steady stream
+  //
+  // Eight threads on every EU run SIMD32 word instructions that read r0 and r1 (banks 0 and 1) and write
+  // r2 and r3 whole, one pass a cycle. Threads 0 to 3 first send a SEND with a response to r16 to r19,
+  // one register in each bank. The data port holds the responses over a first window, then returns them
+  // as full beats, four every 25 cycles, over a second window of the same length. Each beat into r16 or
+  // r17 claims a bank that the next pass reads and costs one cycle, and one into r18 or r19 costs none,
+  // so the second window must lose exactly as many cycles more than the first as there were beats into
+  // banks 0 and 1.
+  //
+  // The stream is then run on one EU at a time, so that fetch keeps its queue full, without SENDs and with
+  // thread 0 writing half of r4 (bank 1) from a SIMD8 dword instruction every eighth instruction. Each
+  // such entry claims bank 1 at most twice, so it may cost at most two cycles over the same stream with
+  // those instructions writing r2 whole.
+  localparam int CLAIM_SEND_IP = 0;
+  localparam int CLAIM_IP = 100;
+  localparam int CLAIM_PARTIAL_IP = 200;
+  localparam int CLAIM_WHOLE_IP = 300;
+  localparam int CLAIM_LENGTH = 96;
+  localparam int CLAIM_SETTLE = 200;
+  localparam int CLAIM_WINDOW = 480;
+
+  task automatic test_bank_claims();
+    bit [127:0] words [$];
+    int held [EUS];
+    int partial_lost [EUS];
+
+    // Stream programs, with and without a first SEND
+    for (int code = 0; code < 4; code++) begin
+      words.delete();
+      if (code == 0)
+        words.push_back(isa::send(0, 1, 16, 4, {2'b00, 30'($urandom)}));
+      for (int i = words.size(); i < CLAIM_LENGTH; i++) begin
+        bit last;
+        last = i == CLAIM_LENGTH - 1;
+        if (code >= 2 && i % 8 == 7)
+          words.push_back(isa::alu(code == 2 ? 8'h21 : 8'h01, 0, 1, code == 2 ? 4 : 2,
+                                   isa::region(0, 0, 0, 0, 0), isa::region(1, 0, 0, 0, 0), last));
+        else
+          words.push_back(isa::alu(1 + i % 3, 2, 0, 2, isa::region(0, 0, 0, 0, 0), isa::region(1, 0, 0, 0, 0),
+                                   last));
+      end
+      load(CLAIM_SEND_IP + 100 * code, words);
+    end
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, SLOTS);
+
+    be_by_opcode = 1;
+    model.be_by_opcode = 1;
+    alu_latency_min = 8;
+    alu_latency_max = 8;
+
+    // Responses held, then returned
+    $display("return writes against a steady stream, MERGE_DEPTH %0d", merge_depth);
+    hold_returns = 1;
+    burst_beats = 4;
+    burst_period = 25;
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int eu = 0; eu < EUS; eu++)
+        dispatch(eu, slot, slot < 4 ? CLAIM_SEND_IP : CLAIM_IP);
+    cycles(CLAIM_SETTLE);
+    clear_lost();
+    count_lost = 1;
+    cycles(CLAIM_WINDOW);
+    foreach (held[n])
+      held[n] = lost_cycles[n];
+    clear_lost();
+    hold_returns = 0;
+    cycles(CLAIM_WINDOW);
+    count_lost = 0;
+    for (int eu = 0; eu < EUS; eu++) begin
+      int lost;
+      lost = lost_cycles[eu] - held[eu];
+      $display("  EU%0d: %0d issue cycles lost with responses held, %0d with returns, %0d beats into banks 0 and 1",
+               eu, held[eu], lost_cycles[eu], claim_beats[eu]);
+      if (passes_due(eu) == 0)
+        fail($sformatf("EU%0d: the stream ended inside the return window", eu));
+      if (claim_beats[eu] != 8)
+        fail($sformatf("EU%0d: %0d beats into banks 0 and 1 inside the window, expected 8", eu, claim_beats[eu]));
+      if (lost != claim_beats[eu])
+        fail($sformatf("EU%0d: returns cost %0d issue cycles, expected one for each of the %0d beats into banks that passes read",
+                       eu, lost, claim_beats[eu]));
+    end
+    wait_idle();
+    burst_beats = 0;
+    burst_period = 0;
+
+    // Partial writes to a bank that every pass reads, one EU at a time
+    for (int eu = 0; eu < EUS; eu++) begin
+      int writes;
+      int lost [2];
+      writes = CLAIM_LENGTH / 8;
+      for (int run = 0; run < 2; run++) begin
+        clear_lost();
+        count_lost = 1;
+        for (int slot = 0; slot < SLOTS; slot++)
+          dispatch(eu, slot, slot == 0 ? (run == 0 ? CLAIM_PARTIAL_IP : CLAIM_WHOLE_IP) : CLAIM_IP);
+        wait_idle();
+        count_lost = 0;
+        lost[run] = lost_cycles[eu];
+      end
+      $display("  EU%0d: %0d issue cycles lost with %0d partial writes of r4, %0d with whole writes of r2",
+               eu, lost[0], writes, lost[1]);
+      if (lost[0] - lost[1] > 2 * writes)
+        fail($sformatf("EU%0d: %0d partial writes to a bank that every pass reads cost %0d issue cycles, above two each",
+                       eu, writes, lost[0] - lost[1]));
+    end
+
+    be_by_opcode = 0;
+    model.be_by_opcode = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    $display("dump registers");
+    run_on_slots(DUMP_IP, SLOTS);
+    check_error(0);
+    check_status(0);
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
+    if ($value$plusargs("merge_depth=%d", merge_depth))
+      $display("MERGE_DEPTH %0d in the RTL under test", merge_depth);
     void'($urandom(seed));
     model.seed = seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -2239,6 +2485,8 @@ module splitseq_tb;
       end
       "send_pressure": test_send_pressure();
       "partial_writes": test_partial_writes();
+      "partial_rewrite": test_partial_rewrite();
+      "bank_claims": test_bank_claims();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();

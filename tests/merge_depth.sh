@@ -1,5 +1,5 @@
 #!/bin/sh
-# Random, merge and partial-write runs at merge-buffer depths 4 and 6
+# Random, merge, partial-write and bank-claim runs at merge-buffer depths 4 and 6
 #
 # The bench may not override parameters, so each depth gets a copy of rtl/
 # with the default of MERGE_DEPTH changed.
@@ -39,9 +39,11 @@ for depth in 4 6; do
   fi
 
   # Run
-  for run in "+test=random +seed=1" "+test=random +seed=2" "+test=merge +seed=3" "+test=partial_writes"; do
+  # The bench cannot read the depth from the design, so it is told with +merge_depth
+  for run in "+test=random +seed=1" "+test=random +seed=2" "+test=merge +seed=3" "+test=partial_writes" \
+      "+test=partial_rewrite" "+test=bank_claims"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
-    "$dir/obj/Vsplitseq_tb" $run +period_ns=1.176 > "$dir/$name.log" 2>&1 || true
+    "$dir/obj/Vsplitseq_tb" $run +merge_depth=$depth +period_ns=1.176 > "$dir/$name.log" 2>&1 || true
     # Skip the simulator's own closing lines
     last=$(grep -v '^- ' "$dir/$name.log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$dir/$name.log"; then
