@@ -2451,6 +2451,57 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // STATUS across presetn while slots are busy
+  //
+  // Slot 3 of every EU waits at its EOT for a response that the data port holds, so STATUS must read
+  // 0x08080808 throughout. presetn is held low over four pclk edges before each read. The reads are under
+  // way at the release, or have their setup phase at the first to fifth edge after it.
+  localparam int STATUS_IP = 0;
+  localparam bit [31:0] STATUS_BUSY = 32'h0808_0808;
+
+  task automatic test_status_reset();
+    bit [127:0] words [$];
+    longint base;
+    words.push_back(isa::send(0, 1, 8, 1, 32'h0000_0081));
+    words.push_back(isa::alu(1, 0, 1, 9, isa::rows(0, 1), isa::rows(1, 1), 1));
+    load(STATUS_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+
+    // Busy slots
+    hold_returns = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 3, STATUS_IP);
+    cycles(40);
+    check_status(STATUS_BUSY);
+
+    // Reads around the release, edge 0 for the read under way
+    for (int edge_number = 0; edge_number <= 5; edge_number++) begin
+      string what;
+      if (edge_number == 0)
+        what = "STATUS read under way at the APB release";
+      else
+        what = $sformatf("STATUS read with its setup phase at edge %0d after the APB release", edge_number);
+      $display("%s", what);
+      @(posedge pclk);
+      #1.0;
+      base = pclk_edges;
+      apb_post(0, 12'h008, STATUS_BUSY, 1, 0, what, edge_number == 0 ? base + 3 : base + 4 + edge_number);
+      apb_reset(base + 1, 4);
+      apb_wait_all();
+      apb_check(12'h008, STATUS_BUSY, {what, ", next read"});
+    end
+
+    // Let the threads end
+    $display("responses released");
+    hold_returns = 0;
+    wait_idle();
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
@@ -2487,6 +2538,7 @@ module splitseq_tb;
       "partial_writes": test_partial_writes();
       "partial_rewrite": test_partial_rewrite();
       "bank_claims": test_bank_claims();
+      "status_reset": test_status_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();
