@@ -2502,6 +2502,66 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // SEND beats from one EU
+  //
+  // Four threads on one EU run 200 SENDs without response, mlen 1 to 4 in turn, and dp_send_ready stays
+  // high. The window runs from the cycle of the 100th beat to that of the 100th beat before the last, so
+  // only the start and end of the stream fall outside it, and every cycle inside must carry a beat.
+  localparam int SEND_RATE_IP = 0;
+  localparam int SEND_RATE_LENGTH = 200;
+  localparam int SEND_RATE_EDGE = 100;
+
+  task automatic test_send_rate();
+    bit [127:0] words [$];
+    int eus [2];
+    real lowest;
+    eus = '{0, 2};
+    for (int i = 0; i < SEND_RATE_LENGTH; i++)
+      words.push_back(isa::send(i % 12, 1 + i % 4, 0, 0, 32'h0700_0000 + i, i == SEND_RATE_LENGTH - 1));
+    load(SEND_RATE_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+
+    lowest = 10;
+    foreach (eus[k]) begin
+      int eu;
+      int count;
+      int beats;
+      longint first;
+      longint last;
+      real rate;
+      eu = eus[k];
+      $display("SEND stream of four threads on EU%0d alone", eu);
+      send_log[eu].delete();
+      log_issues = 1;
+      for (int slot = 0; slot < 4; slot++)
+        dispatch(eu, slot, SEND_RATE_IP);
+      wait_idle();
+      log_issues = 0;
+      count = send_log[eu].size();
+      if (count < 4 * SEND_RATE_EDGE) begin
+        fail($sformatf("EU%0d: only %0d beats seen", eu, count));
+        continue;
+      end
+      first = send_log[eu][SEND_RATE_EDGE].cycle;
+      last = send_log[eu][count - 1 - SEND_RATE_EDGE].cycle;
+      beats = count - 1 - 2 * SEND_RATE_EDGE;
+      rate = real'(beats) / real'(last - first);
+      $display("  EU%0d: %0d beats in %0d cycles, %0d beats in all", eu, beats, last - first, count);
+      $display("FIGURE send_rate_eu%0d_pct %0.1f", eu, 100.0 * rate);
+      if (rate < lowest)
+        lowest = rate;
+      if (last - first != beats)
+        fail($sformatf("EU%0d: %0d beats in %0d cycles, below one beat a cycle", eu, beats, last - first));
+    end
+
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
@@ -2539,6 +2599,7 @@ module splitseq_tb;
       "partial_rewrite": test_partial_rewrite();
       "bank_claims": test_bank_claims();
       "status_reset": test_status_reset();
+      "send_rate": test_send_rate();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();
