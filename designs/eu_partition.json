@@ -16,7 +16,7 @@
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=merge_rules", "+test=banks",
                  "+test=threads", "+test=send_pressure", "+test=errors", "+test=reset_core", "+test=reset_apb",
                  "+test=partial_writes", "+test=partial_rewrite", "+test=bank_claims", "+test=status_reset",
-                 "+test=send_rate"]
+                 "+test=send_rate", "+test=split_credits"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",

@@ -2562,6 +2562,41 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Two-cycle reads against a full operand FIFO
+  //
+  // Every pass reads both sources in one bank (r0 and r16, then r1 and r17), so it leaves issue over two
+  // cycles, and the ALUs take passes rarely and with long latency, so issue waits for operand credits and
+  // in-flight entries in most cycles. The second cycle of such a pass must wait for them like the first.
+  localparam int SPLIT_IP = 0;
+  localparam int SPLIT_LENGTH = 48;
+
+  task automatic test_split_credits();
+    bit [127:0] words [$];
+    for (int i = 0; i < SPLIT_LENGTH; i++)
+      words.push_back(isa::alu(1 + i % 3, 1, 1, 40 + 4 * (i % 4), isa::rows(0, 1), isa::rows(16, 1),
+                               i == SPLIT_LENGTH - 1));
+    load(SPLIT_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+
+    foreach (alu_ready_pct[n])
+      alu_ready_pct[n] = 15 + 20 * n;
+    for (int latency = 1; latency <= 8; latency += 7) begin
+      $display("two-cycle reads, ALU latency %0d", latency);
+      alu_latency_min = latency;
+      alu_latency_max = 8;
+      run_on_slots(SPLIT_IP, 4);
+    end
+    alu_ready_pct = '{100, 100, 100, 100};
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
@@ -2600,6 +2635,7 @@ module splitseq_tb;
       "bank_claims": test_bank_claims();
       "status_reset": test_status_reset();
       "send_rate": test_send_rate();
+      "split_credits": test_split_credits();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();
