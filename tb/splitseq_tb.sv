@@ -155,6 +155,7 @@ module splitseq_tb;
   int   alu_ready_pct [EUS] = '{100, 100, 100, 100};
   int   alu_result_pct = 100;
   int   alu_partial_pct = 0;
+  logic be_by_opcode = 0;
   logic alu_hold [EUS] = '{0, 0, 0, 0};
   int   alu_in_flight [EUS];
   int   send_ready_pct = 100;
@@ -166,6 +167,10 @@ module splitseq_tb;
   logic ret_align = 0;
   int   ret_align_phase = 0;
   logic [7:0] read_bank = '0;
+  logic hold_returns = 0;
+  int   burst_beats = 0;
+  int   burst_period = 0;
+  int   merge_depth = 2;
   int   next_bank [EUS];
   int   dp_outstanding;
 
@@ -187,6 +192,7 @@ module splitseq_tb;
       .ready_pct    (alu_ready_pct[n]),
       .result_pct   (alu_result_pct),
       .partial_pct  (alu_partial_pct),
+      .be_by_opcode (be_by_opcode),
       .seed         (seed),
       .hold         (alu_hold[n]),
       .in_flight    (alu_in_flight[n])
@@ -221,6 +227,9 @@ module splitseq_tb;
     .align          (ret_align),
     .align_phase    (ret_align_phase),
     .read_bank      (read_bank),
+    .hold_returns   (hold_returns),
+    .burst_beats    (burst_beats),
+    .burst_period   (burst_period),
     .outstanding    (dp_outstanding)
   );
 
@@ -2207,9 +2216,392 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Issue cycles lost
+  // A cycle is lost for an EU when its ALU shows alu<n>_issue_ready, the EU has ALU passes still due by
+  // the reference model, and no pass is taken. Beats that write a bank in pass_banks are counted too.
+  bit       count_lost = 0;
+  int       lost_cycles [EUS];
+  int       claim_beats [EUS];
+  bit [3:0] pass_banks = 4'b0011;
+
+  function automatic int passes_due(int eu);
+    int total;
+    total = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      total += model.alu_queue[eu][slot].size();
+    return total;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && count_lost) begin
+      for (int n = 0; n < EUS; n++)
+        if (alu_issue_ready[n] && alu_issue_valid[n] !== 1'b1 && passes_due(n) > 0)
+          lost_cycles[n]++;
+      if (dp_ret_valid && dp_ret_ready === 1'b1 && pass_banks[register_bank(dp_ret_reg)])
+        claim_beats[dp_ret_eu]++;
+    end
+  end
+
+  task automatic clear_lost();
+    foreach (lost_cycles[n]) begin
+      lost_cycles[n] = 0;
+      claim_beats[n] = 0;
+    end
+  endtask
+
+  // Partial rewrites of one register pair
+  //
+  // Every EU runs one thread of SIMD32 word instructions that read r0 and r1 as scalars (banks 0 and 1)
+  // and write r2 and r3 (banks 2 and 3) with half-register byte enables. Every pass is a partial register
+  // write whose banks are free of pass reads, return writes and whole-register writes, so the merge unit
+  // must take one every two cycles at least. At MERGE_DEPTH 6 the stream must issue in every cycle of the
+  // window. The window leaves out 64 cycles after the first pass and before the last.
+  localparam int REWRITE_IP = 0;
+  localparam int REWRITE_LENGTH = 400;
+  localparam int REWRITE_EDGE = 64;
+
+  task automatic test_partial_rewrite();
+    bit [127:0] words [$];
+    real lowest;
+    string line;
+
+    // Load, stream and dump
+    for (int i = 0; i < REWRITE_LENGTH; i++)
+      words.push_back(isa::alu((1 + i % 3) | ((1 + i % 2) << 5), 2, 0, 2, isa::region(0, 0, 0, 0, 0),
+                               isa::region(1, 0, 0, 0, 0), i == REWRITE_LENGTH - 1));
+    load(REWRITE_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 1);
+
+    // Run one thread on every EU
+    $display("partial rewrites of r2 and r3, MERGE_DEPTH %0d", merge_depth);
+    be_by_opcode = 1;
+    model.be_by_opcode = 1;
+    alu_latency_min = 8;
+    alu_latency_max = 8;
+    foreach (issue_log[eu])
+      issue_log[eu].delete();
+    log_issues = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, REWRITE_IP);
+    wait_idle();
+    log_issues = 0;
+
+    // Count passes inside the window
+    lowest = 10;
+    line = "passes per cycle:";
+    for (int eu = 0; eu < EUS; eu++) begin
+      longint first;
+      longint last;
+      int passes;
+      int length;
+      real rate;
+      if (issue_log[eu].size() != 2 * REWRITE_LENGTH) begin
+        fail($sformatf("EU%0d: %0d passes seen, expected %0d", eu, issue_log[eu].size(), 2 * REWRITE_LENGTH));
+        continue;
+      end
+      first = issue_log[eu][0].cycle + REWRITE_EDGE;
+      last = issue_log[eu][$].cycle - REWRITE_EDGE;
+      length = int'(last - first);
+      passes = 0;
+      foreach (issue_log[eu][i])
+        if (issue_log[eu][i].cycle >= first && issue_log[eu][i].cycle < last)
+          passes++;
+      rate = real'(passes) / real'(length);
+      line = {line, $sformatf(" %0.3f", rate)};
+      if (rate < lowest)
+        lowest = rate;
+      if (merge_depth >= 6 && passes != length)
+        fail($sformatf("EU%0d issued %0d passes in %0d cycles at MERGE_DEPTH %0d, expected one a cycle", eu,
+                       passes, length, merge_depth));
+      else if (passes < length / 2 - 1)
+        fail($sformatf("EU%0d issued %0d partial writes in %0d cycles, below one every two cycles", eu,
+                       passes, length));
+    end
+    $display("%s", line);
+    $display("FIGURE partial_rewrite_rate_pct %0.1f", 100.0 * lowest);
+
+    be_by_opcode = 0;
+    model.be_by_opcode = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 1);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Bank claims of return writes and partial writes against a steady stream
+  //
+  // Eight threads on every EU run SIMD32 word instructions that read r0 and r1 (banks 0 and 1) and write
+  // r2 and r3 whole, one pass a cycle. Threads 0 to 3 first send a SEND with a response to r16 to r19,
+  // one register in each bank. The data port holds the responses over a first window, then returns them
+  // as full beats, four every 25 cycles, over a second window of the same length. Each beat into r16 or
+  // r17 claims a bank that the next pass reads and costs one cycle, and one into r18 or r19 costs none,
+  // so the second window must lose exactly as many cycles more than the first as there were beats into
+  // banks 0 and 1.
+  //
+  // The stream is then run on one EU at a time, so that fetch keeps its queue full, without SENDs and with
+  // thread 0 writing half of r4 (bank 1) from a SIMD8 dword instruction every eighth instruction. Each
+  // such entry claims bank 1 at most twice, so it may cost at most two cycles over the same stream with
+  // those instructions writing r2 whole.
+  localparam int CLAIM_SEND_IP = 0;
+  localparam int CLAIM_IP = 100;
+  localparam int CLAIM_PARTIAL_IP = 200;
+  localparam int CLAIM_WHOLE_IP = 300;
+  localparam int CLAIM_LENGTH = 96;
+  localparam int CLAIM_SETTLE = 200;
+  localparam int CLAIM_WINDOW = 480;
+
+  task automatic test_bank_claims();
+    bit [127:0] words [$];
+    int held [EUS];
+    int partial_lost [EUS];
+
+    // Stream programs, with and without a first SEND
+    for (int code = 0; code < 4; code++) begin
+      words.delete();
+      if (code == 0)
+        words.push_back(isa::send(0, 1, 16, 4, {2'b00, 30'($urandom)}));
+      for (int i = words.size(); i < CLAIM_LENGTH; i++) begin
+        bit last;
+        last = i == CLAIM_LENGTH - 1;
+        if (code >= 2 && i % 8 == 7)
+          words.push_back(isa::alu(code == 2 ? 8'h21 : 8'h01, 0, 1, code == 2 ? 4 : 2,
+                                   isa::region(0, 0, 0, 0, 0), isa::region(1, 0, 0, 0, 0), last));
+        else
+          words.push_back(isa::alu(1 + i % 3, 2, 0, 2, isa::region(0, 0, 0, 0, 0), isa::region(1, 0, 0, 0, 0),
+                                   last));
+      end
+      load(CLAIM_SEND_IP + 100 * code, words);
+    end
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, SLOTS);
+
+    be_by_opcode = 1;
+    model.be_by_opcode = 1;
+    alu_latency_min = 8;
+    alu_latency_max = 8;
+
+    // Responses held, then returned
+    $display("return writes against a steady stream, MERGE_DEPTH %0d", merge_depth);
+    hold_returns = 1;
+    burst_beats = 4;
+    burst_period = 25;
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int eu = 0; eu < EUS; eu++)
+        dispatch(eu, slot, slot < 4 ? CLAIM_SEND_IP : CLAIM_IP);
+    cycles(CLAIM_SETTLE);
+    clear_lost();
+    count_lost = 1;
+    cycles(CLAIM_WINDOW);
+    foreach (held[n])
+      held[n] = lost_cycles[n];
+    clear_lost();
+    hold_returns = 0;
+    cycles(CLAIM_WINDOW);
+    count_lost = 0;
+    for (int eu = 0; eu < EUS; eu++) begin
+      int lost;
+      lost = lost_cycles[eu] - held[eu];
+      $display("  EU%0d: %0d issue cycles lost with responses held, %0d with returns, %0d beats into banks 0 and 1",
+               eu, held[eu], lost_cycles[eu], claim_beats[eu]);
+      if (passes_due(eu) == 0)
+        fail($sformatf("EU%0d: the stream ended inside the return window", eu));
+      if (claim_beats[eu] != 8)
+        fail($sformatf("EU%0d: %0d beats into banks 0 and 1 inside the window, expected 8", eu, claim_beats[eu]));
+      if (lost != claim_beats[eu])
+        fail($sformatf("EU%0d: returns cost %0d issue cycles, expected one for each of the %0d beats into banks that passes read",
+                       eu, lost, claim_beats[eu]));
+    end
+    wait_idle();
+    burst_beats = 0;
+    burst_period = 0;
+
+    // Partial writes to a bank that every pass reads, one EU at a time
+    for (int eu = 0; eu < EUS; eu++) begin
+      int writes;
+      int lost [2];
+      writes = CLAIM_LENGTH / 8;
+      for (int run = 0; run < 2; run++) begin
+        clear_lost();
+        count_lost = 1;
+        for (int slot = 0; slot < SLOTS; slot++)
+          dispatch(eu, slot, slot == 0 ? (run == 0 ? CLAIM_PARTIAL_IP : CLAIM_WHOLE_IP) : CLAIM_IP);
+        wait_idle();
+        count_lost = 0;
+        lost[run] = lost_cycles[eu];
+      end
+      $display("  EU%0d: %0d issue cycles lost with %0d partial writes of r4, %0d with whole writes of r2",
+               eu, lost[0], writes, lost[1]);
+      if (lost[0] - lost[1] > 2 * writes)
+        fail($sformatf("EU%0d: %0d partial writes to a bank that every pass reads cost %0d issue cycles, above two each",
+                       eu, writes, lost[0] - lost[1]));
+    end
+
+    be_by_opcode = 0;
+    model.be_by_opcode = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    $display("dump registers");
+    run_on_slots(DUMP_IP, SLOTS);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // STATUS across presetn while slots are busy
+  //
+  // Slot 3 of every EU waits at its EOT for a response that the data port holds, so STATUS must read
+  // 0x08080808 throughout. presetn is held low over four pclk edges before each read. The reads are under
+  // way at the release, or have their setup phase at the first to fifth edge after it.
+  localparam int STATUS_IP = 0;
+  localparam bit [31:0] STATUS_BUSY = 32'h0808_0808;
+
+  task automatic test_status_reset();
+    bit [127:0] words [$];
+    longint base;
+    words.push_back(isa::send(0, 1, 8, 1, 32'h0000_0081));
+    words.push_back(isa::alu(1, 0, 1, 9, isa::rows(0, 1), isa::rows(1, 1), 1));
+    load(STATUS_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+
+    // Busy slots
+    hold_returns = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 3, STATUS_IP);
+    cycles(40);
+    check_status(STATUS_BUSY);
+
+    // Reads around the release, edge 0 for the read under way
+    for (int edge_number = 0; edge_number <= 5; edge_number++) begin
+      string what;
+      if (edge_number == 0)
+        what = "STATUS read under way at the APB release";
+      else
+        what = $sformatf("STATUS read with its setup phase at edge %0d after the APB release", edge_number);
+      $display("%s", what);
+      @(posedge pclk);
+      #1.0;
+      base = pclk_edges;
+      apb_post(0, 12'h008, STATUS_BUSY, 1, 0, what, edge_number == 0 ? base + 3 : base + 4 + edge_number);
+      apb_reset(base + 1, 4);
+      apb_wait_all();
+      apb_check(12'h008, STATUS_BUSY, {what, ", next read"});
+    end
+
+    // Let the threads end
+    $display("responses released");
+    hold_returns = 0;
+    wait_idle();
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // SEND beats from one EU
+  //
+  // Four threads on one EU run 200 SENDs without response, mlen 1 to 4 in turn, and dp_send_ready stays
+  // high. The window runs from the cycle of the 100th beat to that of the 100th beat before the last, so
+  // only the start and end of the stream fall outside it, and every cycle inside must carry a beat.
+  localparam int SEND_RATE_IP = 0;
+  localparam int SEND_RATE_LENGTH = 200;
+  localparam int SEND_RATE_EDGE = 100;
+
+  task automatic test_send_rate();
+    bit [127:0] words [$];
+    int eus [2];
+    real lowest;
+    eus = '{0, 2};
+    for (int i = 0; i < SEND_RATE_LENGTH; i++)
+      words.push_back(isa::send(i % 12, 1 + i % 4, 0, 0, 32'h0700_0000 + i, i == SEND_RATE_LENGTH - 1));
+    load(SEND_RATE_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+
+    lowest = 10;
+    foreach (eus[k]) begin
+      int eu;
+      int count;
+      int beats;
+      longint first;
+      longint last;
+      real rate;
+      eu = eus[k];
+      $display("SEND stream of four threads on EU%0d alone", eu);
+      send_log[eu].delete();
+      log_issues = 1;
+      for (int slot = 0; slot < 4; slot++)
+        dispatch(eu, slot, SEND_RATE_IP);
+      wait_idle();
+      log_issues = 0;
+      count = send_log[eu].size();
+      if (count < 4 * SEND_RATE_EDGE) begin
+        fail($sformatf("EU%0d: only %0d beats seen", eu, count));
+        continue;
+      end
+      first = send_log[eu][SEND_RATE_EDGE].cycle;
+      last = send_log[eu][count - 1 - SEND_RATE_EDGE].cycle;
+      beats = count - 1 - 2 * SEND_RATE_EDGE;
+      rate = real'(beats) / real'(last - first);
+      $display("  EU%0d: %0d beats in %0d cycles, %0d beats in all", eu, beats, last - first, count);
+      $display("FIGURE send_rate_eu%0d_pct %0.1f", eu, 100.0 * rate);
+      if (rate < lowest)
+        lowest = rate;
+      if (last - first != beats)
+        fail($sformatf("EU%0d: %0d beats in %0d cycles, below one beat a cycle", eu, beats, last - first));
+    end
+
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Two-cycle reads against a full operand FIFO
+  //
+  // Every pass reads both sources in one bank (r0 and r16, then r1 and r17), so it leaves issue over two
+  // cycles, and the ALUs take passes rarely and with long latency, so issue waits for operand credits and
+  // in-flight entries in most cycles. The second cycle of such a pass must wait for them like the first.
+  localparam int SPLIT_IP = 0;
+  localparam int SPLIT_LENGTH = 48;
+
+  task automatic test_split_credits();
+    bit [127:0] words [$];
+    for (int i = 0; i < SPLIT_LENGTH; i++)
+      words.push_back(isa::alu(1 + i % 3, 1, 1, 40 + 4 * (i % 4), isa::rows(0, 1), isa::rows(16, 1),
+                               i == SPLIT_LENGTH - 1));
+    load(SPLIT_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+
+    foreach (alu_ready_pct[n])
+      alu_ready_pct[n] = 15 + 20 * n;
+    for (int latency = 1; latency <= 8; latency += 7) begin
+      $display("two-cycle reads, ALU latency %0d", latency);
+      alu_latency_min = latency;
+      alu_latency_max = 8;
+      run_on_slots(SPLIT_IP, 4);
+    end
+    alu_ready_pct = '{100, 100, 100, 100};
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
+    if ($value$plusargs("merge_depth=%d", merge_depth))
+      $display("MERGE_DEPTH %0d in the RTL under test", merge_depth);
     void'($urandom(seed));
     model.seed = seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -2239,6 +2631,11 @@ module splitseq_tb;
       end
       "send_pressure": test_send_pressure();
       "partial_writes": test_partial_writes();
+      "partial_rewrite": test_partial_rewrite();
+      "bank_claims": test_bank_claims();
+      "status_reset": test_status_reset();
+      "send_rate": test_send_rate();
+      "split_credits": test_split_credits();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish();
