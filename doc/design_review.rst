@@ -85,16 +85,21 @@ First review
      - The stagger ring kept turning through capture, so the first shift after
        a capture started with the wrong group and lost one bit per channel.
      - serious
-     - The ring is reset to its first phase and held there whenever
-       ``scan_en`` or ``test_mode`` is low; shifts come in multiples of five.
+     - The ring returns to its first phase at each rising edge of
+       ``test_clk`` with ``scan_en`` or ``test_mode`` low, and has no other
+       reset, so the scan procedure gives one such pulse before the first
+       load; shifts come in multiples of five.
      - ``tests/shift/run.sh``: a load, a capture pulse and an unload, checking every bit and exactly one group on each test-clock edge, starting at ``eu3`` after functional mode and after the capture. Run on the stitched netlists and on the routed netlists of both levels (``make signoff-checks``).
    * - DR-10
      - A ready flop with a synchronous reset stayed high for the cycle after
        ``rst_n`` fell, so a transfer was accepted and lost.
      - serious
-     - Each ready output is its flop ANDed with the asynchronously asserted
-       synchronized reset.
-     - Bench ``test=reset_core`` and ``test=reset_apb``: each reset asserted between clock edges in mid-traffic; no ready high from the reset edge on; a transfer in the first cycle that each ready allows after release.
+     - Each ready output of the top's own blocks is its flop ANDed with the
+       asynchronously asserted synchronized reset. ``alu<n>_result_ready`` is
+       cleared at the first ``clk`` edge in reset, and a result taken at that
+       edge is dropped with the passes in flight (interface, Resets), which
+       keeps the partition's reset pin off every path to a top port.
+     - Bench ``test=reset_core`` and ``test=reset_apb``: each reset asserted between clock edges in mid-traffic; no ready of the top's own blocks high from the reset edge on, and no ``alu<n>_result_ready`` high after the first edge in reset; a transfer in the first cycle that each ready allows after release.
    * - DR-11
      - The instruction-buffer SRAM at the centre of a 31 um spine blocked M1 to
        M4, leaving about 950 tracks for 1,100 nets.

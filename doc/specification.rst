@@ -550,4 +550,18 @@ b00492c    Each partition's reset synchronizer is cleared by the core reset
            which is clocked with the partition's registers. The partitions'
            readies now rise at the sixth edge after ``rst_n``, and
            ``dp_ret_ready`` at the fifth (Resets).
+738e6d6    The ``STATUS`` synchronizers have no reset, so a read right
+           after ``presetn`` shows the busy slots, where it read 0 for two
+           ``pclk`` edges. ``SEND_DEPTH`` is 8, because the credit loop as
+           built is seven cycles and one EU sent four beats in seven.
+bae22d8    A partition clears ``alu_result_ready`` at the first edge in
+           reset instead of gating it with its ``rst_n`` pin. The closing
+           run at 4f7b430 failed port skew at func SS by 2.7 ps on
+           ``u_queue3.u_partition_reset_sync``, which the pin's gate made a
+           port register.
+0b920a3    The write stage holds ``alu_result_ready`` only for the merge
+           entries that the next write needs, and issue stalls on a full
+           merge buffer only for a pass that reads a live entry's bank. At
+           ``MERGE_DEPTH`` 2 a partition rewriting one register pair issued
+           in 44% of cycles, below one partial write every two cycles.
 =========  ===========================================================
