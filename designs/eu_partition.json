@@ -13,10 +13,9 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_eu0",
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=merge_rules", "+test=banks",
-                 "+test=threads", "+test=send_pressure", "+test=errors", "+test=reset_core", "+test=reset_apb",
-                 "+test=partial_writes", "+test=partial_rewrite", "+test=bank_claims", "+test=status_reset",
-                 "+test=send_rate", "+test=split_credits"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=merge_rules",
+                 "+test=banks,split_credits", "+test=threads", "+test=send_pressure,send_rate", "+test=errors",
+                 "+test=reset_core", "+test=reset_apb,status_reset", "+test=partial_writes,partial_rewrite,bank_claims"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",

@@ -238,6 +238,7 @@ module splitseq_tb;
   int     errors = 0;
   longint cycle = 0;
   string  test_name = "workload";
+  string  run_names[$];
 
   // A fill can start a thread at its address once it is taken (start 1), and may require that
   // dispatch in the very next cycle (start 2)
@@ -2518,6 +2519,10 @@ module splitseq_tb;
     int eus [2];
     real lowest;
     eus = '{0, 2};
+
+    // Keep dp_send_ready high, whatever an earlier test in the run left
+    send_hold = 0;
+    send_ready_pct = 100;
     for (int i = 0; i < SEND_RATE_LENGTH; i++)
       words.push_back(isa::send(i % 12, 1 + i % 4, 0, 0, 32'h0700_0000 + i, i == SEND_RATE_LENGTH - 1));
     load(SEND_RATE_IP, words);
@@ -2609,6 +2614,16 @@ module splitseq_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("run %s", test_name);
+    begin
+      int first;
+      first = 0;
+      for (int position = 0; position <= test_name.len(); position++) begin
+        if (position == test_name.len() || test_name[position] == ",") begin
+          run_names.push_back(test_name.substr(first, position - 1));
+          first = position + 1;
+        end
+      end
+    end
 
     // Both resets at start, over several edges of every clock
     #20.0;
@@ -2618,28 +2633,35 @@ module splitseq_tb;
     rst_n = 1;
     repeat (8) @(posedge pclk);
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random(0);
-      "merge": test_merge();
-      "merge_rules": test_merge_rules();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "errors": test_errors();
-      "banks": test_banks();
-      "threads": begin
-        test_threads();
-        test_thread_switch();
-      end
-      "send_pressure": test_send_pressure();
-      "partial_writes": test_partial_writes();
-      "partial_rewrite": test_partial_rewrite();
-      "bank_claims": test_bank_claims();
-      "status_reset": test_status_reset();
-      "send_rate": test_send_rate();
-      "split_credits": test_split_credits();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // Run each named test in turn
+    // Sign-off takes at most 12 bench runs, so one run may name several tests, separated by commas.
+    foreach (run_names[index]) begin
+      string run_name;
+      run_name = run_names[index];
+      $display("test %s", run_name);
+      case (run_name)
+        "workload": test_workload();
+        "random": test_random(0);
+        "merge": test_merge();
+        "merge_rules": test_merge_rules();
+        "reset_core": test_reset_core();
+        "reset_apb": test_reset_apb();
+        "errors": test_errors();
+        "banks": test_banks();
+        "threads": begin
+          test_threads();
+          test_thread_switch();
+        end
+        "send_pressure": test_send_pressure();
+        "partial_writes": test_partial_writes();
+        "partial_rewrite": test_partial_rewrite();
+        "bank_claims": test_bank_claims();
+        "status_reset": test_status_reset();
+        "send_rate": test_send_rate();
+        "split_credits": test_split_credits();
+        default: fail($sformatf("unknown run %s", run_name));
+      endcase
+    end
     finish();
   end
 
