@@ -143,11 +143,13 @@ package splitseq_ref_pkg;
     endcase
   endfunction
 
-  // Result byte enables chosen by opcode bits 6 and 5, for runs that set the mask of each instruction
+  // Result byte enables chosen by opcode bits 6 and 5, and bits 4 to 0 for a single byte, for runs that
+  // set the mask of each instruction
   function automatic bit [31:0] opcode_be(bit [7:0] opcode);
     case (opcode[6:5])
       2'b01: return 32'h0000ffff;
       2'b10: return 32'hffff0000;
+      2'b11: return 32'h1 << opcode[4:0];
       default: return '1;
     endcase
   endfunction

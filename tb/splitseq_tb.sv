@@ -2454,6 +2454,206 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Lone bytes among partial writes
+  //
+  // Four threads on each EU in turn run SIMD8 dword instructions that read r0 and r1 as scalars (banks 0
+  // and 1) and write registers of banks 2 and 3. Most write the low half of their register and take a
+  // merge entry each, faster than the merge unit frees them, so results back up in the ALU and one is
+  // offered in every cycle. Between them come writes whose only enabled byte is byte 20 of the low
+  // register (result byte 20, region at the register start) or byte 26 of the high register (result byte
+  // 30, channel 7 of a region of stride 2 at the register start). Such a write still needs a merge entry,
+  // so the write stage must not take the next result until it has one. Each lone byte lands in its own
+  // register once, so a lost or misplaced result shows in the dump.
+  localparam int LONE_IP = 0;
+  localparam int LONE_LOW_OPCODE = 8'h74;
+  localparam int LONE_HIGH_OPCODE = 8'h7e;
+
+  int lone_targets [15] = '{3, 5, 6, 8, 9, 12, 15, 18, 19, 21, 22, 24, 25, 28, 31};
+  int lone_partners [5] = '{4, 9, 13, 6, 11};
+  bit count_held = 0;
+  int held_results [EUS];
+
+  // Count cycles in which the ALU offers a result that the EU does not take
+  always @(posedge clk) begin
+    if (rst_n && count_held)
+      for (int n = 0; n < EUS; n++)
+        if (alu_result_valid[n] && alu_result_ready[n] === 1'b0)
+          held_results[n]++;
+  end
+
+  task automatic test_lone_bytes();
+    bit [127:0] words [$];
+    int count;
+
+    // Write groups of five half-register writes, one low byte and one high byte
+    // A group is seven words, so a lone byte is the first of its fetch pair in one group and the second
+    // in the next.
+    count = $size(lone_targets);
+    for (int k = 0; k < count; k++)
+      foreach (lone_partners[j]) begin
+        words.push_back(isa::alu(8'h21 + j % 3, 0, 1, lone_targets[(k + lone_partners[j]) % count],
+                                 isa::region(0, 0, 0, 0, 0), isa::region(1, 0, 0, 0, 0), k == count - 1 && j == 4));
+        if (j == 1)
+          words.push_back(isa::alu(LONE_LOW_OPCODE, 0, 1, lone_targets[k], isa::region(0, 0, 0, 0, 0),
+                                   isa::region(1, 0, 0, 0, 0)));
+        if (j == 3)
+          words.push_back(isa::alu(LONE_HIGH_OPCODE, 0, 1, lone_targets[(k + 7) % count] - 1,
+                                   isa::region(0, 0, 0, 0, 0), isa::region(1, 0, 0, 0, 0), 0, 0, 2));
+      end
+    load(LONE_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 4);
+
+    // Run four threads on one EU at a time
+    // Fetch serves the four EUs in turn, and these one-pass instructions would leave each EU short of
+    // passes if they all ran together.
+    $display("lone byte writes among partial writes");
+    be_by_opcode = 1;
+    model.be_by_opcode = 1;
+    alu_latency_min = 8;
+    alu_latency_max = 8;
+    foreach (held_results[n])
+      held_results[n] = 0;
+    count_held = 1;
+    for (int eu = 0; eu < EUS; eu++) begin
+      for (int slot = 0; slot < 4; slot++)
+        dispatch(eu, slot, LONE_IP);
+      wait_idle();
+    end
+    count_held = 0;
+
+    // Check that the write stage held results back
+    for (int eu = 0; eu < EUS; eu++) begin
+      $display("  EU%0d: result held back in %0d cycles", eu, held_results[eu]);
+      if (held_results[eu] == 0)
+        fail($sformatf("EU%0d: the write stage never held back a result, so its entries were never all taken", eu));
+    end
+
+    be_by_opcode = 0;
+    model.be_by_opcode = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 4);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Whole-register writes that bypass the merge buffer
+  //
+  // Every EU runs one thread of conflict-free code, each instruction writing other registers than the few
+  // before it, so no write can merge into the entry of an earlier one. In the first stream SIMD32 word
+  // instructions read r0 and r1 as scalars (banks 0 and 1) and write a pair of registers whole in banks 2
+  // and 3. In the second, SIMD32 dword instructions read and write as in the sustained workload: pass p
+  // reads src0 in bank p and src1 in bank p + 2 and writes bank p + 2, so the banks read turn in every
+  // cycle and each write lands in a cycle that reads the other two banks. Every write must go straight to
+  // its bank, and each stream must issue in every cycle of the window, which leaves out 64 cycles after
+  // the first pass and before the last.
+  localparam int DIRECT_LOAD_IP = 0;
+  localparam int DIRECT_IP = 16;
+  localparam int DIRECT_TURN_IP = 208;
+  localparam int DIRECT_DUMP_IP = 400;
+  localparam int DIRECT_LENGTH = 192;
+  localparam int DIRECT_TURN_LENGTH = 96;
+  localparam int DIRECT_EDGE = 64;
+
+  int direct_pairs [12] = '{2, 5, 8, 18, 21, 24, 34, 37, 40, 50, 53, 56};
+  int turn_sources [4] = '{0, 16, 32, 48};
+  int turn_targets [8] = '{8, 24, 40, 56, 72, 88, 104, 120};
+
+  task automatic test_direct_writes();
+    bit [127:0] words [$];
+
+    // Load, both streams and dump
+    foreach (turn_sources[g])
+      words.push_back(isa::send(127, 1, turn_sources[g], 4, {2'b00, 30'($urandom)}));
+    foreach (turn_targets[g])
+      words.push_back(isa::send(127, 1, turn_targets[g], 4, {2'b00, 30'($urandom)}));
+    words.push_back(isa::send(127, 1, 0, 0, 32'h1, 1));
+    load(DIRECT_LOAD_IP, words);
+    words.delete();
+    for (int i = 0; i < DIRECT_LENGTH; i++)
+      words.push_back(isa::alu(1 + i % 3, 2, 0, direct_pairs[i % $size(direct_pairs)], isa::region(0, 0, 0, 0, 0),
+                               isa::region(1, 0, 0, 0, 0), i == DIRECT_LENGTH - 1));
+    load(DIRECT_IP, words);
+    words.delete();
+    for (int i = 0; i < DIRECT_TURN_LENGTH; i++)
+      words.push_back(isa::alu(1 + i % 3, 2, 1, turn_targets[i % 8], isa::rows(turn_sources[i % 4], 1),
+                               isa::rows(turn_targets[(i + 1) % 8], 1), i == DIRECT_TURN_LENGTH - 1));
+    load(DIRECT_TURN_IP, words);
+    words.delete();
+    foreach (turn_targets[g])
+      words.push_back(isa::send(turn_targets[g], 4, 0, 0, 32'h00d1_0000 + g, g == 7));
+    load(DIRECT_DUMP_IP, words);
+    load_and_dump_programs(0);
+    $display("load registers");
+    run_on_slots(LOAD_IP, 1);
+    run_on_slots(DIRECT_LOAD_IP, 1);
+
+    // Run each stream with every result whole
+    be_by_opcode = 0;
+    model.be_by_opcode = 0;
+    alu_partial_pct = 0;
+    model.partial_pct = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    $display("whole-register writes in banks that no pass reads");
+    direct_stream(DIRECT_IP, 2 * DIRECT_LENGTH, "direct_write_rate_pct");
+    $display("whole-register writes in the banks that each cycle leaves free");
+    direct_stream(DIRECT_TURN_IP, 4 * DIRECT_TURN_LENGTH, "direct_turn_rate_pct");
+
+    $display("dump registers");
+    run_on_slots(DUMP_IP, 1);
+    run_on_slots(DIRECT_DUMP_IP, 1);
+    check_error(0);
+    check_status(0);
+  endtask
+
+  // Run one stream on every EU and check one pass a cycle inside the window
+  task automatic direct_stream(int ip, int expected, string figure);
+    real lowest;
+    string line;
+    foreach (issue_log[eu])
+      issue_log[eu].delete();
+    log_issues = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, ip);
+    wait_idle();
+    log_issues = 0;
+
+    // Count passes inside the window
+    lowest = 10;
+    line = "passes per cycle:";
+    for (int eu = 0; eu < EUS; eu++) begin
+      longint first;
+      longint last;
+      int passes;
+      int length;
+      real rate;
+      if (issue_log[eu].size() != expected) begin
+        fail($sformatf("EU%0d: %0d passes seen, expected %0d", eu, issue_log[eu].size(), expected));
+        continue;
+      end
+      first = issue_log[eu][0].cycle + DIRECT_EDGE;
+      last = issue_log[eu][$].cycle - DIRECT_EDGE;
+      length = int'(last - first);
+      passes = 0;
+      for (int i = 0; i < issue_log[eu].size(); i++)
+        if (issue_log[eu][i].cycle >= first && issue_log[eu][i].cycle < last)
+          passes++;
+      rate = real'(passes) / real'(length);
+      line = {line, $sformatf(" %0.3f", rate)};
+      if (rate < lowest)
+        lowest = rate;
+      if (passes != length)
+        fail($sformatf("EU%0d issued %0d passes in %0d cycles of conflict-free code, expected one a cycle",
+                       eu, passes, length));
+    end
+    $display("%s", line);
+    $display("FIGURE %s %0.1f", figure, 100.0 * lowest);
+  endtask
+
   // STATUS across presetn while slots are busy
   //
   // Slot 3 of every EU waits at its EOT for a response that the data port holds, so STATUS must read
@@ -2659,6 +2859,8 @@ module splitseq_tb;
         "status_reset": test_status_reset();
         "send_rate": test_send_rate();
         "split_credits": test_split_credits();
+        "lone_bytes": test_lone_bytes();
+        "direct_writes": test_direct_writes();
         default: fail($sformatf("unknown run %s", run_name));
       endcase
     end
