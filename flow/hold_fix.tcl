@@ -12,6 +12,15 @@ set delay_cells {
   HB4xp67_ASAP7_75t_R 40 120
 }
 
+# Smaller cells for a branch without setup room for the one its miss asks for, fastest Vt last
+# Their delays fall less from the slow to the fast corner than the regular HB cells', so they buy more
+# hold for the setup that they cost. At the top's ALU issue-ready feedthroughs the window was 24.6 ps
+# of setup room at func SS for 4.7 ps of hold at capture FF, which no regular cell fits.
+set fallback_cells {
+  HB1xp67_ASAP7_75t_L  11 21
+  HB1xp67_ASAP7_75t_SL 10 18
+}
+
 proc number { value } {
   return [expr { [string is double -strict $value] ? $value : 1e9 }]
 }
@@ -75,8 +84,17 @@ proc mend_hold { margin port_margin rounds } {
           set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
           if { [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } { continue }
         }
-        if { [setup_room $pin] < $cost + 5.0 } { continue }
-        dict set buffered [get_full_name $pin] [list $cell $pin]
+        set room [setup_room $pin]
+        set choice ""
+        if { $room >= $cost + 5.0 } {
+          set choice $cell
+        } else {
+          foreach { master fast slow } $::fallback_cells {
+            if { $room >= $slow + 5.0 } { set choice $master; break }
+          }
+        }
+        if { $choice eq "" } { continue }
+        dict set buffered [get_full_name $pin] [list $choice $pin]
         set done 1
         break
       }
