@@ -255,3 +255,31 @@ listed in the specification (RTL freeze).
      - Top sign-off, clocks (Runs, Closing run at 4f7b430: fails port skew
        at func SS at ``u_queue3``'s synchronizer, 61.5 ps against 58.8 ps);
        bench ``test=reset_core`` (readies within six cycles of the release).
+   * - R-7
+     - At ``MERGE_DEPTH`` 2 a partition rewriting one register pair with
+       half-register ALU writes issued in 44% of cycles, below one partial
+       write every two cycles, and a partial write behind full returns cost
+       three issue cycles. The write stage dropped ``alu_result_ready``
+       unless two merge entries were spare, and issue stalled every pass on
+       a full merge buffer.
+     - serious
+     - The write stage holds results only for the entries that the next
+       write needs, and issue stalls on a full merge buffer only for a pass
+       that reads a live entry's bank.
+     - Bench ``test=partial_rewrite`` (at least 50% at depth 2, 100% at
+       depth 6) and ``test=bank_claims`` (lost cycles against the claim
+       rules); ``tests/merge_depth.sh`` at depths 4 and 6.
+   * - R-8
+     - ``STATUS`` read 0 for accesses in the first cycles after ``presetn``
+       while slots stayed busy, because its synchronizers took the APB reset.
+     - moderate
+     - The ``STATUS`` synchronizers have no reset.
+     - Bench ``test=status_reset``: reads under way at the release and with
+       setup at the first to fifth edge after it.
+   * - R-9
+     - One EU's SENDs left at four beats in seven cycles: the credit loop as
+       built is seven cycles, against ``SEND_DEPTH`` 4.
+     - moderate
+     - ``SEND_DEPTH`` is 8 in the partition and the send buffers.
+     - Bench ``test=send_rate``: every cycle carries a beat from EU0 alone
+       and from EU2 alone.

@@ -281,3 +281,35 @@ queue or the in-flight table exactly as a split instruction's first pass
 leaves, or have a merge entry claim the bank of a split instruction's second
 source in that cycle. No such case was written before the closing run at 4f7b430, so
 the survivor stands in ``signoff/pending`` with the others.
+
+Draw of the closing run at 83b7e61
+----------------------------------
+
+The merge-buffer repair (0b920a3) changed the write stage, so the check drew
+from new logic. It passed with 26 of 30 caught (86.7%, at least 85%) and 18
+of 20 in control logic (90%), one mutant proved equivalent. Mutant 6 above
+is caught now, by bench test ``split_credits``, in which every pass reads
+both sources from one bank while the ALU pipes are rarely ready. The
+survivors::
+
+    note: survivor 0 (all): rtl/eu/eu_write_stage.sv:167: u_write.u_scatter.window_mask[58] stuck at 0 in 'window_mask[63:32] != '0', in the logic of u_write.next_high_valid
+    note: survivor 4 (all): rtl/eu/eu_region_shape.sv:23: 'size != 2'd0' stuck at 1, in the logic of g_shape[2].u_shape.wide
+    note: survivor 5 (all): rtl/eu/eu_decoder.sv:356: 'alu_held && 2'(pass) <= alu_last_held' stuck at 0, in the logic of u_decoder.region_bad
+    note: survivor 19 (all): rtl/eu/eu_write_stage.sv:166: u_write.u_scatter.window_mask[20] stuck at 0 in 'window_mask[31:0] != '0', in the logic of u_write.next_low_valid
+    note: survivor 102 (control): rtl/eu/eu_write_stage.sv:136: u_write.low_full stuck at 0 in 'if (w1_load) begin', in the logic of u_write.low_full
+    note: survivor 104 (control): rtl/eu/eu_merge_buffer.sv:434: u_decoder.rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of u_merge.fill_pending
+
+Survivors 4, 5 and 104 are the earlier 3, 4 and 101 under new numbers. 0
+and 19 make the write stage take a write whose only enabled byte is window
+byte 58 or 20 as needing no merge entry, so ``alu_result_ready`` can stay
+high while the next write cannot retire. Bench test ``lone_bytes`` keeps
+both ALU entries taken while single-byte writes of those bytes come back
+every cycle, in both places of a fetch pair; on hand-made copies of either
+mutant a result is lost, and the run fails at the idle check because the
+lost pass never leaves the in-flight table. 102 sends every whole-register
+write through the merge buffer, which is slower but correct. Bench test
+``direct_writes`` runs conflict-free code, as the specification defines
+it, and must issue one pass a cycle; on a hand-made copy its second stream
+issued 0.665 passes a cycle. That copy also fails ``bank_claims``, which
+the check's own mutant 102 passed, so the check may build that mutant
+another way. No mutant run has judged the two new tests.

@@ -1,21 +1,24 @@
 name,figure,value
+eu_partition,bench_partial_rewrite_rate_pct,100
 eu_partition,bench_partial_write_rate_free_pct,50
 eu_partition,bench_partial_write_rate_pct,40
 eu_partition,bench_pass_rate_pct,100
-eu_partition,bench_pass_rate_returns_pct,96.3
+eu_partition,bench_pass_rate_returns_pct,97.6
+eu_partition,bench_send_rate_eu0_pct,100
+eu_partition,bench_send_rate_eu2_pct,100
 eu_partition,bench_thread_switch_rate_pct,100
-eu_partition,cell_area_um2,8914.31
-eu_partition,core_area_um2,33597.7
-eu_partition,die_area_um2,35216.5
+eu_partition,cell_area_um2,8943.02
+eu_partition,core_area_um2,33689.2
+eu_partition,die_area_um2,35310.1
 eu_partition,excepted_endpoints,0
 eu_partition,exceptions,3
-eu_partition,hold_slack_ns,0.013059
+eu_partition,hold_slack_ns,0.013884
 eu_partition,period_ns,1.176
-eu_partition,power_mw,53.2341
-eu_partition,setup_slack_ns,0.025196
-eu_partition,synth_cells,46572
-eu_partition,timed_endpoints,61554
-eu_partition,wire_length_um,918111
+eu_partition,power_mw,52.5102
+eu_partition,setup_slack_ns,0.059641
+eu_partition,synth_cells,46968
+eu_partition,timed_endpoints,61584
+eu_partition,wire_length_um,904375
 splitseq,bench_partial_write_rate_free_pct,50
 splitseq,bench_partial_write_rate_pct,40
 splitseq,bench_pass_rate_pct,100
