@@ -14,8 +14,16 @@ This guide describes release 1.0 (Runs, Release 1.0) and the closing run at
 4f7b430 after it (Runs, Closing run at 4f7b430), which adds a clock gate to
 the return port's payload register and changes nothing at the ports. The
 partition is signed off at both; the top at neither: at 4f7b430 its sign-off
-fails one item of its clocks check and passes every other check. Its open
-items are listed under Open items. Every measured figure below stands in a table that
+fails one item of its clocks check and passes every other check.
+
+The RTL repairs after 4f7b430 (merge-buffer occupancy, ``STATUS`` through
+``presetn``, ``SEND_DEPTH`` 8 and the ALU result ready cleared at the first
+edge in reset) change the behaviour that *Ibar-SplitSeq interface*
+specifies, and the layout. In the closing run at 83b7e61 (Runs, Closing run
+at 83b7e61) the partition's die is 216.162 x 163.350 um (35,310 um2), the
+top's 906.498 x 263.790 um, and each top chain holds 3,570 or 3,571
+flip-flops. No hand-off has been made from that layout, and neither level of
+it is signed off. Its open items are listed under Open items. Every measured figure below stands in a table that
 names the run it came from.
 
 Hand-off files
@@ -342,16 +350,20 @@ Open items
 =======================  ======================================================  =========================
 Item                     Figure                                                  Run
 =======================  ======================================================  =========================
+top hold at partition    -6.8 ps at func FF and -13.9 ps at capture FF at        Closing run at 83b7e61
+0's ALU issue ready      ``u_eu0/alu_issue_ready``. Partition 0 is clocked
+                         62 ps after the top's mean, and the top's path has no
+                         setup room for a regular delay cell.
 top port skew            61.5 ps against 58.8 ps at func SS at ``u_queue3``'s    Closing run at 4f7b430
-                         reset synchronizer, which drives the partition's
-                         ``rst_n`` pin. In that run the partition gated its
-                         ``alu_result_ready`` output with the pin, which made
-                         the synchronizer a register on an output port path.
-                         The ready now comes from a flip-flop alone, and no
-                         later run has measured the item.
-top sign-off verdict     SIGNOFF FAIL at that item alone; 28 checks pass         Closing run at 4f7b430
-partition mutants        27 of 30 caught (limit 85%); survivors 3, 4, 6 and      Closing run at 4f7b430
-                         101 (``signoff/pending``)
+                         reset synchronizer, which drove the partition's
+                         ``rst_n`` pin, gated into ``alu_result_ready``. The
+                         ready now comes from a flip-flop alone, and no run
+                         has measured the item since.
+bench list               17 runs, against sign-off's 12, failed the design       Closing run at 83b7e61
+                         check at both levels. The list is regrouped into 12.
+partition mutants        26 of 30 caught (limit 85%); survivors 0, 19 and 102    Closing run at 83b7e61
+                         now have bench tests that no mutant run has judged
+                         (``signoff/pending``)
 =======================  ======================================================  =========================
 
 The port-skew item is sign-off's limit on the clock arrival of registers on

@@ -252,3 +252,28 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - partition 46,572, top 21,588 (synthesis)
      - partition 8,914, top 8,112 (sign-off)
+   * - closing_83b7e61
+     - both
+     - sign-off (commit 83b7e61, ``--record``): partition SIGNOFF FAIL at
+       design alone (17 bench runs, at most 12); top's run, started by hand,
+       fails design and slack (hold at ``u_eu0/alu_issue_ready``) by its
+       corners check, clocks not yet run
+     - partition +59.6; top setup items met (sign-off)
+     - 0
+     - partition +13.9; top -13.9 at capture FF (sign-off)
+     - not taken
+     - 0
+     - partition 46,968, top 29,570 (synthesis)
+     - partition 8,943 (sign-off); top 10,255 (final netlist)
+   * - closing_83b7e61 (hold trials)
+     - splitseq
+     - flow from the top's recovery (hold fix with LVT and SLVT delay cells,
+       7238c16); and a whole rebuild with the partition's ALU inputs at
+       -20 ps, not kept
+     - 0.0; -8.3 (flow)
+     - not taken
+     - +0.18 flat timing; +10.4 (flow)
+     - not taken
+     - not taken
+     - not taken
+     - not taken

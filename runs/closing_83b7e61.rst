@@ -130,7 +130,25 @@ open timing item of the top.
 Top
 ---
 
-TOP_RESULTS
+The top's sign-off had passed 21 checks and failed two when this record
+was written (22:40, 2 h 40 min into it): design, for the same 17 bench
+runs, and slack, at the pin of the flat-timing miss above::
+
+    FAIL  slack        70 of 72 items passed, 8773 s
+            fail hold/func/FF: -0.006759 ns (at least 0), alu0_issue_ready to u_eu0/alu_issue_ready; 1 of 31950 endpoints miss, by 0.006759 ns in all
+            fail hold/capture/FF: -0.013899 ns (at least 0), alu0_issue_ready to u_eu0/alu_issue_ready; 3 of 32013 endpoints miss, by 0.01912 ns in all
+
+Passed by then: lock, size, structure, bench, coverage, equiv, rtl,
+gatesim, mutants, grid, lvs, drc, power, crossings, placement, macros,
+parasitics, electrical (19 of 19) and corners. Every setup item of the
+slack check passed. Sign-off reads this hold 9.2 ps worse at capture FF
+than flat timing does (-13.9 against -4.73 ps), twice the gap of the
+closing run at 4f7b430, so the hold fix of 7238c16 (+0.18 ps in flat
+timing) is not enough on its own, while the partition's input budget of
+-20 ps (+19 ps of hold at the pin in its own view) is of the right size but
+moved the top's layout into a setup miss elsewhere. The clocks check, whose
+port-skew item the reset change was made for, had not run. Check lines so
+far: ``runs/excerpts/splitseq_signoff_closing_83b7e61.txt``.
 
 Not done
 --------
