@@ -268,11 +268,11 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
    * - closing_83b7e61 (hold trials)
      - splitseq
      - flow from the top's recovery (hold fix with LVT and SLVT delay cells,
-       7238c16); and a whole rebuild with the partition's ALU inputs at
-       -20 ps, not kept
-     - 0.0; -8.3 (flow)
+       7238c16); whole rebuilds with the partition's ALU inputs at -20 ps,
+       and with only its two handshake inputs at -20 ps, neither kept
+     - 0.0; -8.3; 0.0 (flow)
      - not taken
-     - +0.18 flat timing; +10.4 (flow)
+     - +0.18; not run; -9.64 (flat timing at capture FF)
      - not taken
      - not taken
      - not taken

@@ -114,6 +114,9 @@ rerun from the top's recovery (7238c16)
 that and the partition's ALU inputs         -8.29        +10.39       not run      10.2%
 taken to arrive 20 ps early (-min -20),
 whole rebuild
+that and only ``alu_issue_ready`` and       0.00         +6.83        -9.64        7.7%
+``alu_result_valid`` at -20 ps, whole
+rebuild
 ==========================================  ===========  ===========  ===========  =========
 
 The first was kept. The second mended the hold in the partition, where the
@@ -121,7 +124,15 @@ hold-critical branch (``head_valid``) is not the setup-critical one, but
 the top's rebuilt layout then missed func SS setup on the data-port input
 paths (``u_send_port.pin_last_q``, -8.29 ps) that no part of the change
 touches, and its flow counted 10.2% of hold cells (the flow's count read
-7.8% on 83b7e61, where the cell-mix check reads 8.81%). It was not kept, and
+7.8% on 83b7e61, where the cell-mix check reads 8.81%). The third moved the
+ALU issue ready's hold at the partition's pin by 16 ps at FF (106.4 ps
+against 122.4 ps in its timing view) and met every scene in the flow, but
+flat timing then missed capture FF hold by 9.64 ps at the return port's
+payload registers (``dp_ret_be[6]`` and others), which the rebuilt top's
+clock tree put 68 ps after the mean that the port budgets count from, so it
+was not kept either. In all three layouts the misses sit at port registers
+or partition pins whose clock lies far from the top's mean arrival: that
+balance, not the delay cells, is the open cause. It was not kept, and
 the budget stays at 0. The closing run at 4f7b430 met capture FF hold at
 sign-off by only 0.2 ps where flat timing read +4.79 ps, so +0.18 ps in
 flat timing is not expected to pass sign-off. The window at this pin is the
