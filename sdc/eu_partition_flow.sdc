@@ -18,3 +18,10 @@ source [file join [file dirname [info script]] eu_partition_common.sdc]
 # the flow does too.
 set_input_delay {*}$boundary -max 800 [get_ports scan_in*]
 set_output_delay {*}$boundary -max 800 [get_ports scan_out*]
+
+# ALU issue ready
+# The top passes alu<n>_issue_ready to this pin through its port buffer alone, and clocks the partition's
+# registers later than its own at the fast corner, where the port's 0 ps minimum counts from the top's
+# registers. Hold on that branch is mended here, where the branches that take it to the operand FIFO
+# have setup room, rather than at the top, where the one branch into the pin has almost none.
+set_input_delay {*}$boundary -min -30 [get_ports alu_issue_ready]
