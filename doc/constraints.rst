@@ -216,7 +216,14 @@ a 400 ps budget on ``clk``, because its buffer tree reaches every scan
 flip-flop and no sign-off mode times it against the functional clock (it is
 constant in func and capture). The partition's ``scan_in`` and ``scan_out``
 keep their functional 800 ps in the flow, since the first and last flop of
-each chain are timed against them in func and capture. The files source the sign-off
+each chain are timed against them in func and capture. The partition's flow
+also takes ``alu_issue_ready`` to arrive 30 ps before its mean clock (a
+minimum input delay of -30 ps), which only the flow file states: the top
+passes the pin straight from its port through one buffer and clocks the
+partition's registers later than its own at the fast corner, and that one
+branch has almost no setup room for delay cells, while the partition's
+branches from the pin to the operand FIFO do. The sign-off files keep the
+budget at 0, which is the easier of the two. The files source the sign-off
 helper from ``/opt/signoff``, so synthesis must be allowed to read that folder.
 After the clock tree is built, read the file again with ``clock_tree_built``
 set to 1, so that the budgets count from the measured mean arrival.
