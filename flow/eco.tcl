@@ -128,7 +128,18 @@ if { $misses > 0 } {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
   } else {
-    mend_hold $hold_margin 4.0 3
+    # Delay cells on the paths that still miss setup take their fastest twins, which keeps most of
+    # their hold; the hold fix then mends what the swap and the routing left, and once more after
+    # the cells of the branches that it found without setup room have been swapped too.
+    set late [setup_misses $setup_margin]
+    set swapped [swap_path_cells $late max]
+    puts "eco: $swapped delay cells on the paths of [llength $late] setup misses swapped to their fastest twins"
+    mend_hold $hold_margin 4.0 6 $window_cells $window_cells
+    if { [llength $::hold_unmended] > 0 } {
+      set swapped [swap_path_cells $::hold_unmended min]
+      puts "eco: $swapped delay cells on the paths of [llength $::hold_unmended] hold misses without setup room swapped"
+      mend_hold $hold_margin 4.0 6 $window_cells $window_cells
+    }
   }
   foreach inst $held {
     $inst setPlacementStatus PLACED
