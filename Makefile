@@ -175,7 +175,7 @@ $(EU)/11_route.stamp: $(EU)/10_grt.stamp FORCE
 
 eco-eu: $(EU)/11_eco.stamp
 $(EU)/11_eco.stamp: $(EU)/11_route.stamp FORCE
-	$(call stage,$@,$(EU)/11_route.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/timing.tcl flow/hold_fix.tcl flow/eco.tcl, \
+	$(call stage,$@,$(EU)/11_route.odb $(EU_SDC_ALL) $(FLOW_COMMON) $(EU_SETTINGS) flow/timing.tcl flow/hold_fix.tcl flow/hold_window.tcl flow/eco.tcl, \
 	  $(call layout_env,$(EU),eu_partition,$(EU)/11_route.odb,$(EU)/11_eco.odb,$(EU_SDC)) \
 	  $(PNR_RUN) flow/eco.tcl)
 
@@ -318,7 +318,7 @@ $(TOP)/11_recover.stamp: $(TOP)/11_route.stamp FORCE
 
 eco-top: $(TOP)/11_eco.stamp
 $(TOP)/11_eco.stamp: $(TOP)/11_recover.stamp FORCE
-	$(call stage,$@,$(TOP)/11_recover.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/hold_fix.tcl flow/eco.tcl, \
+	$(call stage,$@,$(TOP)/11_recover.odb $(TOP_VIEWS) $(TOP_SDC_ALL) $(FLOW_COMMON) $(TOP_SETTINGS) flow/timing.tcl flow/hold_fix.tcl flow/hold_window.tcl flow/eco.tcl, \
 	  $(call top_env,$(TOP)/11_recover.odb,$(TOP)/11_eco.odb) ECO_HOLD_REPAIR=0 $(PNR_RUN) flow/eco.tcl)
 
 final-top: $(TOP)/12_final.stamp

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/hold_fix.tcl
+source [file dirname [info script]]/hold_window.tcl
 
 set reports $level_dir/reports
 file mkdir $reports
@@ -129,16 +130,17 @@ if { $misses > 0 } {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
   } else {
     # Delay cells on the paths that still miss setup take their fastest twins, which keeps most of
-    # their hold; the hold fix then mends what the swap and the routing left, and once more after
-    # the cells of the branches that it found without setup room have been swapped too.
+    # their hold; the hold fix with SL cells then mends what the swap and the routing left, and
+    # once more after the cells on the paths of the misses that it left have been swapped too
+    # (flow/hold_window.tcl).
     set late [setup_misses $setup_margin]
     set swapped [swap_path_cells $late max]
     puts "eco: $swapped delay cells on the paths of [llength $late] setup misses swapped to their fastest twins"
-    mend_hold $hold_margin 4.0 6 $window_cells $window_cells
-    if { [llength $::hold_unmended] > 0 } {
-      set swapped [swap_path_cells $::hold_unmended min]
-      puts "eco: $swapped delay cells on the paths of [llength $::hold_unmended] hold misses without setup room swapped"
-      mend_hold $hold_margin 4.0 6 $window_cells $window_cells
+    set left [mend_hold_with $window_cells $hold_margin 4.0 6]
+    if { [llength $left] > 0 } {
+      set swapped [swap_path_cells $left min]
+      puts "eco: $swapped delay cells on the paths of [llength $left] hold misses left swapped to their fastest twins"
+      mend_hold_with $window_cells $hold_margin 4.0 6
     }
   }
   foreach inst $held {
