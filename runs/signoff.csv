@@ -1,4 +1,6 @@
 name,figure,value
+eu_partition,bench_direct_turn_rate_pct,100
+eu_partition,bench_direct_write_rate_pct,100
 eu_partition,bench_partial_rewrite_rate_pct,100
 eu_partition,bench_partial_write_rate_free_pct,50
 eu_partition,bench_partial_write_rate_pct,40
