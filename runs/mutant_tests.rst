@@ -313,3 +313,22 @@ it, and must issue one pass a cycle; on a hand-made copy its second stream
 issued 0.665 passes a cycle. That copy also fails ``bank_claims``, which
 the check's own mutant 102 passed, so the check may build that mutant
 another way. No mutant run has judged the two new tests.
+
+Closing run at 9d0d808
+----------------------
+
+The RTL is that of 83b7e61, and the draw is the same. The check passed with
+28 of 30 caught (93.3%, at least 85%) and 18 of 20 in control logic (90%),
+one mutant proved equivalent. Bench tests ``lone_bytes`` and
+``direct_writes`` catch survivors 0 and 19 of the run above. The
+survivors::
+
+    note: survivor 4 (all): rtl/eu/eu_region_shape.sv:23: 'size != 2'd0' stuck at 1, in the logic of g_shape[2].u_shape.wide
+    note: survivor 5 (all): rtl/eu/eu_decoder.sv:356: 'alu_held && 2'(pass) <= alu_last_held' stuck at 0, in the logic of u_decoder.region_bad
+    note: survivor 102 (control): rtl/eu/eu_write_stage.sv:136: u_write.low_full stuck at 0 in 'if (w1_load) begin', in the logic of u_write.low_full
+    note: survivor 104 (control): rtl/eu/eu_merge_buffer.sv:434: u_decoder.rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of u_merge.fill_pending
+
+102 survives ``direct_writes``, which fails on the hand-made copy described
+above, so the check's mutant is not that copy; which form it takes was not
+read in this run, and no test has yet been seen to fail on it. 4, 5 and 104
+stand as before.
