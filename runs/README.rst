@@ -277,3 +277,27 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - not taken
      - not taken
      - not taken
+   * - closing_9d0d808
+     - both
+     - sign-off (files of commit 9d0d808, stages built in one empty build
+       folder; runs started by hand): partition SIGNOFF PASS with the
+       record compared; top's run (``--record``) fails slack at func SS
+       setup, the rest of it as its record says
+     - partition +77.4; top -11.3 (sign-off)
+     - top -257.6 (sign-off, 48 endpoints)
+     - partition +13.7; top +4.3 at capture FF (sign-off)
+     - not taken
+     - 0
+     - partition 46,968 (synthesis)
+     - partition 8,931 (sign-off); top 10,274 (final netlist)
+   * - closing_9d0d808 (trials)
+     - splitseq
+     - the top's ECO with more setup room kept, and a whole rebuild from the
+       tree with the register trees in LVT; none kept
+     - 0.0 (flow, each); LVT trees -32.4 (flat timing)
+     - not taken
+     - -8.39; +4.02; +9.01 (flow, capture FF)
+     - not taken
+     - not taken
+     - not taken
+     - not taken
