@@ -184,9 +184,26 @@ scene met with +9.01 ps of hold in the flow. Flat timing, however, read func SS
 setup 32.41 ps short at the return port and 27.98 ps short inside
 partition 0, against -9.05 and -6.93 ps on this layout; the partitions'
 trees are LVT already (332 BUFx12f and 115 BUFx16f), and the cause of that
-difference was not found in this session. Sign-off's slack check alone was started on that
-layout (``--only slack,electrical``, from 05:48) and had not reported when
-this was written.
+difference was not found in this session. Sign-off's slack check alone on that layout
+(``--only slack,electrical``, from 05:48, in a clone whose build folder
+held that layout) read func SS setup 31.8 ps short at the return port
+(``group_loop[2].bits_q[63]``), as flat timing did, and every hold item met
+(+2.4 ps at shift FF at worst).
+
+Flat timing and sign-off agree on both layouts (-9.05 and -11.3 ps on this
+one, -32.41 and -31.8 ps with LVT trees), while the flow's final timing met
+the same registers. The cause is in the flow: its stages read the
+constraints when they load the database, before the extracted parasitics,
+so ``at_mean_arrival`` picks the port budgets' reference register on
+unannotated wires. On this layout's final database it picks
+``u_send_buffer0.entry_loop[5].u_entry.group_loop[2].bits_q[0]`` before
+the parasitics are read and
+``u_queue3.entry_loop[0].u_entry.group_loop[1].bits_q[9]`` after, whose
+arrival is 13.0 ps later, near the 14.9 ps by which sign-off's reference
+lies after the flow's. Reading the constraints again once the parasitics
+are in, at every routed stage of both levels, is the next change; it moves
+both layouts, so it needs a whole run, and it was not started in this
+session.
 
 Own checks
 ----------
