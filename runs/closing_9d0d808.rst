@@ -202,8 +202,13 @@ the parasitics are read and
 arrival is 13.0 ps later, near the 14.9 ps by which sign-off's reference
 lies after the flow's. Reading the constraints again once the parasitics
 are in, at every routed stage of both levels, is the next change; it moves
-both layouts, so it needs a whole run, and it was not started in this
-session.
+both layouts, so it needs a whole run. A first try, which read every mode's
+file once more after the parasitics in a copy of the top's recovery, moved
+func SS setup after detailed routing from -10.79 to -20.89 ps, as
+expected, but read shift SS hold at -705 ps, so reading a mode's file a
+second time on top of the first does not give that mode's constraints; it
+was stopped, and the constraints need to be cleared and read once, after
+the parasitics.
 
 Own checks
 ----------
