@@ -282,7 +282,7 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - sign-off (files of commit 9d0d808, stages built in one empty build
        folder; runs started by hand): partition SIGNOFF PASS with the
        record compared; top's run (``--record``) fails slack at func SS
-       setup, the rest of it as its record says
+       setup, and had not ended when recorded
      - partition +77.4; top -11.3 (sign-off)
      - top -257.6 (sign-off, 48 endpoints)
      - partition +13.7; top +4.3 at capture FF (sign-off)

@@ -121,9 +121,13 @@ Top
 ---
 
 The top's sign-off (``-j 10 --record``, from 03:54) had not ended when
-this was written. By 06:15 it had passed lock, size, structure, design,
+this was written. By 08:02 it had passed lock, size, structure, design,
 bench, coverage, equiv, rtl, gatesim, crossings, mutants, placement, drc,
-parasitics, electrical and corners, and failed slack::
+parasitics, electrical, corners, grid and lvs, and failed slack; power, ir,
+routing, macros, exceptions, clocks, constrained, sdc, levels, goals and
+record had not ended, and its exceptions check was timing the capture mode
+one scene at a time. Check lines so far:
+``runs/excerpts/splitseq_signoff_closing_9d0d808.txt``. The slack check::
 
     FAIL  slack        71 of 74 items passed, 6050 s
             fail setup/func/SS: -0.011343 ns (at least 0), dp_ret_data[29] to u_return_port.u_payload.group_loop[0].bits_q[29]$_DFF_P_/D; 48 of 32013 endpoints miss, by 0.2576 ns in all
@@ -241,3 +245,13 @@ of the top, which reads the partition's timing view, meets that pin.
 The SLVT share of the top grew from 14.43% to 17.78% with the ECO's SL delay
 cells; the top's hold-buffer share is 9.02%, under the 10% target by less
 than one point.
+
+Not done
+--------
+
+The top's sign-off had not ended when this record was written, so the top's
+figures in ``runs/signoff.csv`` are still those of the closing run at
+4f7b430, and its IR drop, port skew (the pending row
+``splitseq:clocks:port_skew/func/SS/clk``), exceptions and record are not
+read on this layout. ``make ir-maps`` and ``make handoff`` were not run on
+it. The flow's reference-register fault (above) is not mended.
