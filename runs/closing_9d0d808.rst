@@ -37,9 +37,9 @@ top, synthesis to timing views       02:26 to 02:54        flow's final timing: 
 own checks (recipe)                  02:54 to 03:05        all pass but flat timing at func SS
                                                            (-20.13 ps at the return port)
 top's timing ECO (8142e2f,           03:45 to 03:52        func SS setup 0.00 ps (+0.32 ps at the
-9d0d808): ``make eco-top                                   worst register), capture FF hold
-final-top``, then ``gds-top                                +4.02 ps; the partition's ECO stage
-views-top``                                                ran again and wrote a byte-identical
+9d0d808): make's eco-top and                               worst register), capture FF hold
+final-top, then gds-top and                                +4.02 ps; the partition's ECO stage
+views-top                                                  ran again and wrote a byte-identical
                                                            database, so its final files stand
 top sign-off, by hand                from 03:54            see Top
 (``-j 10 --record``)
@@ -161,7 +161,7 @@ Change                                         flow func SS  flow capture  flat 
                                                setup (ps)    FF hold (ps)  setup (ps)    FF hold (ps)
 =============================================  ============  ============  ============  ============
 this layout                                    0.00 (+0.32   +4.02         -9.05         +8.34
-                                               at the return
+                                               at return
                                                port)
 ECO keeps 20 ps of setup room where it mends   0.00 (+9.95)  -8.39         not run       not run
 hold in a window, and swaps cells on paths
