@@ -2,7 +2,7 @@ Closing run at 9d0d808
 ======================
 
 Both levels were laid out and judged again on the files of commit 9d0d808 of
-main, in a build folder that was empty when the session began, so that every
+main, in a build folder that was empty when the run began, so that every
 stage was built from committed files (the stage runner's content hashes make
 a stage run again only when its inputs change). It was not a clean clone,
 and ``make signoff`` did not run as one recipe from start to end: the
@@ -188,7 +188,7 @@ scene met with +9.01 ps of hold in the flow. Flat timing, however, read func SS
 setup 32.41 ps short at the return port and 27.98 ps short inside
 partition 0, against -9.05 and -6.93 ps on this layout; the partitions'
 trees are LVT already (332 BUFx12f and 115 BUFx16f), and the cause of that
-difference was not found in this session. Sign-off's slack check alone on that layout
+difference was not found for this record. Sign-off's slack check alone on that layout
 (``--only slack,electrical``, from 05:48, in a clone whose build folder
 held that layout) read func SS setup 31.8 ps short at the return port
 (``group_loop[2].bits_q[63]``), as flat timing did, and every hold item met
