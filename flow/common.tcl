@@ -53,7 +53,12 @@ proc read_constraints { sdc } {
     error "$misses constraint(s) in $sdc match nothing"
   }
 }
-read_constraints $::env(SDC_FILE)
+# Routed stages set ::routed_timing and read them once the extracted parasitics are in
+# (read_routed in timing.tcl), since the port budgets' reference register is picked from the
+# clock arrivals at the moment the constraints are read.
+if { ![info exists ::routed_timing] } {
+  read_constraints $::env(SDC_FILE)
+}
 
 # Stop on unconstrained endpoints
 # Scan inputs that are not stitched yet may be exempted by pin pattern.

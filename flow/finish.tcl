@@ -1,6 +1,7 @@
 # Fill, final database and timing
 
 set ::clock_tree_built 1
+set ::routed_timing 1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
 
@@ -58,9 +59,7 @@ write_verilog -include_pwr_gnd $final.pwr.v
 # Extract and read the parasitics for every scene
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final.spef
-foreach scene $scenes {
-  read_spef -corner $scene $final.spef
-}
+read_routed $final.spef
 report_parasitic_annotation
 
 # Report timing of every mode at both corners

@@ -1,6 +1,7 @@
 # Hold buffer recovery
 
 set ::clock_tree_built 1
+set ::routed_timing 1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/hold_fix.tcl
@@ -19,9 +20,7 @@ set cone_limit 400
 set spef [file rootname $::env(OUT_DB)]_in.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
-foreach scene $scenes {
-  read_spef -corner $scene $spef
-}
+read_routed $spef
 report_scenes "detailed routing"
 
 # Hold room of each buffer: the least, over the scenes, of its hold slack less its delay

@@ -23,19 +23,60 @@ foreach mode { shift capture } {
   if { ![file exists $file] } { error "no constraints for mode $mode: $file" }
   dict set modes $mode $file
 }
-dict for { mode file } $modes {
-  set_mode $mode
-  read_constraints $file
-}
 
 # Pair every mode with both corners
+# Sign-off times one corner at a time, and the port budgets count from the register nearest the
+# mean clock arrival at that corner. A routed stage therefore gives each scene a mode of its own
+# and reads its constraints once the parasitics are in (read_routed); other stages read each
+# mode's file now and pair it with both corners.
 set scenes {}
-foreach mode [dict keys $modes] {
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-  lappend scenes ${mode}_slow ${mode}_fast
+if { [info exists ::routed_timing] } {
+  foreach mode [dict keys $modes] {
+    foreach side { slow fast } {
+      set_mode ${mode}_$side
+      define_scene ${mode}_$side -mode ${mode}_$side -liberty [set ${side}_libs]
+      lappend scenes ${mode}_$side
+    }
+  }
+  set_mode func_slow
+} else {
+  dict for { mode file } $modes {
+    set_mode $mode
+    read_constraints $file
+  }
+  foreach mode [dict keys $modes] {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    lappend scenes ${mode}_slow ${mode}_fast
+  }
+  set_mode func
 }
-set_mode func
+
+# Time a routed layout: its extracted parasitics at every scene, then each scene's constraints
+# While a scene's file is read, the clock arrival helper sees that scene alone, as it does in a
+# sign-off session of one corner, so that it picks the same reference register.
+proc read_routed { spef } {
+  if { ![info exists ::routed_timing] } { error "read_routed: the stage read its constraints already" }
+  foreach scene $::scenes {
+    read_spef -corner $scene $spef
+  }
+  set every [sta::scenes]
+  rename ::sta::scenes ::sta::every_scene
+  try {
+    foreach scene $::scenes {
+      set mode [regsub {_(slow|fast)$} $scene {}]
+      set object [lsearch -inline -exact -index 0 [lmap each $every { list [$each name] $each }] $scene]
+      if { $object eq "" } { error "read_routed: no scene $scene" }
+      proc ::sta::scenes { } [list return [list [lindex $object 1]]]
+      set_mode $scene
+      read_constraints [dict get $::modes $mode]
+    }
+  } finally {
+    rename ::sta::scenes {}
+    rename ::sta::every_scene ::sta::scenes
+  }
+  set_mode func_slow
+}
 
 # Report the worst setup and hold slack of each scene
 proc report_scenes { title } {
