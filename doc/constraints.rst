@@ -226,7 +226,12 @@ branches from the pin to the operand FIFO do. The sign-off files keep the
 budget at 0, which is the easier of the two. The files source the sign-off
 helper from ``/opt/signoff``, so synthesis must be allowed to read that folder.
 After the clock tree is built, read the file again with ``clock_tree_built``
-set to 1, so that the budgets count from the measured mean arrival.
+set to 1, so that the budgets count from the measured mean arrival. On a
+routed layout, read the extracted parasitics first and each mode's file for
+one corner at a time, since the helper picks the register nearest the mean
+arrival at every corner that the session holds: sign-off times one corner a
+session, and the flow's routed stages give each mode and corner a mode of
+their own and read its file with that one scene in view.
 
 Write the partition's timing views from ``eu_partition_views.sdc``. It leaves
 out the input drivers, which would otherwise be counted into every arc of the
