@@ -19,8 +19,8 @@ fails one item of its clocks check and passes every other check.
 The RTL repairs after 4f7b430 (merge-buffer occupancy, ``STATUS`` through
 ``presetn``, ``SEND_DEPTH`` 8 and the ALU result ready cleared at the first
 edge in reset) change the behaviour that *Ibar-SplitSeq interface*
-specifies, and the layout. In the closing run at 9d0d808 (Runs, Closing run
-at 9d0d808) the partition's die is 216.162 x 163.350 um (35,310 um2), the
+specifies, and the layout. In the closing run at a8b4453 (Runs, Closing run
+at a8b4453) the partition's die is 216.162 x 163.350 um (35,310 um2), the
 top's 906.498 x 263.790 um, and each top chain holds 3,570 or 3,571
 flip-flops. No hand-off has been made from that layout. Its partition is
 signed off (SIGNOFF PASS); its top is not. Its open items are listed under Open items. Every measured figure below stands in a table that
@@ -350,23 +350,18 @@ Open items
 =======================  ======================================================  =========================
 Item                     Figure                                                  Run
 =======================  ======================================================  =========================
-top setup at the return  -11.3 ps at func SS, 47 of the return port's payload    Closing run at 9d0d808
-port's registers         registers (``dp_ret_*`` to ``u_return_port``), timed
-                         from sign-off's reference register, which lies
-                         14.9 ps later at func SS than the flow's
-top setup at partition   -4.3 ps at func SS at ``u_eu0/alu_issue_ready``: the    Closing run at 9d0d808
-0's ALU issue ready      partition's view asks more setup there since its flow
-                         mends that pin's hold inside the partition
-top port skew            61.5 ps against 58.8 ps at func SS in the closing run   Closing run at 4f7b430
-                         at 4f7b430; the top's clocks check of the closing run
-                         at 9d0d808 had not ended when this was written
-partition mutants        28 of 30 caught (limit 85%); survivors 102 and 104 in   Closing run at 9d0d808
+top sign-off             no SIGNOFF PASS: every setup, hold and port-skew item   Closing run at a8b4453
+                         is met, and the run failed slack and clocks only for
+                         two pending rows of earlier misses that covered
+                         nothing (removed since); a comparing run of the
+                         whole top is still to be made
+partition mutants        28 of 30 caught (limit 85%); survivors 102 and 104 in   Closing run at a8b4453
                          control logic stand as weaknesses of the bench
                          (``signoff/pending``)
 =======================  ======================================================  =========================
 
-Every hold item of the top's sign-off is met in that run, at the ALU issue
-ready too.
+Every setup and hold item of the top's sign-off is met in that run, at the
+return port and the ALU issue ready too.
 
 Release 1.0's setup miss at the return port (func SS -3.6 ps at 23 of its
 pin registers, flat timing -8.1 ps) came from the pin registers' clock: they

@@ -301,3 +301,18 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - not taken
      - not taken
      - not taken
+   * - closing_a8b4453
+     - both
+     - sign-off (routed stages read the constraints after the parasitics,
+       one corner at a time; layout built at 8bc0469 in a build folder that
+       held 9d0d808's stages; runs started by hand): partition SIGNOFF PASS
+       with the record compared; top's run (``--record``) meets every slack
+       and port-skew item, passes 27 checks, and ends SIGNOFF FAIL at slack
+       and clocks only for two pending rows that covered nothing
+     - partition +75.1; top 0.0 (sign-off, the lockup latches' borrowing)
+     - not taken
+     - partition +13.7; top +5.0 at capture FF (sign-off)
+     - not taken
+     - 0
+     - partition 46,968 (synthesis)
+     - partition 8,931.9 (sign-off); top 10,053.8 (final netlist)

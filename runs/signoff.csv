@@ -21,21 +21,26 @@ eu_partition,setup_slack_ns,0.059641
 eu_partition,synth_cells,46968
 eu_partition,timed_endpoints,61584
 eu_partition,wire_length_um,904375
+splitseq,bench_direct_turn_rate_pct,100
+splitseq,bench_direct_write_rate_pct,100
+splitseq,bench_partial_rewrite_rate_pct,100
 splitseq,bench_partial_write_rate_free_pct,50
 splitseq,bench_partial_write_rate_pct,40
 splitseq,bench_pass_rate_pct,100
-splitseq,bench_pass_rate_returns_pct,96.3
+splitseq,bench_pass_rate_returns_pct,97.6
+splitseq,bench_send_rate_eu0_pct,100
+splitseq,bench_send_rate_eu2_pct,100
 splitseq,bench_thread_switch_rate_pct,100
-splitseq,cell_area_um2,8111.61
-splitseq,core_area_um2,228461
-splitseq,die_area_um2,238482
-splitseq,excepted_endpoints,252
+splitseq,cell_area_um2,10053.8
+splitseq,core_area_um2,229088
+splitseq,die_area_um2,239125
+splitseq,excepted_endpoints,276
 splitseq,exceptions,15
-splitseq,hold_slack_ns,0.000226
+splitseq,hold_slack_ns,0.004996
 splitseq,max_delays_ns,11.176
 splitseq,period_ns,1.176
-splitseq,power_mw,239.004
+splitseq,power_mw,234.68
 splitseq,setup_slack_ns,0
-splitseq,synth_cells,21588
-splitseq,timed_endpoints,74455
-splitseq,wire_length_um,1.34562e+06
+splitseq,synth_cells,29857
+splitseq,timed_endpoints,103567
+splitseq,wire_length_um,1.27279e+06
