@@ -29,11 +29,10 @@ Level, scene   flow, before      flow, parasitics first      flat timing /
                                  and one scene a mode        sign-off
 =============  ================  ==========================  ==================
 top, func SS   setup 0.00        setup -9.04                 -9.05 / -11.3
-top, capture   hold +4.02        hold +8.26                  +8.34 / (passes)
-FF
+top, cap. FF   hold +4.02        hold +8.26                  +8.34 / (passes)
 top, shift SS  hold +9.03        hold +9.03                  passes
-partition,     setup +67.20,     setup +54.22, hold +30.19   sign-off +77.4
-func SS        hold +40.84                                   (its own files)
+part., func    setup +67.20,     setup +54.22, hold +30.19   sign-off +77.4
+               hold +40.84                                   (its own files)
 =============  ================  ==========================  ==================
 
 A first form, which read each mode's file after the parasitics but kept
