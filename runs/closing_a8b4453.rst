@@ -47,36 +47,33 @@ Run
 ===================================  ====================  ======================================
 Step                                 Time                  Result
 ===================================  ====================  ======================================
-partition, floorplan to timing       09:09 to 09:18        flow's final timing: func SS setup
-views and GDS                                              +57.62 ps, hold +14.39 ps (func FF);
-(``make views-eu gds-eu``)                                 the ECO stage repaired 3 scene checks
-                                                           under their margins (+5.82 ps hold at
+partition, floorplan to views, GDS   09:09 to 09:18        flow's final timing: func SS setup
+\                                                          +57.62 ps, hold +14.39 ps (func FF);
+\                                                          the ECO stage repaired 3 scene checks
+\                                                          under their margins (+5.82 ps hold at
                                                            FF after routing)
-top, floorplan to timing views and   09:18 to 09:47        see The top's flow
-GDS (``make views-top gds-top``)
-partition sign-off (``-j 5``,        09:20 to 10:43        SIGNOFF PASS, record compared
-comparing)
+top, floorplan to views and GDS      09:18 to 09:47        see The top's flow
+partition sign-off (``-j 5``)        09:20 to 10:43        SIGNOFF PASS, record compared
 top sign-off (``-j 9 --record``)     from 10:23            see Top
-own checks (``make                   10:24 to 10:39        every check passes (see Own checks)
-signoff-checks``)
+own checks (``signoff-checks``)      10:24 to 10:39        every check passes (see Own checks)
 feed points of both grids            11:55                 the committed feed points of both
-(``signoff/power_sources.tcl``)                            levels are unchanged
+\                                                          levels are unchanged
 ===================================  ====================  ======================================
 
 The top's flow
 --------------
 
-The stages' own timing, in ps, with the constraints read as above:
+The stages' own timing, in ps, with the constraints read as above. The hold
+recovery removed 1,365 of 7,990 hold buffers, sized 1,628 down and put in
+1,248 delay cells in three rounds; the timing ECO found nothing under its
+margins.
 
 =============================  ===============  ===============  ===============
 Stage                          func SS setup    func FF hold     capture FF hold
 =============================  ===============  ===============  ===============
 detailed routing               0.00             -25.30           -25.30
-hold recovery (1,365 of 7,990  0.00             +10.26           +8.20
-buffers removed, 1,628 sized
-down, 1,248 delay cells in
-three rounds)
-timing ECO                     nothing under its margins, no change
+hold recovery                  0.00             +10.26           +8.20
+timing ECO                     no change        no change        no change
 final, extracted               0.00             +10.26           +8.20
 =============================  ===============  ===============  ===============
 
