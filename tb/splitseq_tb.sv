@@ -1306,7 +1306,36 @@ module splitseq_tb;
         dispatch(eu, slot, DUMP_IP);
     wait_idle();
     check_error(8'hf0);
+
+    // Clear the first of two close unmatched beats
+    $display("clear between two close unmatched beats");
+    for (int eu = 0; eu < EUS; eu++)
+      clear_between_events(eu);
     check_status(0);
+  endtask
+
+  // Clear an UNMATCHED bit between the first of two events and the second, which waits for the handshake
+  // Beats to r40 and r41 are taken in consecutive cycles. The first event enters the crossing at the third
+  // clk edge after its beat and is in ERROR by the third pclk edge after that. The waiting event's request
+  // cannot pass its synchronizer before the first has crossed there and back twice, so it cannot be in
+  // ERROR before the seventh. The clear lands at the fifth edge, so the bit must show again.
+  task automatic clear_between_events(int eu);
+    int bit_index;
+    bit_index = 4 + eu;
+    u_data_port.inject(eu, 5, 40, '1, '1);
+    u_data_port.inject(eu, 5, 41, '1, '1);
+    do
+      @(posedge clk);
+    while (!(dp_ret_valid && dp_ret_ready === 1'b1 && dp_ret_eu == eu && dp_ret_reg == 40));
+    cycles(3);
+    apb_post(1, 12'h00c, 32'h1 << bit_index, 0, 0, $sformatf("ERROR clear after the first EU%0d event", eu),
+             pclk_edges + 3);
+    apb_wait_all();
+    repeat (20) @(posedge pclk);
+    apb_check(12'h00c, 32'h1 << bit_index, $sformatf("ERROR after a clear between two unmatched beats of EU%0d", eu));
+    apb_write_word(12'h00c, 32'hff);
+    repeat (6) @(posedge pclk);
+    apb_check(12'h00c, 0, "ERROR after clear");
   endtask
 
   // Check the cycles between the passes of one instruction
