@@ -1786,6 +1786,19 @@ module splitseq_tb;
         log_issues = 0;
         check_late_reads(eu, r, 163, 2);
       end
+
+    // Second entry left waiting alone
+    // The second partial write to bank 0 is dispatched 12 to 16 cycles after the first, so it reaches the
+    // merge buffer while the first entry waits for its write-back and takes the other ALU entry. Once the
+    // first has written back, the second waits alone behind the reader and must claim bank 0 itself, or the
+    // late read still finds it there.
+    $display("second merge entry left behind a busy bank");
+    for (int eu = 0; eu < EUS; eu++)
+      for (int spacing = 12; spacing <= 16; spacing += 2) begin
+        int lost;
+        patience_run(lost, eu, PATIENCE_READER_IP, patience_writers[0], 2, spacing);
+        $display("  EU%0d, second write %0d cycles after the first: %0d issue cycles lost", eu, spacing, lost);
+      end
     shared_register_numbers();
     test_random(1);
   endtask
@@ -1843,13 +1856,14 @@ module splitseq_tb;
     return int'(issue_log[eu][$].cycle - issue_log[eu][0].cycle - ideal);
   endfunction
 
-  task automatic patience_run(output int lost, input int eu, int reader, int writers, int entries);
+  task automatic patience_run(output int lost, input int eu, int reader, int writers, int entries,
+                              int spacing = 40);
     issue_log[eu].delete();
     log_issues = 1;
     dispatch(eu, 2, reader);
     cycles(20);
     dispatch(eu, 3, writers);
-    cycles(40);
+    cycles(spacing);
     if (entries == 2)
       dispatch(eu, 3, writers + 1);
     cycles(40);
