@@ -2510,6 +2510,8 @@ module splitseq_tb;
   localparam int LONE_IP = 0;
   localparam int LONE_LOW_OPCODE = 8'h74;
   localparam int LONE_HIGH_OPCODE = 8'h7e;
+  localparam int HIGH_ONLY_IP = 200;
+  localparam int HIGH_ONLY_LENGTH = 40;
 
   int lone_targets [15] = '{3, 5, 6, 8, 9, 12, 15, 18, 19, 21, 22, 24, 25, 28, 31};
   int lone_partners [5] = '{4, 9, 13, 6, 11};
@@ -2571,6 +2573,37 @@ module splitseq_tb;
       $display("  EU%0d: result held back in %0d cycles", eu, held_results[eu]);
       if (held_results[eu] == 0)
         fail($sformatf("EU%0d: the write stage never held back a result, so its entries were never all taken", eu));
+    end
+
+    // Writes that reach only their high register
+    // Every EU runs one thread of SIMD32 word instructions whose destination starts at byte 16 of r2 and
+    // whose results enable only their upper 16 bytes, so each pass writes the low half of r3 or r4 (banks 3
+    // and 1) through its high register and nothing through its low one. With two registers written, a write
+    // either merges into a live entry or finds a free one, so the write stage must take every result.
+    $display("partial writes through the high register alone");
+    words.delete();
+    for (int i = 0; i < HIGH_ONLY_LENGTH; i++)
+      words.push_back(isa::alu(8'h41 + i % 3, 2, 0, 2, isa::region(0, 0, 0, 0, 0), isa::region(5, 0, 0, 0, 0),
+                               i == HIGH_ONLY_LENGTH - 1, 16));
+    load(HIGH_ONLY_IP, words);
+    foreach (held_results[n])
+      held_results[n] = 0;
+    foreach (issue_log[eu])
+      issue_log[eu].delete();
+    log_issues = 1;
+    count_held = 1;
+    for (int eu = 0; eu < EUS; eu++)
+      dispatch(eu, 0, HIGH_ONLY_IP);
+    wait_idle();
+    count_held = 0;
+    log_issues = 0;
+    for (int eu = 0; eu < EUS; eu++) begin
+      $display("  EU%0d: %0d passes, result held back in %0d cycles", eu, issue_log[eu].size(), held_results[eu]);
+      if (issue_log[eu].size() != 2 * HIGH_ONLY_LENGTH)
+        fail($sformatf("EU%0d: %0d passes seen, expected %0d", eu, issue_log[eu].size(), 2 * HIGH_ONLY_LENGTH));
+      if (held_results[eu] != 0)
+        fail($sformatf("EU%0d: the write stage held back a result in %0d cycles, though every write merged into a live entry or had a free one",
+                       eu, held_results[eu]));
     end
 
     be_by_opcode = 0;
