@@ -332,3 +332,112 @@ survivors::
 above, so the check's mutant is not that copy; which form it takes was not
 read in this run, and no test has yet been seen to fail on it. 4, 5 and 104
 stand as before.
+
+Top level, closing run at a8b4453
+---------------------------------
+
+The top's mutant check mutates the synthesized netlist of the whole design,
+so each mutant sits in one instance: one partition, one merge entry or one
+error crossing. It left five survivors. Three are caught now by cases added
+to existing runs, and two are equivalent to the design. The plusargs lists of
+``design.json`` and ``designs/eu_partition.json`` are unchanged, and so is
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - Mutant and instance
+     - Behaviour it breaks
+     - Case that catches it
+     - Message on the mutated copy
+   * - 2, ``eu_merge_buffer.sv:235``, the return-claim test of ALU entry 1
+       of EU3 stuck at 0
+     - Entry 1 never claims its bank. Left alone behind a bank that every
+       pass reads, it is written back only when issue stops, where a merge
+       entry that has waited ``MERGE_PATIENCE`` cycles takes its bank ahead
+       of pass reads (Bank priority).
+     - ``test=merge``: the second partial write to bank 0 is dispatched 12
+       to 16 cycles after the first, so it takes entry 1 while entry 0 waits
+       for its write-back, and the late read of its register must not wait.
+     - ``EU3 one-cycle reads: @432 waited 2 cycles for a merge entry that
+       had had its bank``
+   * - 9, ``eu_write_stage.sv:172``, ``high_hit_next`` of EU2 stuck at 0
+     - A write whose high register merges into a live entry is counted as
+       needing a free one, so ``alu_result_ready`` falls while both ALU
+       entries are live, where such a write needs none (Merge unit).
+     - ``test=lone_bytes``: SIMD32 word writes from byte 16 of r2 whose
+       results enable only their upper 16 bytes, so each pass writes r3 or
+       r4 through its high register alone, and no result may be held back.
+     - ``EU2: the write stage held back a result in 19 cycles, though every
+       write merged into a live entry or had a free one``
+   * - 29, ``event_crossing.sv:26``, reset of ``pending_q`` inverted in
+       ``error_loop[6]``
+     - EU2's UNMATCHED crossing drops an event that comes while an earlier
+       one crosses, where it must wait and show after the handshake
+       (APB registers).
+     - ``test=errors``: two unmatched beats of each EU in consecutive
+       cycles, and the bit cleared at the fifth ``pclk`` edge after the
+       first event enters the crossing. The first shows by the third edge
+       and the waiting one cannot before the seventh.
+     - ``ERROR after a clear between two unmatched beats of EU2: read
+       00000000 at 00c with slverr 0, expected 00000040 with slverr 0``
+   * - 14, ``eu_return_input.sv:151``, bit 2 of ``releases_pending`` of EU1
+       stuck at 0 in ``ret_release``
+     - None: equivalent. The bit is set only with four releases owed. Each
+       release belongs to one partial beat that the top has charged, and the
+       return port takes a partial beat for an EU only while it holds a
+       credit, of which there are ``RETURN_ENTRIES`` (2). At most two
+       releases can be owed, so the bit is 0 in every reachable state.
+     - not caught (equivalent)
+     - all twelve runs pass
+   * - 92, ``eu_merge_buffer.sv:456``, ``fill_pending`` of return entry 2
+       of EU1 stuck at 0 in the age count
+     - Timing only, as for 109 and 104 above. The entry's age also counts
+       its fill cycle, so by reasoning a write-back behind a busy bank takes
+       the bank ten cycles after the read instead of eleven. Both are at least
+       ``MERGE_PATIENCE`` cycles, each claim still costs a pass one cycle,
+       and the specification does not say whether the fill cycle counts.
+     - not caught (no rule fixes the cycle)
+     - all twelve runs pass
+
+The netlist mutates one instance, so each copy of rtl/ made by hand (outside
+the repository) carried a ``MUTANT`` parameter down to that instance alone.
+On every copy, all twelve runs of the bench before these cases pass in the
+four-state simulator, as in the check. With the cases, the copies of 2, 9 and
+29 fail the named run and pass the other eleven, in the four-state simulator
+and in Verilator built as the sign-off builds it. The copies of 14 and 92
+pass all twelve in the four-state simulator. On the unmodified RTL all twelve
+runs pass in both simulators, also with ``+verilator+rand+reset+1``, and in
+the four-state simulator at ``MERGE_DEPTH`` 6. ``test=merge`` grows from
+22,181 to 24,851 cycles, ``test=errors`` from 6,637 to 7,929 and the
+partial-write run from 31,509 to 31,696.
+
+The case for 2 depends on timing. With the second write dispatched 18 to 28
+cycles after the first, the copy of 2 passed, so the window is narrow, and a
+change in pipeline timing can move the write out of it. The case then passes
+without checking the rule.
+
+The case uses the one-cycle reader only. With the two-cycle reader and the
+same spacing, the unchanged design fails the run's existing checks in every
+EU: the reader loses 5 issue cycles where ``check_patience`` allows 4, and
+``check_late_reads`` finds the late read waiting 2 cycles. A cycle trace of
+EU0 at a spacing of 12 showed a limit of the bench, not of the design:
+``patience_run`` dispatches the late read 40 cycles after it dispatches the
+second write, not after that write issues, and behind the two-cycle reader
+the late read reaches A while the second entry (r10) is still live, two
+cycles before its write-back. The first issue rule then stalls it for two
+cycles (the registered compare of D), which neither check allows for, since
+they count claims only. The three claims each cost the reader one cycle, as
+Bank priority allows, and the two ALU entries were never live together, so
+the case of mutant 2 does not arise with that reader. The same trace showed
+a claim made for an entry that the ordinary pick writes back in the same
+cycle, and so never used; it takes the place of that entry's own claim, and
+no case was found where it costs a pass a cycle.
+
+The sign-off's mutant check ran again on the bench with these cases, as
+``signoff run ... --only bench,mutants`` on the unchanged layout and RTL
+(``runs/excerpts/bench_cases_mutants.txt``). At the top, bench 17 of 17 and
+mutants 2 of 2 passed, with 14 and 92 the only survivors. At the partition,
+bench 15 of 15 and mutants 2 of 2 passed, with the survivors 4, 5, 102 and
+104 as before.
