@@ -350,11 +350,11 @@ Open items
 =======================  ======================================================  =========================
 Item                     Figure                                                  Run
 =======================  ======================================================  =========================
-top sign-off             no SIGNOFF PASS: every setup, hold and port-skew item   Closing run at a8b4453
-                         is met, and the run failed slack and clocks only for
-                         two pending rows of earlier misses that covered
-                         nothing (removed since); a comparing run of the
-                         whole top is still to be made
+top sign-off             no SIGNOFF PASS yet: a comparing run of the whole top   Closing run at 1c750a2
+                         passed 22 checks, the slack check's 72 items among
+                         them, and had not reached its verdict when it was
+                         recorded; at a8b4453 it failed only for two pending
+                         rows that covered nothing (removed since)
 partition mutants        28 of 30 caught (limit 85%); survivors 102 and 104 in   Closing run at a8b4453
                          control logic stand as weaknesses of the bench
                          (``signoff/pending``)

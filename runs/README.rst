@@ -316,3 +316,15 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - partition 46,968 (synthesis)
      - partition 8,931.9 (sign-off); top 10,053.8 (final netlist)
+   * - closing_1c750a2
+     - both
+     - sign-off of a8b4453's layout with the record compared (runs started
+       by hand): partition SIGNOFF PASS, 24 of 24 figures within the record;
+       the top's run passed 22 checks and had no verdict when recorded
+     - partition +75.1; top: slack check 72 of 72 items
+     - not taken
+     - partition +13.7
+     - not taken
+     - 0
+     - partition 46,968 (synthesis)
+     - partition 8,931.9 (sign-off)
