@@ -45,7 +45,7 @@ Top
 ---
 
 Started by hand with ``-j 10`` at 16:26, comparing the record. When this
-record was written (20:58) it had no verdict: the exceptions check's audit
+record was written (20:55) it had no verdict: the exceptions check's audit
 runs one mode after another in one thread (34 to 41 minutes a mode in the
 closing run at a8b4453), and was at its first mode, so exceptions, clocks,
 constrained, sdc, routing, levels, goals and record were not yet judged.
