@@ -49,12 +49,14 @@ mutant_lane() {
         -j "$cores" --out build/signoff/ci-splitseq
 }
 
-# Limits, the partition's bench, the four-state check and the other merge-buffer depths
+# Limits, the partition's bench, the four-state checks and the other merge-buffer depths
 bench_lane() {
     check lock signoff lock
     check function-eu_partition signoff run signoff/eu_partition.toml --only lock,design,bench,coverage \
         -j 4 --out build/signoff/ci-eu_partition
     check x-check tests/x_check.sh
+    check stagger tests/stagger/run.sh
+    check stagger-bad-input tests/stagger/bad_case.sh
     check merge-depth tests/merge_depth.sh
 }
 
@@ -92,7 +94,8 @@ wait
 echo "ci: all lanes done in $((SECONDS - start)) s"
 
 # Count the results
-expected=(function-splitseq lock function-eu_partition x-check merge-depth flow-eu_partition early-eu_partition
+expected=(function-splitseq lock function-eu_partition x-check stagger stagger-bad-input merge-depth flow-eu_partition
+          early-eu_partition
           synth-splitseq early-splitseq floorplan-bad-input cells-hold-bad-input cells-hold-fix-bad-input
           cells-slvt-bad-input shift-ir-eu_partition shift-ir-bad-input)
 passed=0
