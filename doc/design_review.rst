@@ -89,7 +89,7 @@ First review
        ``test_clk`` with ``scan_en`` or ``test_mode`` low, and has no other
        reset, so the scan procedure gives one such pulse before the first
        load; shifts come in multiples of five.
-     - ``tests/shift/run.sh``: a load, a capture pulse and an unload, checking every bit and exactly one group on each test-clock edge, starting at ``eu3`` after functional mode and after the capture. Run on the stitched netlists and on the routed netlists of both levels (``make signoff-checks``).
+     - ``tests/shift/run.sh``: a load, a capture pulse and an unload, checking every bit and exactly one group on each test-clock edge, starting at ``eu3`` after functional mode and after the capture. Run on the stitched netlists and on the routed netlists of both levels (``make signoff-checks``). ``tests/stagger/run.sh`` in CI, on RTL: the edge at which each ready output rises after ``rst_n`` in shift, after a capture pulse, after a partial shift and after ``test_mode`` low.
    * - DR-10
      - A ready flop with a synchronous reset stayed high for the cycle after
        ``rst_n`` fell, so a transfer was accepted and lost.

@@ -124,6 +124,13 @@ fifth edge, and the first beat taken reaches a partition that is out of
 reset. The outcome of each reset alone is given in *Ibar-SplitSeq interface*
 (Resets).
 
+In capture these edges are those of ``test_clk``. In shift each synchronizer
+counts only the pulses of its own group, the core and port synchronizers
+those of the top and each partition's those of its partition. With ``rst_n``
+released before the first shift edge (edge 0, which clocks ``eu3``),
+``fill_ready`` and ``dispatch_ready`` therefore rise at edge 14,
+``dp_ret_ready`` at edge 19, and ``alu<n>_result_ready`` at edge 28 - n.
+
 Crossings
 ~~~~~~~~~
 

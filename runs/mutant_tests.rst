@@ -441,3 +441,41 @@ The sign-off's mutant check ran again on the bench with these cases, as
 mutants 2 of 2 passed, with 14 and 92 the only survivors. At the partition,
 bench 15 of 15 and mutants 2 of 2 passed, with the survivors 4, 5, 102 and
 104 as before.
+
+Shift ring wrap at 2bf8456
+--------------------------
+
+A fault in the shift ring of ``test_control`` passed every check in CI at
+2bf8456. It makes the ring wrap from bit 5 of the five-bit ring instead of
+bit 4, so after the first five edges of a shift no group is clocked again (a
+known 0 in two states, unknown in four). The sign-off's bench never leaves
+func, and the shift simulation, which reads the group clock gates, runs on
+the routed top, which CI does not build.
+
+The bench cannot take a shift case. The sign-off also runs it on the final
+netlist, where ``scan_en`` high makes each scan flip-flop take its scan input,
+so the ready flip-flops do not follow the reset release in shift there. The
+check is a bench of its own, ``tests/stagger/run.sh``, run on the RTL in the
+four-state simulator in CI. It releases ``rst_n`` in func, in capture, and in
+shift after a capture pulse, after a partial shift and a capture pulse, and
+after one edge with ``test_mode`` low, then back in func. After every edge it
+compares ``fill_ready``, ``dispatch_ready``, ``dp_ret_ready`` and the four
+``alu<n>_result_ready`` with the edges that the specification (Resets) gives:
+2, 4 and 5 in func and capture, and 14, 19 and 28 - n in shift. Each partition
+has an edge of its own in shift, so the order of the groups shows at the
+ports.
+
+On the unmodified RTL it passes. On a copy with the fault
+(``tests/cases/stagger_ring_no_wrap.sed``, run in CI as
+``stagger-bad-input``) it fails with 291 errors: the unknown wrap term clocks
+the top on unknown edges, and ``fill_ready`` is high at edge 6 of the first
+shift. Five more edits of ``test_control`` made by hand each fail it too: no
+restart with ``scan_en`` low, no restart with ``test_mode`` low, the ring
+turned the other way, no capture enables, and a restart at the second phase.
+The fault was not run in a two-state simulator.
+
+The check sees the ring only through the synchronizers' release, which ends
+at edge 28 of a shift. A ring that goes wrong later in a long shift, or a
+group clocked on two edges after its readies are up, passes it. The shift
+simulation of the routed netlists checks each group clock gate on every edge
+of a full load and unload.
