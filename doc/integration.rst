@@ -22,9 +22,12 @@ edge in reset) change the behaviour that *Ibar-SplitSeq interface*
 specifies, and the layout. In the closing run at a8b4453 (Runs, Closing run
 at a8b4453) the partition's die is 216.162 x 163.350 um (35,310 um2), the
 top's 906.498 x 263.790 um, and each top chain holds 3,570 or 3,571
-flip-flops. No hand-off has been made from that layout. Its partition is
-signed off (SIGNOFF PASS); its top is not. Its open items are listed under Open items. Every measured figure below stands in a table that
-names the run it came from.
+flip-flops. The closing run at bbc37c7 (Runs, Closing run at bbc37c7)
+built that layout again from an empty build folder, to the same figures,
+and signed off both levels on it (SIGNOFF PASS, the record compared). No
+hand-off has been made from that layout. Its open items are listed under
+Open items. Every measured figure below stands in a table that names the
+run it came from.
 
 Hand-off files
 --------------
@@ -350,18 +353,13 @@ Open items
 =======================  ======================================================  =========================
 Item                     Figure                                                  Run
 =======================  ======================================================  =========================
-top sign-off             no SIGNOFF PASS yet: a comparing run of the whole top   Closing run at 1c750a2
-                         passed 22 checks, the slack check's 72 items among
-                         them, and had not reached its verdict when it was
-                         recorded; at a8b4453 it failed only for two pending
-                         rows that covered nothing (removed since)
-partition mutants        28 of 30 caught (limit 85%); survivors 102 and 104 in   Closing run at a8b4453
+partition mutants        28 of 30 caught (limit 85%); survivors 102 and 104 in   Closing run at bbc37c7
                          control logic stand as weaknesses of the bench
                          (``signoff/pending``)
 =======================  ======================================================  =========================
 
-Every setup and hold item of the top's sign-off is met in that run, at the
-return port and the ALU issue ready too.
+Every setup and hold item of the top's sign-off is met in the closing run
+at bbc37c7, at the return port and the ALU issue ready too.
 
 Release 1.0's setup miss at the return port (func SS -3.6 ps at 23 of its
 pin registers, flat timing -8.1 ps) came from the pin registers' clock: they

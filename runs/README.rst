@@ -328,3 +328,16 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - partition 46,968 (synthesis)
      - partition 8,931.9 (sign-off)
+   * - closing_bbc37c7
+     - both
+     - sign-off with the record compared, on the layout rebuilt from
+       bbc37c7 in an empty build folder (runs started by hand): SIGNOFF PASS
+       at both levels, partition 24 of 24 and top 25 of 25 figures within
+       the record
+     - partition +75.1; top 0.0 (sign-off, the lockup latches' borrowing)
+     - not taken
+     - partition +13.7; top +5.0 at capture FF (sign-off)
+     - not taken
+     - 0
+     - partition 46,968; top 29,857 (synthesis)
+     - partition 8,931.9; top 10,053.8 (sign-off)
