@@ -63,8 +63,10 @@ Return credits
   all ones) as the beat enters the pin register. For every partial beat that
   it receives, the partition raises ``ret_release`` exactly once: when the
   beat was dropped, when it was merged into an existing entry, or when the
-  return entry that it took has been written back. Full beats take no credit
-  and give none back.
+  return entry that it took has been written back and left empty. Only
+  partial beats start return entries, so every return entry that holds
+  return data is covered by a credit until then. Full beats take no credit
+  and give none back, and full beats alone never lower ``dp_ret_ready``.
 
 Timing at the boundary
   Inputs are registered in the partition in the cycle after they leave a

@@ -304,6 +304,19 @@ and writes the register back when its bank is free. A whole-register write,
 from the ALU or a return, to a register that has an entry is merged into the
 entry and never written past it.
 
+A return beat reserves the entry that its lookup hits in cycle 3, or the
+entry that the beat ahead of it writes when both carry one register, and that
+entry is not written back until the beat has been merged into it at the end
+of cycle 4, so the entry still holds the beat's register when the beat
+arrives. A partial beat that hits no entry starts a free return entry, which
+its credit covers, and a whole beat that hits none goes to the bank. No beat
+starts an ALU entry or restarts an entry at its write-back. A return entry
+keeps the credit of the partial beat that started it for as long as the
+entry is valid: an ALU write that meets the entry's write-back starts the
+entry again and keeps the credit until the next write-back. A beat that
+finds neither a reserved entry nor a free return entry has come past its
+credits and is dropped.
+
 ``alu_result_ready`` is a flip-flop. While both write stages hold a result,
 it stays high only if the write that reaches W2 next can retire in that
 cycle, so a result is never lost. That write needs a free ALU entry for each

@@ -36,6 +36,7 @@ module eu_merge_buffer #(
   input  logic [31:0]           high_mask,
 
   // Return lookup in cycle 3
+  input  logic                  lookup_valid,
   input  logic [2:0]            lookup_thread,
   input  logic [6:0]            lookup_reg,
   output logic                  lookup_hit,
@@ -211,13 +212,25 @@ module eu_merge_buffer #(
     end
   end
 
+  // Hold back the write-back of entries that a return beat has reserved
+  // A beat reserves the entry that its lookup hits in cycle 3 and writes it at the end of cycle 4. Until then the
+  // entry must keep its register, so that the beat merges into it and never starts it again.
+  logic [ENTRIES-1:0] return_held;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      return_held[entry] = (lookup_valid && lookup_match[entry])
+                        || (return_reserved && return_reserved_entry == INDEX_BITS'(entry));
+    end
+  end
+
   // Find entries that want their bank
   logic [ENTRIES-1:0] wants;
   logic [ENTRIES-1:0] patient;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      wants[entry] = entry_valid[entry] && !fill_pending[entry];
+      wants[entry] = entry_valid[entry] && !fill_pending[entry] && !(return_held[entry] && entry_full[entry]);
       patient[entry] = entry_valid[entry] && !fill_pending[entry] && entry_age[entry] == AGE_BITS'(MERGE_PATIENCE);
     end
   end
@@ -340,8 +353,9 @@ module eu_merge_buffer #(
   assign return_bank_onehot = bank_onehot(return_reg);
 
   // Update the entries
-  // A write that meets the write-back of its entry starts the entry again with its own bytes, so nothing
-  // has to hold the write-back back. An entry owes a return credit only while a partial return started it.
+  // An ALU write that meets the write-back of its entry starts the entry again with its own bytes. A return
+  // entry holds the credit of the partial beat that started it for as long as it is valid, so a return entry
+  // that an ALU write starts again keeps that credit until its next write-back.
   logic [ENTRIES-1:0] credit_freed;
   logic [ENTRIES-1:0] return_merged;
 
@@ -353,7 +367,6 @@ module eu_merge_buffer #(
     logic [31:0]  write_mask;
     logic         fill_now;
     logic         done_now;
-    logic         owes_credit;
     logic         kept;
     logic         next_low_now;
     logic         next_high_now;
@@ -366,7 +379,7 @@ module eu_merge_buffer #(
     assign allocate = !entry_valid[entry] || done_now;
     assign claimed = write_now && allocate;
     assign kept = entry_valid[entry] && !done_now;
-    assign credit_freed[entry] = done_now && owes_credit;
+    assign credit_freed[entry] = entry >= MERGE_DEPTH && done_now && !write_now;
 
     assign claimed_bank = return_target[entry] ? return_bank_onehot
                         : (low_target[entry] ? low_bank_onehot : high_bank_onehot);
@@ -435,14 +448,11 @@ module eu_merge_buffer #(
         entry_valid[entry] <= 1'b0;
         fill_pending[entry] <= 1'b0;
         entry_age[entry] <= '0;
-        owes_credit <= 1'b0;
       end else begin
         if (claimed) begin
           entry_valid[entry] <= 1'b1;
-          owes_credit <= return_target[entry] && !(&return_mask);
         end else if (done_now) begin
           entry_valid[entry] <= 1'b0;
-          owes_credit <= 1'b0;
         end
         if (pick[entry] && !entry_full[entry]) begin
           fill_pending[entry] <= 1'b1;
@@ -478,6 +488,12 @@ module eu_merge_buffer #(
       end
     end
   end
+
+  // Return writes merge into a live entry or start a free return entry, and meet no ALU write
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !return_write || (entry_valid[return_entry] ? !(pick[return_entry] && entry_full[return_entry])
+                                                : return_entry >= INDEX_BITS'(MERGE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) ((low_target | high_target) & return_target) == '0);
 
   assign return_written = credit_freed != '0;
   assign return_merge_done = return_merged != '0;

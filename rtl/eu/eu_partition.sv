@@ -1029,6 +1029,7 @@ module eu_partition #(
     .high_request          (high_request),
     .high_data             (high_data),
     .high_mask             (high_mask),
+    .lookup_valid          (check_valid),
     .lookup_thread         (check_thread),
     .lookup_reg            (check_reg),
     .lookup_hit            (lookup_hit),

@@ -70,6 +70,7 @@ module eu_return_input #(
   logic                  follow;
   logic                  to_bank;
   logic                  to_merge;
+  logic                  no_entry;
   logic [INDEX_BITS-1:0] target;
 
   assign check_thread = beat_thread;
@@ -78,8 +79,15 @@ module eu_return_input #(
   assign full = &beat_be;
   assign follow = merge_write && write_thread == beat_thread && write_reg == beat_reg;
   assign to_bank = beat_valid && check_match && full && !lookup_hit && !follow;
-  assign to_merge = beat_valid && check_match && !to_bank;
+  // Merge into the entry that the beat reserves, else start a free return entry
+  // A partial beat's credit covers a free return entry. A beat that finds neither came past its credits and is
+  // dropped rather than written into an entry that it has not reserved.
+  assign no_entry = !follow && !lookup_hit && !return_free;
+  assign to_merge = beat_valid && check_match && !to_bank && !no_entry;
   assign target = follow ? merge_entry : (lookup_hit ? lookup_entry : return_free_entry);
+
+  // Partial beats come within their credits
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && check_match && !to_bank && no_entry));
 
   // Claim the bank a cycle ahead
   always_comb begin
@@ -112,7 +120,7 @@ module eu_return_input #(
       merge_write <= to_merge;
       complete <= beat_valid && check_match && check_last;
       err_unmatched <= beat_valid && !check_match;
-      dropped_partial <= beat_valid && !full && !check_match;
+      dropped_partial <= beat_valid && !full && (!check_match || no_entry);
       partial_merge <= to_merge && !full;
     end
   end
