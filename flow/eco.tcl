@@ -125,8 +125,20 @@ if { $misses > 0 } {
   # are routed, and the top's fifth-pass layout came out of it at -13.2 ps at capture FF on the
   # return port's data registers.
   if { ![info exists ::env(ECO_HOLD_REPAIR)] || $::env(ECO_HOLD_REPAIR) } {
+    # Swap the delay cells on the paths that still miss setup for their fastest twins
+    # The resizer cannot remove the standing cells, which are locked. At the partition's return
+    # data inputs, chains of delay cells from the repairs before routing left setup at func SS 30.6 ps
+    # short with 88 ps of hold to spare at func FF (the layout of c539a21). Paths within 50 ps of a
+    # miss are swapped too, before and after the hold repair, since the routing of the changes moves
+    # setup by a few picoseconds.
+    set late [setup_misses 50.0]
+    set swapped [swap_path_cells $late max]
+    puts "eco: $swapped delay cells on the paths of [llength $late] setup misses swapped to their fastest twins"
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
+    set late [setup_misses 50.0]
+    set swapped [swap_path_cells $late max]
+    puts "eco: $swapped delay cells on the paths of [llength $late] setup misses left swapped to their fastest twins"
   } else {
     # Delay cells on the paths that still miss setup take their fastest twins, which keeps most of
     # their hold; the hold fix with SL cells then mends what the swap and the routing left, and
