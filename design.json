@@ -16,7 +16,8 @@
     "data": [],
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=merge_rules",
                  "+test=banks,split_credits", "+test=threads", "+test=send_pressure,send_rate", "+test=errors",
-                 "+test=reset_core", "+test=reset_apb,status_reset", "+test=partial_writes,partial_rewrite,bank_claims,lone_bytes,direct_writes"]
+                 "+test=reset_core", "+test=reset_apb,status_reset",
+                 "+test=partial_writes,partial_rewrite,bank_claims,lone_bytes,direct_writes,return_restart"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",

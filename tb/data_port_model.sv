@@ -50,6 +50,7 @@ module data_port_model
 
   beat_t  waiting [$];
   beat_t  injected [$];
+  beat_t  scripted [$];
   longint cycle;
   longint burst_start;
   int     burst_count;
@@ -87,6 +88,17 @@ module data_port_model
       waiting.push_back(beat);
   endfunction
 
+  // Answer the next SEND that has a response with this beat among others, delay cycles after taking it
+  function automatic void script(int register, logic [31:0] be, logic [255:0] data, int delay);
+    beat_t beat;
+    beat.register = register;
+    beat.be = be;
+    beat.data = data;
+    beat.due = delay;
+    beat.extra = 0;
+    scripted.push_back(beat);
+  endfunction
+
   function automatic bit response_due(logic [1:0] eu, logic [2:0] thread);
     foreach (waiting[i])
       if (!waiting[i].extra && waiting[i].eu == eu && waiting[i].thread == thread)
@@ -105,12 +117,13 @@ module data_port_model
     if (!rst_n) begin
       waiting.delete();
       injected.delete();
+      scripted.delete();
       send_ready <= 0;
       ret_valid <= 0;
     end else begin
 
       // Take a SEND and schedule its response
-      if (send_valid && send_ready && send_last && send_rlen != 0) begin
+      if (send_valid && send_ready && send_last && send_rlen != 0 && scripted.size() == 0) begin
         longint due;
         due = cycle + delay_min + ($urandom % (delay_max - delay_min + 1));
         for (int r = 0; r < send_rlen; r++) begin
@@ -133,6 +146,19 @@ module data_port_model
             waiting.push_back(beat);
           end
         end
+      end
+
+      // Or the beats scripted for it
+      if (send_valid && send_ready && send_last && send_rlen != 0 && scripted.size() > 0) begin
+        foreach (scripted[i]) begin
+          beat_t beat;
+          beat = scripted[i];
+          beat.eu = send_eu;
+          beat.thread = send_thread;
+          beat.due = cycle + scripted[i].due;
+          waiting.push_back(beat);
+        end
+        scripted.delete();
       end
 
       // Start a new burst window

@@ -2880,6 +2880,256 @@ module splitseq_tb;
     check_status(0);
   endtask
 
+  // Response beats that rewrite a register while ALU writes hold the merge entries
+  //
+  // Thread 0 of EU0 sends r30 with a response to r2 to r5, then runs twenty SIMD8 dword instructions that
+  // write r20 to r27 in turn from r28 and r29, and ends on one that reads r2 and r4 and writes r31. The ALU
+  // takes a pass in every cycle and returns it one cycle later with its low 16 bytes enabled, so each pass
+  // is a partial write that holds a merge entry. Counting from the cycle in which the data port takes the
+  // SEND's beat as cycle 0, the data port offers the low half of r2 in cycle 1 and the whole of r2 in cycle
+  // 1 + d. After g idle cycles it offers r4 (bytes 0-7 and 16-23) and r5 (bytes 8-15 and 24-31) one after
+  // the other, in one order and then the other, and r3 gets no beat. A beat that the block does not take at
+  // once delays the later ones. Each case starts from a core reset with the registers loaded again. The EOT
+  // pass must read the second r2 beat and the r4 beat over the old r4, and the dump must show r5 as its beat
+  // over the old r5, r3 unchanged and r20 to r31 changed by their ALU writes alone.
+  localparam int RESTART_IP = 0;
+  localparam int RESTART_WORK = 20;
+  localparam int RESTART_DELAYS = 7;
+  localparam int RESTART_GAPS = 7;
+  localparam bit [31:0] RESTART_FIRST_BE = 32'h0000_ffff;
+  localparam bit [31:0] RESTART_R4_BE = 32'h00ff_00ff;
+  localparam bit [31:0] RESTART_R5_BE = 32'hff00_ff00;
+
+  bit           restart_watch = 0;
+  int           restart_clock = -1;
+  bit           restart_fresh = 1;
+  string        restart_offers [$];
+  int           restart_passes = 0;
+  logic [255:0] restart_read [2];
+  logic [255:0] restart_dump [32];
+  int           restart_beat = 0;
+
+  // Watch the SEND, the return beats, the EOT pass and the dump of EU0 thread 0
+  always @(posedge clk) begin
+    if (!rst_n || !restart_watch) begin
+      restart_fresh = 1;
+      restart_beat = 0;
+    end else begin
+      if (restart_clock >= 0)
+        restart_clock++;
+      if (dp_send_valid === 1'b1 && dp_send_ready && dp_send_eu == 0 && dp_send_thread == 0 && dp_send_rlen != 0)
+        restart_clock = 0;
+      if (dp_ret_valid && restart_fresh && restart_clock > 0)
+        restart_offers.push_back($sformatf("r%0d in %0d", dp_ret_reg, restart_clock));
+      restart_fresh = !dp_ret_valid || dp_ret_ready === 1'b1;
+      if (alu_issue_valid[0] === 1'b1 && alu_issue_ready[0] && alu_ctrl[0][13:11] == 0) begin
+        restart_passes++;
+        restart_read[0] = alu_src0[0];
+        restart_read[1] = alu_src1[0];
+      end
+      if (dp_send_valid === 1'b1 && dp_send_ready && dp_send_eu == 0 && dp_send_thread == 0
+          && dp_send_desc[31:16] == 16'h00d0) begin
+        restart_dump[4 * dp_send_desc[2:0] + restart_beat] = dp_send_data;
+        restart_beat = dp_send_last ? 0 : restart_beat + 1;
+      end
+    end
+  end
+
+  // Byte numbers of a mask, such as 0-7,16-23
+  function automatic string byte_ranges(bit [31:0] mask);
+    string text;
+    text = "";
+    for (int k = 0; k < 32; k++) begin
+      int last;
+      if (!mask[k] || (k > 0 && mask[k - 1]))
+        continue;
+      last = k;
+      while (last < 31 && mask[last + 1])
+        last++;
+      text = {text, text == "" ? "" : ",", last == k ? $sformatf("%0d", k) : $sformatf("%0d-%0d", k, last)};
+    end
+    return text;
+  endfunction
+
+  function automatic bit [255:0] byte_mask(bit [31:0] enables);
+    bit [255:0] mask;
+    for (int k = 0; k < 32; k++)
+      mask[k*8 +: 8] = {8{enables[k]}};
+    return mask;
+  endfunction
+
+  function automatic bit [31:0] wrong_bytes(logic [255:0] seen, bit [255:0] expected);
+    bit [31:0] mask;
+    for (int k = 0; k < 32; k++)
+      mask[k] = seen[k*8 +: 8] !== expected[k*8 +: 8];
+    return mask;
+  endfunction
+
+  // Put the scripted response in the model
+  // The model answers the SEND with whole beats of its own, so r2 to r5 are set to what the scripted beats
+  // leave, and the EOT pass, the thread's last, is given those sources and its write of r31 again.
+  function automatic void restart_expect(bit [255:0] response [6]);
+    alu_expect_t item;
+    bit [255:0] result;
+    bit [31:0] enables;
+    int last;
+    for (int r = 2; r <= 5; r++)
+      for (int k = 0; k < 32; k++)
+        model.write_byte(0, 0, 32 * r + k, response[r][k*8 +: 8], 1);
+    last = model.alu_queue[0][0].size() - 1;
+    if (last != RESTART_WORK || !model.alu_queue[0][0][last].thread_end) begin
+      fail($sformatf("return_restart: %0d passes due at the dispatch, expected %0d", last + 1, RESTART_WORK + 1));
+      return;
+    end
+    item = model.alu_queue[0][0][last];
+    item.src0 = response[2];
+    item.src1 = response[4];
+    model.alu_queue[0][0][last] = item;
+    result = alu_result(item.ctrl[7:0], 1, item.src0, item.src1);
+    enables = opcode_be(item.ctrl[7:0]);
+    for (int k = 0; k < 32; k++)
+      if (enables[k])
+        model.write_byte(0, 0, 32 * 31 + k, result[k*8 +: 8], 1);
+  endfunction
+
+  // Run one case and print its outcome
+  task automatic restart_case(input int delay, input int gap, input bit r5_first, output bit failed);
+    bit [31:0] key;
+    bit [255:0] old [6];
+    bit [255:0] beat [6];
+    bit [255:0] first;
+    bit [255:0] response [6];
+    bit [31:0] known;
+    int threads;
+    string line;
+    string wrong;
+
+    // Fresh state
+    core_reset(4);
+    run_on_slots(LOAD_IP, 1, 1);
+    for (int r = 2; r <= 5; r++)
+      model.read_register(0, 0, r, old[r], known);
+
+    // Script the beats
+    key = 32'h0052_0000 + 16 * delay + gap;
+    first = return_data(0, 0, ~key, 2);
+    for (int r = 2; r <= 5; r++)
+      beat[r] = return_data(0, 0, key, r);
+    u_data_port.script(2, RESTART_FIRST_BE, first, 0);
+    u_data_port.script(2, '1, beat[2], delay);
+    if (r5_first)
+      u_data_port.script(5, RESTART_R5_BE, beat[5], delay + 1 + gap);
+    u_data_port.script(4, RESTART_R4_BE, beat[4], delay + 1 + gap);
+    if (!r5_first)
+      u_data_port.script(5, RESTART_R5_BE, beat[5], delay + 1 + gap);
+    response[2] = beat[2];
+    response[3] = old[3];
+    response[4] = (beat[4] & byte_mask(RESTART_R4_BE)) | (old[4] & ~byte_mask(RESTART_R4_BE));
+    response[5] = (beat[5] & byte_mask(RESTART_R5_BE)) | (old[5] & ~byte_mask(RESTART_R5_BE));
+
+    // Run the thread and dump
+    restart_offers.delete();
+    restart_clock = -1;
+    restart_passes = 0;
+    restart_read = '{default: 'x};
+    restart_dump = '{default: 'x};
+    restart_watch = 1;
+    threads = dispatch_count;
+    dispatch(0, 0, RESTART_IP);
+    wait (dispatch_count == threads + 1);
+    restart_expect(response);
+    wait_idle();
+    run_on_slots(DUMP_IP, 1, 1);
+    restart_watch = 0;
+
+    // Compare the EOT reads and the registers
+    wrong = "";
+    if (restart_passes != RESTART_WORK + 1)
+      wrong = $sformatf(", %0d passes", restart_passes);
+    else begin
+      if (wrong_bytes(restart_read[0], response[2]) != 0)
+        wrong = {wrong, ", EOT read r2 wrong in bytes ", byte_ranges(wrong_bytes(restart_read[0], response[2]))};
+      if (wrong_bytes(restart_read[1], response[4]) != 0)
+        wrong = {wrong, ", EOT read r4 wrong in bytes ", byte_ranges(wrong_bytes(restart_read[1], response[4]))};
+    end
+    for (int r = 2; r < 32; r++) begin
+      bit [255:0] expected;
+      bit [31:0] mask;
+      if (r > 5 && r < 20)
+        continue;
+      model.read_register(0, 0, r, expected, known);
+      mask = wrong_bytes(restart_dump[r], expected) & known;
+      if (known != '1)
+        wrong = {wrong, $sformatf(", r%0d not known to the model", r)};
+      if (mask != 0)
+        wrong = {wrong, $sformatf(", r%0d wrong in bytes %s", r, byte_ranges(mask))};
+    end
+    line = $sformatf("  d %0d g %0d, beats offered:", delay, gap);
+    foreach (restart_offers[i])
+      line = {line, i == 0 ? " " : ", ", restart_offers[i]};
+    failed = wrong != "";
+    $display("%s%s", line, failed ? {", FAIL", wrong} : ", pass");
+  endtask
+
+  task automatic test_return_restart();
+    bit [127:0] words [$];
+    int failures;
+    string first_failure;
+
+    // Load, restart and dump programs
+    words.push_back(isa::send(30, 1, 2, 4, 32'h0052_0000));
+    for (int k = 0; k < RESTART_WORK; k++)
+      words.push_back(isa::alu(8'h21 + k % 3, 0, 1, 20 + k % 8, isa::rows(28, 1), isa::rows(29, 1)));
+    words.push_back(isa::alu(8'h22, 0, 1, 31, isa::rows(2, 1), isa::rows(4, 1), 1));
+    load(RESTART_IP, words);
+    load_and_dump_programs(0);
+
+    // Every pass taken at once and back a cycle later with its low half
+    alu_ready_pct = '{100, 100, 100, 100};
+    alu_hold = '{0, 0, 0, 0};
+    alu_result_pct = 100;
+    alu_latency_min = 1;
+    alu_latency_max = 1;
+    be_by_opcode = 1;
+    model.be_by_opcode = 1;
+    send_hold = 0;
+    send_ready_pct = 100;
+    ret_pct = 100;
+    ret_shuffle = 0;
+    ret_align = 0;
+    hold_returns = 0;
+    burst_period = 0;
+    fill_pct = 100;
+    dispatch_pct = 100;
+
+    // Sweep the second r2 beat and the gap before r4 and r5
+    $display("restarted returns under partial ALU writes, MERGE_DEPTH %0d", merge_depth);
+    failures = 0;
+    first_failure = "";
+    for (int order = 0; order < 2; order++) begin
+      $display("%s first", order == 0 ? "r4" : "r5");
+      for (int delay = 1; delay <= RESTART_DELAYS; delay++)
+        for (int gap = 0; gap <= RESTART_GAPS; gap++) begin
+          bit failed;
+          restart_case(delay, gap, order == 1, failed);
+          if (failed && failures == 0)
+            first_failure = $sformatf("d %0d g %0d with %s first", delay, gap, order == 0 ? "r4" : "r5");
+          failures += failed;
+        end
+    end
+    $display("return_restart: %0d of %0d cases failed%s", failures, 2 * RESTART_DELAYS * (RESTART_GAPS + 1),
+             failures > 0 ? {", the first at ", first_failure} : "");
+    if (failures > 0)
+      fail($sformatf("return_restart: %0d cases failed", failures));
+
+    be_by_opcode = 0;
+    model.be_by_opcode = 0;
+    alu_latency_min = 2;
+    alu_latency_max = 2;
+    check_error(0);
+    check_status(0);
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
@@ -2937,6 +3187,7 @@ module splitseq_tb;
         "split_credits": test_split_credits();
         "lone_bytes": test_lone_bytes();
         "direct_writes": test_direct_writes();
+        "return_restart": test_return_restart();
         default: fail($sformatf("unknown run %s", run_name));
       endcase
     end

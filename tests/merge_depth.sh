@@ -1,5 +1,5 @@
 #!/bin/sh
-# Random, merge, partial-write and bank-claim runs at merge-buffer depths 4 and 6
+# Random, merge, partial-write, bank-claim and return runs at merge-buffer depths 4 and 6
 #
 # The bench may not override parameters, so each depth gets a copy of rtl/
 # with the default of MERGE_DEPTH changed.
@@ -41,7 +41,7 @@ for depth in 4 6; do
   # Run
   # The bench cannot read the depth from the design, so it is told with +merge_depth
   for run in "+test=random +seed=1" "+test=random +seed=2" "+test=merge +seed=3" "+test=partial_writes" \
-      "+test=partial_rewrite" "+test=bank_claims"; do
+      "+test=partial_rewrite" "+test=bank_claims" "+test=return_restart"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
     "$dir/obj/Vsplitseq_tb" $run +merge_depth=$depth +period_ns=1.176 > "$dir/$name.log" 2>&1 || true
     # Skip the simulator's own closing lines
