@@ -63,8 +63,10 @@ First review
      - serious
      - ``RETURN_ENTRIES`` (2) apart from ``MERGE_DEPTH``; full returns take no
        credit; credits counted at the pin register; ``MERGE_PATIENCE``
-       escalation.
-     - Bench ``test=merge`` (one bank read every cycle while a partial write and a partial return wait); the bench at the default ``MERGE_DEPTH`` of 2, and ``tests/merge_depth.sh`` at 4 and 6.
+       escalation. A return beat's entry is not written back before the beat
+       has merged into it, and a return entry keeps its credit while it is
+       valid (Specification, Merge unit).
+     - Bench ``test=merge`` (one bank read every cycle while a partial write and a partial return wait) and ``test=return_restart`` (a whole return beat that meets the write-back of the entry that a partial beat of its register started, then two partial beats, swept over their spacing); the bench at the default ``MERGE_DEPTH`` of 2, and ``tests/merge_depth.sh`` at 4 and 6.
    * - DR-7
      - Returns were not checked against an outstanding SEND, so after ``rst_n``
        alone old responses landed in a new thread's registers.
