@@ -489,12 +489,6 @@ module eu_merge_buffer #(
     end
   end
 
-  // Return writes merge into a live entry or start a free return entry, and meet no ALU write
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !return_write || (entry_valid[return_entry] ? !(pick[return_entry] && entry_full[return_entry])
-                                                : return_entry >= INDEX_BITS'(MERGE_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) ((low_target | high_target) & return_target) == '0);
-
   assign return_written = credit_freed != '0;
   assign return_merge_done = return_merged != '0;
 

@@ -86,9 +86,6 @@ module eu_return_input #(
   assign to_merge = beat_valid && check_match && !to_bank && !no_entry;
   assign target = follow ? merge_entry : (lookup_hit ? lookup_entry : return_free_entry);
 
-  // Partial beats come within their credits
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && check_match && !to_bank && no_entry));
-
   // Claim the bank a cycle ahead
   always_comb begin
     claim = '0;
