@@ -17,17 +17,16 @@ partition is signed off at both; the top at neither: at 4f7b430 its sign-off
 fails one item of its clocks check and passes every other check.
 
 The RTL repairs after 4f7b430 (merge-buffer occupancy, ``STATUS`` through
-``presetn``, ``SEND_DEPTH`` 8 and the ALU result ready cleared at the first
-edge in reset) change the behaviour that *Ibar-SplitSeq interface*
-specifies, and the layout. In the closing run at a8b4453 (Runs, Closing run
-at a8b4453) the partition's die is 216.162 x 163.350 um (35,310 um2), the
-top's 906.498 x 263.790 um, and each top chain holds 3,570 or 3,571
-flip-flops. The closing run at bbc37c7 (Runs, Closing run at bbc37c7)
-built that layout again from an empty build folder, to the same figures,
-and signed off both levels on it (SIGNOFF PASS, the record compared). No
-hand-off has been made from that layout. Its open items are listed under
-Open items. Every measured figure below stands in a table that names the
-run it came from.
+``presetn``, ``SEND_DEPTH`` 8, the ALU result ready cleared at the first
+edge in reset, and return beats held to the merge entries that they reserve)
+change the behaviour that *Ibar-SplitSeq interface* specifies, and the
+layout. In the closing run at 97b96ee (Runs, Closing run at 97b96ee) the
+partition's die is 216.054 x 163.350 um (35,292 um2), the top's 906.390 x
+263.790 um, and each top chain holds 3,570 or 3,571 flip-flops. The
+partition is signed off on that layout (SIGNOFF PASS, the record compared);
+the top's sign-off on it had no verdict when this was written. No hand-off has been made from that layout. Its open items
+are listed under Open items. Every measured figure below stands in a table
+that names the run it came from.
 
 Hand-off files
 --------------
@@ -353,13 +352,17 @@ Open items
 =======================  ======================================================  =========================
 Item                     Figure                                                  Run
 =======================  ======================================================  =========================
-partition mutants        28 of 30 caught (limit 85%); survivors 102 and 104 in   Closing run at bbc37c7
+partition mutants        28 of 30 caught (limit 85%); survivors 102 and 104 in   Closing run at 97b96ee
                          control logic stand as weaknesses of the bench
                          (``signoff/pending``)
+top hold-buffer share    11.52% of the top's cell area, against under 10%        Closing run at 97b96ee
+                         (``scripts/check_cells.py``)
+flat timing, func SS     setup -1.21 ps at the return port's pin register        Closing run at 97b96ee
+                         ``dp_ret_data[47]`` (``scripts/flat_timing.tcl``)
+top sign-off             no verdict when recorded                                Closing run at 97b96ee
 =======================  ======================================================  =========================
 
-Every setup and hold item of the top's sign-off is met in the closing run
-at bbc37c7, at the return port and the ALU issue ready too.
+The top's slack items of this layout have no result yet.
 
 Release 1.0's setup miss at the return port (func SS -3.6 ps at 23 of its
 pin registers, flat timing -8.1 ps) came from the pin registers' clock: they

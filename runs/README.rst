@@ -341,3 +341,17 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - 0
      - partition 46,968; top 29,857 (synthesis)
      - partition 8,931.9; top 10,053.8 (sign-off)
+   * - closing_97b96ee
+     - both
+     - both levels laid out again for the return-entry repair, from
+       b5744af (the netlist of 97b96ee), and judged with the record
+       compared (runs started by hand): partition SIGNOFF PASS, 24 of 24
+       figures within the record; top sign-off without a verdict when recorded; own checks miss the top's
+       hold-buffer share (11.52%) and flat func SS setup (-1.21 ps)
+     - partition +46.4; top not taken
+     - not taken
+     - partition +14.7; top not taken
+     - not taken
+     - 0
+     - partition 46,426; top not taken (synthesis)
+     - partition 9,062.8; top not taken (sign-off)
