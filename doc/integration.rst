@@ -24,7 +24,7 @@ layout. In the closing run at 97b96ee (Runs, Closing run at 97b96ee) the
 partition's die is 216.054 x 163.350 um (35,292 um2), the top's 906.390 x
 263.790 um, and each top chain holds 3,570 or 3,571 flip-flops. The
 partition is signed off on that layout (SIGNOFF PASS, the record compared);
-the top's sign-off on it had no verdict when this was written. No hand-off has been made from that layout. Its open items
+the top is not: its sign-off misses func SS setup by 0.42 ps at a return-port pin register and finds no port buffer on ``dp_send_ready``. No hand-off has been made from that layout. Its open items
 are listed under Open items. Every measured figure below stands in a table
 that names the run it came from.
 
@@ -359,10 +359,13 @@ top hold-buffer share    11.52% of the top's cell area, against under 10%       
                          (``scripts/check_cells.py``)
 flat timing, func SS     setup -1.21 ps at the return port's pin register        Closing run at 97b96ee
                          ``dp_ret_data[47]`` (``scripts/flat_timing.tcl``)
-top sign-off             no verdict when recorded                                Closing run at 97b96ee
+top setup, func SS       -0.42 ps from ``dp_ret_data[60]`` to its pin register    Closing run at 97b96ee
+                         (sign-off's slack check)
+top port buffer          ``dp_send_ready`` drives logic with no buffer           Closing run at 97b96ee
+                         (sign-off's electrical check)
 =======================  ======================================================  =========================
 
-The top's slack items of this layout have no result yet.
+The top's sign-off in the closing run at 97b96ee meets every setup and hold item but one, at the return port's pin registers.
 
 Release 1.0's setup miss at the return port (func SS -3.6 ps at 23 of its
 pin registers, flat timing -8.1 ps) came from the pin registers' clock: they

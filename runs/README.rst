@@ -346,9 +346,9 @@ router's own checker's. Area is standard-cell area in um2, SRAMs aside.
      - both levels laid out again for the return-entry repair, from
        b5744af (the netlist of 97b96ee), and judged with the record
        compared (runs started by hand): partition SIGNOFF PASS, 24 of 24
-       figures within the record; top sign-off without a verdict when recorded; own checks miss the top's
+       figures within the record; top sign-off fails slack (func SS setup -0.42 ps) and electrical (no buffer on ``dp_send_ready``); own checks miss the top's
        hold-buffer share (11.52%) and flat func SS setup (-1.21 ps)
-     - partition +46.4; top not taken
+     - partition +46.4; top -0.4 (sign-off)
      - not taken
      - partition +14.7; top not taken
      - not taken
