@@ -79,7 +79,8 @@ feed points of both grids            01:45                 the partition's moved
 own checks (``signoff-checks``)      01:46 to 01:58        two misses at the top, see Own checks
 first top sign-off (``-j 10``)       01:46 to 02:28        stopped: gatesim failed on the
                                                            assertions above
-top sign-off (``-j 10``)             02:29 to (running)    fails slack and electrical
+top sign-off (``-j 10``)             02:29 to 05:33        no verdict when recorded at 05:33;
+                                                           slack and electrical fail
 ===================================  ====================  ======================================
 
 The partition's timing ECO
@@ -131,14 +132,14 @@ lines: ``runs/excerpts/eu_partition_signoff_closing_97b96ee.txt``.
 Top
 ---
 
-Started by hand with ``-j 10`` at 02:29, after the partition's power check, comparing the record. It had no verdict when recorded, and two checks had failed::
+Started by hand with ``-j 10`` at 02:29, after the partition's power check, comparing the record. It had no verdict when recorded at 05:33. Of its checks, lock, size, structure, design, coverage, bench (17 of 17), equiv, rtl, crossings, gatesim (24 of 24), mutants, drc, power, placement, parasitics, corners and lvs had passed, and two had failed::
 
     FAIL  electrical   18 of 19 items passed, 6350 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: dp_send_ready
     FAIL  slack        71 of 72 items passed, 6356 s
             fail setup/func/SS: -0.00042 ns (at least 0), dp_ret_data[60] to u_return_port.u_payload.group_loop[0].bits_q[60]$_DFF_P_/D; 1 of 32013 endpoints miss, by 0.00042 ns in all
 
-The timing repair after the clock tree buffered every switching port, but the setup repair in the same stage took the buffer of ``dp_send_ready`` out again and the hold repair put a delay cell in its place, which the repair on the global routes removed. From global routing on, the port drives the send port's OR gate directly. The setup miss is the return port's pin register, as in the flat timing's miss at ``dp_ret_data[47]``. Both need a new layout of the top, and a new top sign-off of about five hours, so neither was mended in this session. The mutant check's one survivor is 93, ``fill_pending`` stuck at 0 in the age count of a merge entry of EU1, the same kind of mutation as survivor 92 of the closing run at bbc37c7, which Mutant tests lists as timing only.
+The timing repair after the clock tree buffered every switching port, but the setup repair in the same stage took the buffer of ``dp_send_ready`` out again and the hold repair put a delay cell in its place, which the repair on the global routes removed. From global routing on, the port drives the send port's OR gate directly. The setup miss is the return port's pin register, as in the flat timing's miss at ``dp_ret_data[47]``. The exceptions audit, clocks, grid, ir, routing and the record comparison had not ended; the top's IR drop and its figures against the record are therefore not given here (check lines: ``runs/excerpts/splitseq_signoff_closing_97b96ee_partial.txt``). Both misses need a new layout of the top, and a new top sign-off of about five hours, so neither was mended in this session. The mutant check's one survivor is 93, ``fill_pending`` stuck at 0 in the age count of a merge entry of EU1, the same kind of mutation as survivor 92 of the closing run at bbc37c7, which Mutant tests lists as timing only.
 
 Own checks
 ----------
